@@ -1,0 +1,467 @@
+Interface specification
+=======================
+
+The ring finder takes hits of one detector sector on four streams, sets them
+into a 32 x 32 bitmap per event, scores every pixel as a ring centre for each
+radius, and sends the rings that survive a 3 x 3 veto on one stream. A register
+ring on its own clock loads the scoring masks and thresholds and runs memory
+BIST. This document gives what is seen at the ports and registers of the top
+(``ring_finder``) and of the scoring partition (``ring_scorer``), fully enough
+to write a testbench from. Sizes are those of the package ``ring_finder_pkg``
+with ``RADII`` = 8.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 12.5 ns. All stream ports are sampled on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously, released after two
+       ``clk`` edges.
+   * - ``reg_ring_clk``
+     - in
+     - Register-ring clock, 50 ns, asynchronous to ``clk``.
+   * - ``reg_ring_rst_n``
+     - in
+     - Register-ring reset, active low, asserted asynchronously, released after
+       two ``reg_ring_clk`` edges.
+
+A core reset alone clears the event slots, pointers, masks, thresholds,
+``CONTROL`` and the BIST results, and empties the ring buffer. Afterwards the
+core writes zeros into every bitmap word (256 cycles). The register ring keeps
+running through it. A frame for a core register that reaches its node while
+the core is in reset, or while a request posted before the reset is still
+being returned, comes back refused. The hit streams stay not ready until the
+host sets ``CONTROL.enable`` again, so the receivers can discard events that the
+reset cut and restart all four streams at one new event.
+
+A register-ring reset alone drops every frame in flight and clears the ring
+nodes and their ``RESULT`` registers. Scoring goes on with the masks and
+thresholds it has. A request already posted to the core is executed at most
+once, and its outcome is lost. A node refuses frames until the core side has
+returned the acknowledge of that request.
+
+Frames and stream words offered while their domain is in reset, or within the
+two cycles of the reset synchronizer after release, are not taken. In test mode
+(``test_mode`` = 1) both synchronizers are bypassed and the pins reset directly.
+
+Hit streams
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``hit0_valid`` to ``hit3_valid``
+     - in
+     - A word is offered.
+   * - ``hit0_data[15:0]`` to ``hit3_data[15:0]``
+     - in
+     - Hit word.
+   * - ``hit0_ready`` to ``hit3_ready``
+     - out
+     - The word is taken at a rising edge with valid and ready both high.
+
+.. list-table:: Hit word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - pixel column (0 to 31)
+   * - 9:5
+     - pixel row (0 to 31)
+   * - 14:10
+     - event tag (0 to 31)
+   * - 15
+     - last flag
+
+A word with the last flag clear sets the pixel (row, column) in the bitmap of
+its event. Setting a pixel that is already set changes nothing. A word with the
+last flag set closes the event on its stream and sets no pixel, whatever its
+column and row are. An event is the union of the pixels sent with its tag on
+all four streams, and it is complete once all four streams have closed it. The
+four streams must send their events in the same order of tags. A stream that
+has closed tag t sends tag t again only for a later event.
+
+Every tag is an event slot with the states free, filling, complete, scoring
+and clearing. The first word of a tag moves a free slot to filling. A stream's
+word with tag t is held (not taken) while:
+
+* the stream has closed t and slot t has not yet returned to free, or
+* slot t is complete, scoring or clearing.
+
+Other streams go on while one stream is held, so a stream may run ahead of the
+others by up to 31 events. A stream is also held while ``CONTROL.enable`` is
+clear, during a core reset and the bitmap clear after it, and while BIST runs or
+is being started. Each stream has a one-word input register at its pins, so
+``ready`` can be high while a word already taken waits in that register. The
+order in which hits of different streams reach the bitmap is free. A last word
+behind a hit on the same stream always counts after that hit.
+
+Complete events are scored in the order in which they completed. An event is
+admitted to scoring only when the ring buffer can take all its rings
+(at least 257 free entries beyond those reserved by admitted events), so the
+scoring never stalls. While the ring stream is held off, admitted events still
+finish and further events wait as complete. Scoring takes 256 ``clk`` cycles
+an event, and consecutive events are scored without a gap. After scoring, the
+slot's rows are cleared and it returns to free.
+
+Scoring
+-------
+
+Let B(r, c) be pixel (row r, column c) of an event's bitmap, with B = 0 outside
+rows and columns 0 to 31. For a centre (r, c) and radius index k (0 to
+``RADII`` - 1), the score is
+
+    S_k(r, c) = sum over i, j in 0..11 of B(r - 6 + i, c - 6 + j) AND M_k[12 i + j]
+
+where M_k is the 144-bit mask of radius k (bit 12 i + j is window row i, column
+j). The radius qualifies when S_k is not zero and S_k is at least the 8-bit
+threshold T_k. The best radius of a centre is the qualifying radius with the
+highest score, and the lower index among equal scores. A centre with a
+qualifying radius is a candidate, and its score is that of its best radius. A
+centre that is not a candidate has score 0.
+
+A candidate (r, c) is a ring when its score is at least the score of every
+neighbour (r', c') (the 8 centres with abs(r' - r) <= 1, abs(c' - c) <= 1 that
+lie in the bitmap) that comes before it in raster order (r' < r, or r' = r and
+c' < c), and greater than the score of every neighbour that comes after it. Two
+equal neighbours therefore never both survive, and exactly one of them survives
+when nothing else vetoes them. At most 256 rings come from one event.
+
+Ring stream
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ring_valid``
+     - out
+     - A word is offered. Once high, it stays high with the word unchanged
+       until the word is taken.
+   * - ``ring_data[31:0]``
+     - out
+     - Ring word or end word.
+   * - ``ring_ready``
+     - in
+     - The word is taken at a rising edge with valid and ready both high.
+
+.. list-table:: Ring word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - centre column
+   * - 9:5
+     - centre row
+   * - 13:10
+     - radius index
+   * - 21:14
+     - score (member hits)
+   * - 26:22
+     - event tag
+   * - 30:27
+     - 0
+   * - 31
+     - 0
+
+.. list-table:: End word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - rings of the event (0 to 256)
+   * - 21:9
+     - 0
+   * - 26:22
+     - event tag
+   * - 30:27
+     - 0
+   * - 31
+     - 1
+
+Every event that is scored gives its rings, each exactly once,
+and then its end word. The order of rings within an event is free. Events
+end in the order in which they were scored, but the rings of the next event may
+come before the end word of the previous one. Every word carries its tag, and
+a tag is not reused before its end word has been written to the buffer.
+
+Register ring
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``reg_ring_in_valid``
+     - in
+     - A frame enters the ring.
+   * - ``reg_ring_in_data[31:0]``
+     - in
+     - Frame.
+   * - ``reg_ring_out_valid``
+     - out
+     - A frame leaves the ring.
+   * - ``reg_ring_out_data[31:0]``
+     - out
+     - Frame.
+
+The ring has no flow control. Every node registers the frame once per
+``reg_ring_clk`` cycle, and the ring runs top node (node 0), ``u_scorer0`` to
+``u_scorer3`` (nodes 1 to 4) and the top's output register. A frame entering in
+cycle n leaves in cycle n + 6. Frames may follow each other in every cycle.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - write (1) or read (0)
+   * - 30:28
+     - node (0 to 4)
+   * - 27:20
+     - register address
+   * - 19:4
+     - data
+   * - 3:2
+     - 0
+   * - 1
+     - done
+   * - 0
+     - error
+
+The host sends frames with done and error clear. A frame for another node
+passes unchanged, so a frame for node 5, 6 or 7 returns with both bits clear.
+At its own node a frame is answered in one of three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - done
+     - error
+     - Effect
+   * - Read of ``RESULT`` (address 0xFF)
+     - 1 when the last posted request has finished
+     - 1 when the last posted request was refused by the core
+     - data is the last posted request's read data (0 for a write)
+   * - Other address, node idle, core out of reset
+     - 1
+     - 0
+     - the request is posted into ``clk``
+   * - Other address, a request still in flight, or core in reset
+     - 0
+     - 1
+     - nothing
+
+A posted request is carried into ``clk`` by a level request and acknowledge
+through two-flop synchronizers, with the request's fields held in registers that
+have no reset. The core decides there whether to execute it or refuse it, and
+the outcome and read data come back with the acknowledge into ``RESULT``. A
+node is busy from posting until the acknowledge has returned and dropped again,
+which takes at most 5 ``reg_ring_clk`` cycles. A request that the core finds
+already raised when it leaves reset is acknowledged as refused and not
+executed. The host reads ``RESULT`` of a node after each request whose outcome
+or data it needs.
+
+Top registers (node 0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``CONTROL``
+     - read, write
+     - bit 0 ``enable``: hit streams may accept. Bit 1 ``hold``: no event is
+       admitted to scoring. Bit 2 ``bist_start``: write 1 to start BIST, reads 0.
+   * - 0x01
+     - ``STATUS``
+     - read
+     - bit 0 ``idle``: no event admitted or being scored. Bit 1 ``bist_busy``.
+       Bit 2 ``bist_done``. Bit 3 ``bist_fail``. Bits 9:4 ``bist_fail_mask``.
+       Bit 10 ``empty``: every slot free, input registers and fill pipelines
+       empty, and the ring buffer empty. Bit 11 ``clearing``: the bitmap clear
+       after a core reset is running.
+   * - 0x02
+     - ``BIST_INJECT``
+     - read, write
+     - bits 5:0: BIST writes bit 0 of each word inverted into these macros
+   * - 0x03
+     - ``BIST_CYCLES``
+     - read
+     - ``clk`` cycles of the last BIST run, from start to done
+   * - 0x04
+     - ``EVENTS``
+     - read
+     - end words written since reset, modulo 65,536
+   * - 0xFF
+     - ``RESULT``
+     - read
+     - see above
+
+Macro numbers in ``bist_fail_mask`` and ``BIST_INJECT``: 0 to 3 are bitmap banks
+0 to 3, 4 and 5 are ring-buffer banks 0 and 1. A write or read of any other
+address is refused. All fields reset to 0.
+
+A write to ``CONTROL`` with ``bist_start`` clear sets ``enable`` and ``hold``.
+A write with ``bist_start`` set first stops the hit streams and admission for
+the check, and is then accepted only when ``STATUS.empty`` and ``STATUS.idle``
+hold, no clear is running and BIST is not busy. Otherwise it is refused, and
+``CONTROL`` is left unchanged. An accepted start writes ``enable`` and ``hold``
+and runs March C- on all six macros (``bist_busy`` set, ``bist_done`` and the
+results cleared). During BIST the hit streams are not ready and no event is
+admitted. When it ends, ``bist_done`` and the results are set, the slots and
+pointers are at their reset values, and every bitmap word is zero. A write to
+``CONTROL`` or ``BIST_INJECT`` while BIST is busy is refused. The run takes at
+most 12,000 cycles.
+
+Partition registers (nodes 1 to 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 16 k + w (k below ``RADII``, w 0 to 8)
+     - ``MASK``
+     - read, write
+     - bits 15:0 of word w are mask bits 16 w + 15 to 16 w of radius k
+   * - 0xE0
+     - ``STATUS``
+     - read
+     - bit 0 ``idle``: the partition holds no event. Bit 1 ``hold``: the top's
+       ``CONTROL.hold`` as seen by the partition.
+   * - 0xF0 + k (k below ``RADII``)
+     - ``THRESHOLD``
+     - read, write
+     - bits 7:0: T_k
+   * - 0xFF
+     - ``RESULT``
+     - read
+     - see above
+
+A write to ``MASK`` or ``THRESHOLD`` is accepted only while ``CONTROL.hold`` is
+set and the partition is idle, and is refused otherwise. Reads are always
+accepted. Masks and thresholds reset to 0, so nothing qualifies after a core
+reset until they are loaded. Every partition node must be loaded with the same
+masks and thresholds for the scoring above to hold across quadrants.
+
+To change masks the host sets ``hold``, waits for ``STATUS.idle`` of node 0,
+writes the masks and thresholds of every partition, checks each ``RESULT``,
+and clears ``hold``.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``test_mode``
+     - in
+     - 0 in functional use and BIST.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. 0 in functional use.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - Sixteen scan chains. Chains 4 q to 4 q + 2 run through partition q, and
+       chain 4 q + 3 through the top.
+
+In test mode the macros' chip selects are held off, every read-capture flop
+loads the registered write data of its own macro, and the reset synchronizers
+are bypassed.
+
+Scoring partition
+-----------------
+
+The partition ``ring_scorer`` scores one quadrant of 16 x 16 centres.
+Partition q (``quadrant`` = q, tied at the top) holds centre rows 16 q[1] to
+16 q[1] + 15 and centre columns 16 q[0] to 16 q[0] + 15, and is ring node q + 1.
+Local centre index i = 16 (r mod 16) + (c mod 16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``reg_ring_clk``
+     - in
+     - Clocks.
+   * - ``rst_n``, ``reg_ring_rst_n``
+     - in
+     - Resets, already synchronized at the top, used synchronously.
+   * - ``quadrant[1:0]``
+     - in
+     - Bit 0: east half of the columns. Bit 1: south half of the rows.
+   * - ``hold``
+     - in
+     - The top's ``CONTROL.hold``.
+   * - ``row_valid``, ``row_preload``, ``row_event[4:0]``, ``row_index[4:0]``,
+       ``row_data[31:0]``
+     - in
+     - Bitmap row broadcast. ``row_preload`` marks a row of the next event.
+       Bit c of ``row_data`` is column c.
+   * - ``row_start``
+     - in
+     - The event ``row_event`` starts scoring with the preloaded rows.
+   * - ``center_valid``, ``center_event[4:0]``, ``center_index[7:0]``,
+       ``center_score[7:0]``, ``center_radius[3:0]``, ``center_peak``
+     - out
+     - One word per centre: best score and radius (both 0 for a non-candidate),
+       and ``center_peak`` when the candidate passes the veto against its
+       neighbours inside the quadrant.
+   * - ``reg_ring_in_*``, ``reg_ring_out_*``
+     - in, out
+     - Register ring hop.
+   * - ``scan_en``, ``test_mode``, ``scan_in[2:0]``, ``scan_out[2:0]``
+     - in, in, in, out
+     - Test ports.
+
+The top drives the row broadcast by this schedule. Let P be the cycle in which
+``row_start`` is at the partition's port.
+
+* The preload rows of an event (rows 0 to 5 for the north quadrants, rows 10 to
+  21 for the south ones, 18 rows in all) come with ``row_preload`` set, after
+  the ``row_start`` of the previous event and before the event's own
+  ``row_start``.
+* Consecutive ``row_start`` pulses are at least 256 cycles apart.
+* The rows for centre row k + 1 (k = 0 to 14) come with ``row_preload`` clear in
+  cycles P + 16 k + 1 to P + 16 k + 12: global row k + 6 for the north quadrants
+  and k + 22 for the south ones, while that is at most 31.
+
+The partition scores centre i of the event in cycle P + 1 + i, and emits the
+word of centre i in cycle P + L + i, with the latency L fixed by its pipeline
+(the peak decision waits for the centre row below). All four partitions run in
+lockstep. A partition is idle when it holds no preload row and no centre of an
+event is still in its pipeline.
