@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second set of cases was worked through later. Each finding below was fixed in
+the plan or in :doc:`interface`, and each has a test or a run that covers it.
+Bench runs are named by their ``+test=`` argument in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A 12-row store per event cannot feed a quadrant that needs 27 rows.
+       Rows 6 and 22 were never sent, so every event was scored on missing
+       rows after its first centre row.
+     - serious
+     - Sliding 12-row store plus a 12-row preload store. The scheduler sends
+       rows k + 6 and k + 22 during centre row k and the next event's 18
+       preload rows, 43 rows an event.
+     - bench ``directed``: back-to-back events with rings in every quadrant
+       and across both boundaries, at full rate
+   * - DR2
+     - A hit in row 0 followed at once by its stream's last word. The event
+       completed before the hit was written, and the scoring read came before
+       or with the write.
+     - serious
+     - The last word passes through every bank's fill pipeline as a marker,
+       and an event is complete only when all sixteen marker passages are
+       done.
+     - bench ``directed``: last word directly behind a hit to the first row
+       scored, on every stream and bank
+   * - DR3
+     - Two tied neighbouring centres each vetoed the other, and the ring was
+       lost.
+     - serious
+     - A centre is kept when it is at least every earlier neighbour and
+       greater than every later one in global raster order, at both veto
+       stages.
+     - bench ``directed``: ties inside a quadrant and on both boundaries
+   * - DR4
+     - With 257 entries free, an event was admitted while the previous one
+       still had words to write, and results were lost.
+     - serious
+     - Admission counts reservations. An event is admitted only when free
+       entries less reservations are at least 257.
+     - bench ``backpressure``: ring stream held off with dense events, no
+       word lost or repeated
+   * - DR5
+     - A mask load took over 1 us while events were scored with mixed masks.
+     - serious
+     - Mask and threshold writes are accepted only with ``hold`` set and the
+       partition idle, and are refused otherwise.
+     - bench ``registers``: write while scoring refused, then hold, idle,
+       load and release with the new masks
+   * - DR6
+     - A stream sending only last words ran 32 events ahead and put its next
+       words into an older event with the same tag.
+     - serious
+     - Closed bit per stream and slot. A stream is held on a tag it has
+       closed until the slot is free.
+     - bench ``directed``: one stream far ahead of the others
+   * - DR7
+     - BIST started with events in flight, overwrote them and drained March
+       data as rings.
+     - serious
+     - The start is decided in ``clk`` after the streams and admission are
+       stopped, and only with every slot free and the buffer empty. Slots and
+       pointers return to reset values afterwards.
+     - bench ``bist``: start refused while busy, accepted when idle, traffic
+       correct after
+   * - DR8
+     - Pulsing ``reg_ring_clk`` with ``clk`` in scan capture put the 20 ns
+       ring budgets on a 12.5 ns period.
+     - serious
+     - ``reg_ring_clk`` keeps 50 ns in ``scan_capture`` and stays
+       asynchronous. Only ``scan_shift`` runs both clocks at 40 ns in phase,
+       with lockup latches where a chain changes domain.
+     - sign-off timing in ``scan_capture`` at both levels, scan shift
+       simulation through every chain
+   * - DR9
+     - A 10% derate on the macros' typical views covers process alone and
+       overstated the read slack.
+     - serious
+     - Derate by the kit's cell ratios (late x2.1, early x0.9 slow; late
+       x1.1, early x0.6 fast). Macro figures are marked as estimates.
+     - the SDC's derates, and the project's check of 0.5 ns slack on every
+       functional macro path
+   * - DR10
+     - A BIST mux as the last cell before an address pin gave 0.05 to 0.15 ns
+       of slew against a 0.04 ns limit.
+     - serious
+     - Each address pin has its own ``inv_12`` beside it, fed by a register
+       holding the complement. ``wmask0`` is tied high.
+     - sign-off ``electrical`` at the top
+   * - DR11
+     - The ring-buffer macros' ``addr1`` and ``csb1`` pins faced the die edge,
+       and the lower macro's port 0 data faced the south boundary.
+     - serious
+     - A 60 um strip east of the ring-buffer macros and a 40 um strip under
+       the lower one. The bank read-address registers sit beside ``addr1``.
+     - the top's floorplan script and its global-route overflow
+   * - R1
+     - After a core reset in mid-traffic the closed bits were cleared while
+       the streams stood at different events, so one tag mixed hits of
+       different events from then on.
+     - serious
+     - After a core reset the hit streams stay not ready until ``enable`` is
+       written over the ring. The receivers discard cut events and restart
+       all four streams at one new event.
+     - bench ``core_reset``
+   * - R2
+     - A frame leaves its node long before the core can accept or answer it,
+       so a BIST start or a mask write was reported as accepted on a
+       synchronized status that was already stale.
+     - serious
+     - The node only posts the request. The core decides in ``clk`` (a BIST
+       start first stops the streams and admission, then checks), and the
+       outcome and read data are returned in the node's ``RESULT`` register
+       for a later frame.
+     - bench ``bist`` (start posted with hits following at once) and
+       ``registers`` (readback through ``RESULT``)
+   * - R3
+     - A tag reused at once: the next event's preload rows carried the tag of
+       the event being scored, and a partition that selects its store by tag
+       lost them.
+     - serious
+     - A preload flag on the row broadcast and the partition port selects the
+       store.
+     - bench ``directed``: an event followed at once by the next with the same
+       tag
+   * - R4
+     - A reset of one domain alone could create or repeat a register write
+       through the handshake.
+     - serious
+     - A level request and acknowledge, with payload registers that have no
+       reset. A request found high when the core leaves reset is acknowledged
+       as refused, and a node refuses frames after a ring reset until the old
+       acknowledge has dropped.
+     - bench ``core_reset`` and ``ring_reset`` with writes in flight and
+       readback

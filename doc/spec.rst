@@ -1,0 +1,347 @@
+Ring finder core: specification and plan
+========================================
+
+The ring finder is the ring-finding core of a RICH detector trigger ASIC in
+sky130 (sky130hd cells, OpenRAM macros). The chip carries two cores, one per
+detector sector, between the link receivers and an output serializer. Hits of
+one sector arrive as pixel addresses on four streams from the west, are set
+into a 32 x 32 bitmap per event, and are scored as ring centres for each radius
+by four copies of one hardened partition, each owning a 16 x 16 quadrant of
+centres. Rings that survive a 3 x 3 veto leave on one stream to the east. A
+register ring on its own 20 MHz clock loads masks and thresholds and runs
+memory BIST.
+
+What is seen at the ports and registers is specified in :doc:`interface`. This
+document gives the structure, clocks, floorplan and the budgets derived from
+them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Cells (estimate)
+   * - top
+     - ``ring_finder``
+     - 1
+     - 14,000 of its own
+   * - partition
+     - ``ring_scorer``
+     - 4 (``u_scorer0`` to ``u_scorer3``)
+     - 15,000
+
+The sizing parameter is ``RADII`` in ``ring_finder_pkg``. It is planned at 8
+and may be set from 6 to 10 after the first synthesis to bring the partition
+nearest 15,000 cells. Throughput does not depend on it. The partition is
+instantiated with no parameter override, so both levels read the same package.
+The counts of the first synthesis are recorded in the runs table.
+
+Data flow
+---------
+
+.. list-table:: Top units, west to east
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``hit_ingest``
+     - one-word input register per stream at the west pins, crossbar to the
+       four banks by row modulo 4
+   * - ``bitmap_fill``
+     - per bank, read-modify-write of one row on port 0 with forwarding
+       between hits to the same row, clear of a scored slot, clear of the
+       whole bank after a core reset
+   * - ``event_tracker``
+     - slot state of the 32 tags, closed bit per stream, hold rules,
+       completion order
+   * - ``row_scheduler``
+     - bank reads on port 1, four-way select, broadcast register, row schedule
+       paced by the scoring counter, admission
+   * - ``boundary_veto``
+     - veto across the quadrant boundaries, ring and end words
+   * - ``result_buffer``
+     - 1,024-entry FIFO in two macros interleaved by address bit 0, admission
+       reservations, drain
+   * - ``core_control``
+     - node 0 registers and the BIST start check
+   * - ``mbist_controller``
+     - March C- on all six macros in parallel
+   * - ``reg_ring_node``
+     - one ring hop with its handshake into ``clk`` (top and every partition)
+
+.. list-table:: Partition units
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``row_store``
+     - 12-row sliding store of the current event and 12-row preload store of
+       the next, 27 columns each
+   * - ``window_shifter``
+     - 12 x 27 window loaded at each centre row, shifted one column a cycle
+   * - ``mask_bank``
+     - ``RADII`` masks of 144 bits and thresholds behind clock gates, the
+       partition's register decode
+   * - ``radius_scorer``
+     - one per radius, AND with the mask and a 144-input popcount over three
+       register stages
+   * - ``best_radius``
+     - threshold and highest score, ties to the lower index
+   * - ``peak_veto``
+     - 3 x 3 veto inside the quadrant with line buffers of two centre rows
+
+Row path
+~~~~~~~~
+
+The path from a bitmap read to the partition's row store is fixed at four
+cycles and has no stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Action
+   * - T0
+     - bank macro
+     - port 1 address latched (from the read-address register in the wrapper)
+   * - T1
+     - bank wrapper
+     - read data captured beside the ``dout1`` pins
+   * - T2
+     - cluster centre channel
+     - four-way bank select and broadcast register
+   * - T3
+     - each partition, at its pins
+     - row input register
+   * - T4
+     - each partition
+     - row store written
+
+During centre row k of an event the scheduler sends global rows k + 6 and
+k + 22 (those up to 31), and the next event's 18 preload rows (0 to 5 and 10
+to 21). That is 43 rows an event against 256 cycles, so one row broadcast a
+cycle leaves the bus mostly idle. A preload flag on the broadcast tells the
+partitions which store a row belongs to, because the next event can carry the
+same tag as the one being scored.
+
+Events and slots
+~~~~~~~~~~~~~~~~
+
+An event's last word travels through every bank's fill pipeline as a marker
+behind the stream's hits, and the event is complete only when the markers of
+all four streams have passed the write stage of all four banks. A bank's port
+1 therefore never reads a row that port 0 is still writing. Complete events
+are admitted in completion order when the ring buffer has 257 entries free
+beyond the reservations of admitted events (256 rings and one end word), so
+the partitions never stall.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``clk``
+     - 12.5 ns (80 MHz), 40 ns in scan shift
+     - core clock
+   * - ``reg_ring_clk``
+     - 50 ns (20 MHz)
+     - asynchronous to ``clk``, in phase with it at 40 ns in scan shift
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer at the top, which test mode bypasses. The partitions get the
+released resets and use them synchronously. The effect of each reset alone is
+given in :doc:`interface`. Every crossing between the two clocks is a
+request/acknowledge handshake through two-flop synchronizers, and the data held
+by the handshake is bounded by one ``clk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SDC name
+     - ``clk``
+     - Held by case analysis
+   * - functional
+     - ``func``
+     - 12.5 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - scan shift
+     - ``scan_shift``
+     - 40 ns
+     - ``test_mode`` = 1, ``scan_en`` = 1
+   * - scan capture
+     - ``scan_capture``
+     - 12.5 ns
+     - ``test_mode`` = 1, ``scan_en`` = 0
+   * - memory BIST
+     - ``mbist``
+     - 12.5 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0
+
+The partition has ``func``, ``scan_shift`` and ``scan_capture``. In
+``scan_capture`` ``reg_ring_clk`` keeps its 50 ns and stays asynchronous to
+``clk``. In ``scan_shift`` both clocks run at 40 ns in phase, and a chain
+changes domain only through a lockup latch.
+
+Timing is signed off for setup at ss 1.60 V 100 C with maximum RC and 5% OCV,
+and for hold at ss and at ff 1.95 V -40 C with minimum RC. Setup uncertainty is
+0.4 ns and hold uncertainty 50 ps.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Copies
+     - Port 0 (read-write)
+     - Port 1 (read)
+   * - bitmap banks 0 to 3
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 4
+     - fill, clear, BIST
+     - scoring reads, BIST
+   * - ring buffer banks 0 and 1
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 2
+     - result writes, BIST
+     - drain reads, BIST
+
+Bank b holds the rows with row modulo 4 equal to b, at address {tag, row / 4}.
+Every macro stands in a wrapper with its input registers, the BIST collar
+(input muxes, compare on the registered read data), the read-capture flops and
+the scan bypass. ``wmask0`` is tied high. Each address pin has its own inverter
+(``inv_12``) beside the pin, fed by a register that holds the complement,
+because the pins carry a 0.04 ns slew limit.
+
+The macros have a typical Liberty view only. We derate it by the kit's own
+ratios of slow and fast cells to typical ones: late x2.1 and early x0.9 at the
+slow corner, late x1.1 and early x0.6 at the fast corner, and 10% each way at
+typical. The 32 x 256 macro's 100 C view shows a 13-fold step that no cell of
+the kit shows. We treat it as a characterization fault and carry it as a
+risk. Every figure that rests on the macro views is an estimate.
+
+Read data leaves the macro after the falling edge. With the x2.1 derate it
+arrives at about 7.0 ns, against about 11.6 ns required at the capture flop
+beside the pins, which sits within 50 um behind only the scan-bypass mux. Every
+functional macro path must keep 0.5 ns of setup slack in ``func``.
+
+Budgets
+-------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+At 15,000 cells and about 12 um2 a cell with scan flops, the partition needs
+180,000 um2 of cells, so 360,000 um2 of core at 50% utilization. We make it
+about twice as tall as wide (about 420 x 860 um) so that two partitions and a
+40 um channel match the height of the bank column (four macros of 397.5 um and
+their channels, about 1.7 mm). The first synthesis sets the final outline.
+
+Die
+~~~
+
+The three columns give the width: the bank column (480 um and its channels),
+the cluster (two partitions of about 420 um and a 40 um channel), and the
+ring-buffer column (683 um, the 60 um strip east of it and the drain channel),
+with room for the capture strip and the east logic. That is about 2.45 mm by
+1.9 mm. The north-east keep-out is a square of one fifth of the core width,
+about 490 um, above the ring-buffer macros.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top's share
+     - Partition's share
+   * - row broadcast register to partition input register
+     - 6.0 ns (input delay)
+     - 6.1 ns less setup
+   * - partition output register to ``boundary_veto``
+     - 6.0 ns (output delay)
+     - 6.1 ns less clock-to-output
+   * - ring hop (``reg_ring_clk``)
+     - 20 ns
+     - 29.6 ns
+
+The top's share covers its clock-to-output and the wire from the cluster
+centre to the inner corner of each partition. Both sides are register to pin,
+so 0.4 ns of uncertainty leaves 6.1 ns inside the partition, which holds only a
+buffer and a wire to the input register.
+
+Power
+~~~~~
+
+The static IR-drop limit of 3% per rail is shared as 2.0% for the top and
+1.0% for a partition, because the drops add. Each macro is taken at 5 mW.
+
+Floorplan
+---------
+
+The die is laid out in three columns that follow the data from west to east.
+
+* West column. Hit pins and ``hit_ingest`` along the west edge. The four banks
+  are stacked as two mirrored pairs, from the south R0, MX, R0, MX. Each pair
+  faces its port 1 edges into a shared read channel where the read-capture
+  flops and BIST compare sit, and its port 0 edges into the fill channels.
+* Centre column. A capture and select strip, then the four partitions in a
+  2 x 2 grid with 40 um channels. They are placed SW R0, SE MY, NW MX and
+  NE R180, so the local north-east corner of the one abstract, where all its
+  signal pins sit, faces the cluster centre in every placement. The broadcast
+  register, the partition clock feed and the ring hops sit in the centre
+  channels.
+* East column. The two ring-buffer macros, R0 at the south and MX above it,
+  with their ``dout1`` edges facing a shared channel level with the ring-stream
+  pins. A 60 um strip east of them holds the read-address registers, drivers
+  and the output stage, and a 40 um strip under the lower macro carries its
+  port 0 data. ``boundary_veto``, the result writes, ``mbist_controller`` and
+  the top ring node fill the area between the macros and the keep-out.
+* Keep-out. Placement blockage and routing blockage on met1 to met3 over the
+  north-east square. Only met4 and met5 cross it.
+
+The partitions route on met1 to met4, with met1 rails and vertical met4 straps
+as their power pins. The top routes on met1 to met5, crosses the partitions
+on met5 only, adds met4 and horizontal met5 straps, and is fed at the met5
+strap ends on the west and east edges.
+
+Test
+----
+
+Sixteen scan chains of at most 1,500 flops: three in each partition
+(``scan_in[4q+2:4q]`` to partition q) and four in the top. Flops are swapped
+for scan flops after the floorplan and stitched by location after the first
+global placement. In test mode every read-capture flop loads the registered
+write data of its own macro, so no macro output reaches a capture flop, and the
+macros' chip selects are held off. Clock gates take ``scan_en`` on their test
+enable.
+
+March C- runs on every macro, reading both ports at each read step. The
+512-word macros set its length at about 5,200 cycles with all six in parallel,
+against 12,000 allowed. The controller reports done, fail and a failing-macro
+mask over the ring.
+
+Verification
+------------
+
+The reference model is untimed SystemVerilog written from :doc:`interface`,
+and the self-checking testbench uses it as its scoreboard. Its runs are a
+sustained workload, random traffic with back-pressure, each reset alone in
+mid-traffic with an access in the first cycle after it ends, register-ring
+loads, readback and errors, BIST with and without an injected fault, and a
+directed case for each design-review finding (:doc:`design_review`). The
+workload prints ``FIGURE cycles_per_event``, which must not exceed 256, and the
+BIST run prints ``FIGURE bist_cycles``, which must not exceed 12,000.
