@@ -309,7 +309,8 @@ Top registers (node 0)
    * - 0x02
      - ``BIST_INJECT``
      - read, write
-     - bits 5:0: BIST writes bit 0 of each word inverted into these macros
+     - bits 5:0: BIST writes bit 0 of each word inverted into these macros, in
+       every write element but the last, so they fail and still end at zero
    * - 0x03
      - ``BIST_CYCLES``
      - read
