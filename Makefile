@@ -1,0 +1,174 @@
+LEVEL ?= ring_scorer
+NUM_THREADS ?= 4
+
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+TECH_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SETUP_LIB ?= $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+SDC_DIR ?= /opt/signoff
+
+# DESIGN
+# The top reads design.json and each partition designs/LEVEL.json. Until these exist the
+# partition's files are taken from the package, the common modules and its own folder.
+DESIGN_JSON ?= $(firstword $(wildcard designs/$(LEVEL).json) design.json)
+design_value = $(shell tclsh scripts/design.tcl $(DESIGN_JSON) $(1))
+ifneq ($(wildcard $(DESIGN_JSON)),)
+TOP ?= $(call design_value,top)
+RTL_FILES ?= $(call design_value,files)
+CLOCK_PORTS ?= $(call design_value,clocks)
+else
+TOP ?= $(LEVEL)
+RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(wildcard rtl/common/*.sv) $(wildcard rtl/$(LEVEL)/*.sv)
+CLOCK_PORTS ?= clk reg_ring_clk
+endif
+SDC_FILE ?= constraints/$(LEVEL)/flow.sdc
+VIEW_SDC_FILE ?= constraints/$(LEVEL)/views.sdc
+SDC_INPUTS ?= $(wildcard $(dir $(SDC_FILE))*.sdc) $(SDC_FILE)
+
+# LEVEL SETTINGS
+# A level can add make variables in flow/LEVEL/level.mk: BLACKBOXES, MACRO_VIEWS (the files
+# of its macros, so that their changes redo synthesis) and SCAN_OUT_PORTS.
+SETTINGS := flow/$(LEVEL)/settings.tcl
+BLACKBOXES ?=
+MACRO_VIEWS ?=
+SCAN_OUT_PORTS ?= scan_out
+SCAN_ENABLE_PORT ?= $(shell echo 'source $(SETTINGS); puts $$scan_enable_port' | tclsh)
+-include flow/$(LEVEL)/level.mk
+
+# A level's own stage script, where it has one, stands in for the common one.
+level_script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/common/$(1).tcl)
+PDN_SCRIPT := $(call level_script,pdn)
+SCAN_SCRIPT := $(call level_script,scan_swap)
+PLACE_SCRIPT := $(call level_script,place)
+STITCH_SCRIPT := $(call level_script,scan_stitch)
+
+B := build/$(LEVEL)
+STAMP := scripts/stamp.sh
+COMMON := flow/common/stage.tcl $(SETTINGS) $(sort $(SDC_INPUTS))
+FLOORPLAN_STAGE := 4_scan
+LAST_STAGE := 5_2_place
+SETUP_CORNER := ss
+ABSTRACT_CORNERS := ss tt ff
+
+export LEVEL TOP RTL_FILES SDC_FILE SDC_DIR NUM_THREADS PLATFORM_DIR LIB_DIR TECH_LEF SC_LEF
+export FLOW_DIR := flow
+export RESULTS_DIR := $(B)
+
+comma := ,
+space := $(subst ,, )
+include tools/tools.mk
+.DEFAULT_GOAL := place
+
+.PHONY: synth floorplan pdn scan place report abstract picture equivalence check-flow check-floorplan \
+  test-check-floorplan ci-flow clean-level FORCE
+.DELETE_ON_ERROR:
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+pdn: $(B)/3_pdn.odb
+scan: $(B)/4_scan.odb
+place: $(B)/5_2_place.odb
+report: $(B)/summary.txt
+abstract: $(B)/abstract/$(LEVEL).lef $(foreach corner,$(ABSTRACT_CORNERS),$(B)/abstract/$(LEVEL)_$(corner).lib)
+picture: $(B)/$(LEVEL).png
+equivalence: $(B)/equivalence/passed
+
+# STAGES
+# Each stage has a stamp that holds the checksums of its inputs and is rewritten only when they
+# change, so a stage is redone when the content of its inputs changes, not their dates.
+$(B)/synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(sort $(SDC_INPUTS)) $(SETTINGS) $(SYNTH_SCRIPT) $(MACRO_VIEWS)
+
+$(B)/1_synth.v: $(B)/synth.stamp
+	@mkdir -p $(B)/logs
+	$(call run_synth,$(B)/logs/1_synth.log)
+	@$(call check_synth_log,$(B)/logs/1_synth.log)
+
+$(B)/floorplan.stamp: $(B)/1_synth.v FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/$(LEVEL)/floorplan.tcl $(wildcard flow/$(LEVEL)/pins.tcl)
+
+$(B)/2_floorplan.odb: $(B)/floorplan.stamp
+	$(call run_pnr,flow/$(LEVEL)/floorplan.tcl,$(B)/logs/2_floorplan.log)
+
+$(B)/pdn.stamp: $(B)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(PDN_SCRIPT)
+
+$(B)/3_pdn.odb: $(B)/pdn.stamp
+	$(call run_pnr,$(PDN_SCRIPT),$(B)/logs/3_pdn.log)
+
+$(B)/scan.stamp: $(B)/3_pdn.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(SCAN_SCRIPT)
+
+$(B)/4_scan.odb: $(B)/scan.stamp
+	$(call run_pnr,$(SCAN_SCRIPT),$(B)/logs/4_scan.log)
+
+$(B)/place.stamp: $(B)/4_scan.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(PLACE_SCRIPT) $(STITCH_SCRIPT)
+
+$(B)/5_2_place.odb: $(B)/place.stamp
+	$(call run_pnr,$(PLACE_SCRIPT),$(B)/logs/5_place.log)
+
+# REPORTS
+$(B)/report.stamp: $(B)/1_synth.v $(B)/$(LAST_STAGE).odb FORCE
+	@$(STAMP) $@ $(B)/1_synth.v $(B)/$(LAST_STAGE).odb $(COMMON) flow/common/report.tcl
+
+$(B)/summary.txt: $(B)/report.stamp
+	export REPORT_STAGE=1_synth; $(call run_pnr,flow/common/report.tcl,$(B)/logs/report_synth.log)
+	export REPORT_STAGE=$(LAST_STAGE); $(call run_pnr,flow/common/report.tcl,$(B)/logs/report_$(LAST_STAGE).log)
+	{ cat $(B)/reports/1_synth_summary.txt; echo; cat $(B)/reports/$(LAST_STAGE)_summary.txt; } > $@
+
+# ABSTRACT
+# Each corner's timing view is written in a session of its own, since a session with several
+# corners loaded gives every view the slow corner's clock-to-output. The views' constraints have
+# no driving cells, which would add the driver's delay to every arc.
+$(B)/abstract.stamp: $(B)/$(LAST_STAGE).odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/common/abstract.tcl
+
+$(B)/abstract/$(LEVEL).lef: $(B)/abstract/$(LEVEL)_$(SETUP_CORNER).lib
+
+$(B)/abstract/$(LEVEL)_%.lib: $(B)/abstract.stamp
+	@mkdir -p $(B)/abstract
+	export CORNER=$* ABSTRACT_STAGE=$(LAST_STAGE) SDC_FILE=$(VIEW_SDC_FILE); $(call run_pnr,flow/common/abstract.tcl,$(B)/logs/abstract_$*.log)
+
+# PICTURE
+$(B)/$(LEVEL).png: $(B)/$(LAST_STAGE).odb flow/common/picture.tcl
+	export PICTURE_DEF=$(B)/$(LAST_STAGE).def PICTURE_PNG=$@; $(call run_picture,flow/common/picture.tcl,$(B)/logs/picture.log)
+
+# EQUIVALENCE
+# The netlist of the last stage against the RTL, guided by the stages that synthesis kept.
+$(B)/equivalence.stamp: $(B)/$(LAST_STAGE).odb FORCE
+	@$(STAMP) $@ $(B)/$(LAST_STAGE).v $(B)/1_synth.v $(RTL_FILES) $(EQUIV_JOB) scripts/remove_ports.tcl
+
+$(B)/equivalence/passed: $(B)/equivalence.stamp
+	$(call run_equivalence,$(B)/equivalence,$(B)/$(LAST_STAGE).v,$(B)/synth_stages)
+	touch $@
+
+# CHECKS
+check-flow: $(B)/$(LAST_STAGE).odb
+	export CHECK_STAGE=$(LAST_STAGE); $(call run_pnr,flow/common/check_flow.tcl,$(B)/logs/check_flow.log)
+	@tail -1 $(B)/logs/check_flow.log
+
+check-floorplan: $(B)/$(LAST_STAGE).odb
+	export CHECK_DESIGN=$(B)/$(FLOORPLAN_STAGE).odb CHECK_STAGE=floorplan; \
+	  $(call run_pnr,scripts/check_floorplan.tcl,$(B)/logs/check_floorplan.log)
+	@tail -1 $(B)/logs/check_floorplan.log
+	export CHECK_DESIGN=$(B)/$(LAST_STAGE).odb CHECK_STAGE=placed; \
+	  $(call run_pnr,scripts/check_floorplan.tcl,$(B)/logs/check_placed.log)
+	@tail -1 $(B)/logs/check_placed.log
+
+# The check must fail on a partition with a pin on the west edge, and for that reason.
+test-check-floorplan:
+	@mkdir -p build/ring_scorer/logs
+	@if LEVEL=ring_scorer CHECK_DESIGN=tests/cases/ring_scorer_west_pin.def CHECK_STAGE=placed \
+	  $(PNR) scripts/check_floorplan.tcl > build/ring_scorer/logs/test_check_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a pin on the west edge"; exit 1; fi
+	@grep -q 'pin row_data\[0\]: on the west edge' build/ring_scorer/logs/test_check_floorplan.log \
+	  || { tail -20 build/ring_scorer/logs/test_check_floorplan.log; echo "check_floorplan failed for another reason"; exit 1; }
+	@echo "check_floorplan fails on tests/cases/ring_scorer_west_pin.def as it should"
+
+ci-flow: check-flow check-floorplan test-check-floorplan equivalence
+
+clean-level:
+	rm -rf $(B)/*.odb $(B)/*.def $(B)/*.v $(B)/*.stamp $(B)/reports $(B)/logs $(B)/abstract $(B)/equivalence $(B)/synth_stages
