@@ -39,7 +39,7 @@ SCAN_ENABLE_PORT ?= $(shell echo 'source $(SETTINGS); puts $$scan_enable_port' |
 
 # A level's own stage script, where it has one, stands in for the common one.
 level_script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/common/$(1).tcl)
-PDN_SCRIPT := $(call level_script,pdn)
+PDN_SCRIPT := flow/common/pdn.tcl
 SCAN_SCRIPT := $(call level_script,scan_swap)
 PLACE_SCRIPT := $(call level_script,place)
 STITCH_SCRIPT := $(call level_script,scan_stitch)
@@ -62,7 +62,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := place
 
 .PHONY: synth floorplan pdn scan place report abstract picture equivalence check-flow check-floorplan \
-  test-check-floorplan ci-flow clean-level FORCE
+  test-check-floorplan check-floorplan-top test-check-floorplan-top ci-flow clean-level FORCE
 .DELETE_ON_ERROR:
 
 synth: $(B)/1_synth.v
@@ -93,7 +93,7 @@ $(B)/2_floorplan.odb: $(B)/floorplan.stamp
 	$(call run_pnr,flow/$(LEVEL)/floorplan.tcl,$(B)/logs/2_floorplan.log)
 
 $(B)/pdn.stamp: $(B)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(PDN_SCRIPT)
+	@$(STAMP) $@ $< $(COMMON) $(PDN_SCRIPT) $(wildcard flow/$(LEVEL)/pdn.tcl)
 
 $(B)/3_pdn.odb: $(B)/pdn.stamp
 	$(call run_pnr,$(PDN_SCRIPT),$(B)/logs/3_pdn.log)
@@ -167,6 +167,22 @@ test-check-floorplan:
 	@grep -q 'pin row_data\[0\]: on the west edge' build/ring_scorer/logs/test_check_floorplan.log \
 	  || { tail -20 build/ring_scorer/logs/test_check_floorplan.log; echo "check_floorplan failed for another reason"; exit 1; }
 	@echo "check_floorplan fails on tests/cases/ring_scorer_west_pin.def as it should"
+
+# TOP FLOORPLAN
+check-floorplan-top: build/ring_finder/5_2_place.odb
+	export CHECK_DESIGN=build/ring_finder/5_2_place.odb; \
+	  $(call run_pnr,scripts/check_floorplan_top.tcl,build/ring_finder/logs/check_floorplan_top.log)
+	@tail -1 build/ring_finder/logs/check_floorplan_top.log
+
+# The top's check must fail on a floorplan with one bank in the wrong orientation.
+test-check-floorplan-top: $(SRAM_VIEWS)
+	@mkdir -p build/ring_finder/logs
+	@if LEVEL=ring_finder CHECK_DESIGN=tests/cases/ring_finder_bank_rotated.def \
+	  $(PNR) scripts/check_floorplan_top.tcl > build/ring_finder/logs/test_check_floorplan_top.log 2>&1; then \
+	  echo "check_floorplan_top passed a rotated bank"; exit 1; fi
+	@grep -q 'FAIL macro u_bank1.u_macro: orientation R0, planned MX' build/ring_finder/logs/test_check_floorplan_top.log \
+	  || { tail -20 build/ring_finder/logs/test_check_floorplan_top.log; echo "check_floorplan_top failed for another reason"; exit 1; }
+	@echo "check_floorplan_top fails on tests/cases/ring_finder_bank_rotated.def as it should"
 
 ci-flow: check-flow check-floorplan test-check-floorplan equivalence
 

@@ -190,6 +190,7 @@ if {$stage eq "placed" && [info exists target_scan_cells]} {
   set flops [all_registers -edge_triggered -cells]
   foreach flop $flops {
     set cell [get_property $flop ref_name]
+    if {[[[ord::get_db_block] findInst [get_full_name $flop]] isBlock]} continue
     if {![regexp $target_scan_cells $cell]} {
       fail "flop [get_full_name $flop]: $cell is no scan flop"
     }

@@ -36,6 +36,12 @@ if {[info exists pdn_macro_connects] && [llength $pdn_macro_connects]} {
 }
 
 pdngen
+
+# LEVEL ADDITIONS
+if {[file exists $::env(FLOW_DIR)/$level/pdn.tcl]} {
+  source $::env(FLOW_DIR)/$level/pdn.tcl
+}
+
 check_power_grid -net $power_net -floorplanning
 check_power_grid -net $ground_net -floorplanning
 save_stage 3_pdn
