@@ -1,0 +1,22 @@
+// Reset synchronizer, asserted at once and released after two clock edges.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic [1:0] release_stage;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      release_stage <= '0;
+    end else begin
+      release_stage <= {release_stage[0], 1'b1};
+    end
+  end
+
+  // Scan controls every reset flop straight from the pin.
+  assign rst_n_out = test_mode ? rst_n_in : release_stage[1];
+
+endmodule
