@@ -8,7 +8,7 @@ ring on its own clock loads the scoring masks and thresholds and runs memory
 BIST. This document gives what is seen at the ports and registers of the top
 (``ring_finder``) and of the scoring partition (``ring_scorer``), fully enough
 to write a testbench from. Sizes are those of the package ``ring_finder_pkg``
-with ``RADII`` = 8.
+with ``RADII`` = 10.
 
 Clocks and resets
 -----------------
@@ -108,6 +108,12 @@ is being started. Each stream has a one-word input register at its pins, so
 ``ready`` can be high while a word already taken waits in that register. The
 order in which hits of different streams reach the bitmap is free. A last word
 behind a hit on the same stream always counts after that hit.
+
+Each bank fills one hit every two cycles when consecutive hits fall on
+different rows, since every hit is a read-modify-write on the bank's one
+read-write port, and one hit a cycle when they fall on the same row. An event
+of up to about 400 hits spread over the banks therefore fills within the 256
+cycles of scoring one event.
 
 Complete events are scored in the order in which they completed. An event is
 admitted to scoring only when the ring buffer can take all its rings
@@ -283,6 +289,20 @@ already raised when it leaves reset is acknowledged as refused and not
 executed. The host reads ``RESULT`` of a node after each request whose outcome
 or data it needs.
 
+Around the resets the nodes answer as follows.
+
+* After ``reg_ring_rst_n`` is released, every node refuses frames (done 0,
+  error 1) in its first two ``reg_ring_clk`` cycles, the time it takes to see an
+  acknowledge left over from before the reset. The first frame sent after the
+  release is therefore refused at nodes 0 and 1.
+* A core reset reaches the nodes through a two-flop synchronizer. A frame that
+  arrives up to three ring cycles after ``rst_n`` falls can still be posted,
+  and its ``RESULT`` then reads refused. Frames are refused for about two ring
+  cycles after the core's reset is released.
+* A request that the core executed just before a core reset, whose acknowledge
+  the ring had not yet seen, reads refused, although the reset clears what it
+  wrote anyway.
+
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -326,7 +346,8 @@ Top registers (node 0)
 
 Macro numbers in ``bist_fail_mask`` and ``BIST_INJECT``: 0 to 3 are bitmap banks
 0 to 3, 4 and 5 are ring-buffer banks 0 and 1. A write or read of any other
-address is refused. All fields reset to 0.
+address is refused, and so is a write to ``RESULT`` (it is posted and the core
+refuses it). All fields reset to 0.
 
 A write to ``CONTROL`` with ``bist_start`` clear sets ``enable`` and ``hold``.
 A write with ``bist_start`` set first stops the hit streams and admission for
@@ -369,8 +390,9 @@ Partition registers (nodes 1 to 4)
      - see above
 
 A write to ``MASK`` or ``THRESHOLD`` is accepted only while ``CONTROL.hold`` is
-set and the partition is idle, and is refused otherwise. Reads are always
-accepted. Masks and thresholds reset to 0, so nothing qualifies after a core
+set and the partition is idle, and is refused otherwise. Reads of ``MASK``,
+``THRESHOLD`` and ``STATUS`` are always accepted, and any other access is
+refused. Masks and thresholds reset to 0, so nothing qualifies after a core
 reset until they are loaded. Every partition node must be loaded with the same
 masks and thresholds for the scoring above to hold across quadrants.
 

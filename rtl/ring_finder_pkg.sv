@@ -2,7 +2,7 @@
 package ring_finder_pkg;
 
   // SIZING
-  localparam int RADII = 8;              // radii scored in each partition, 6 to 10
+  localparam int RADII = 10;             // radii scored in each partition, 6 to 10
   localparam int RADIUS_BITS = 4;
 
   // BITMAP AND EVENTS

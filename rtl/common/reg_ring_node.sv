@@ -37,11 +37,14 @@ module reg_ring_node (
   assign result_read = addressed & ~frame_write & (frame_address == RESULT_ADDRESS);
   assign request_frame = addressed & ~result_read;
 
+  // HANDSHAKE LEVELS
+  logic        request_level;
+  logic        acknowledge;
+
   // RING SIDE OF THE HANDSHAKE
   // The synchronizers have no reset, so they follow their source through either reset.
   // After a ring reset the node refuses frames for two cycles, the time the core needs to
   // raise the acknowledge of a request that the reset withdrew.
-  logic        request_level;
   logic [24:0] request_payload;       // write, address, data; held while request_level is high
   logic        acknowledge_seen;
   logic        core_running;
@@ -144,7 +147,6 @@ module reg_ring_node (
   logic settled;
   logic stale_request;
   logic pending;
-  logic acknowledge;
 
   sync_2ff u_request_sync (
     .clk   (clk),

@@ -2,23 +2,23 @@
 module peak_veto
   import ring_finder_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                     clk,
+  input  logic                     rst_n,
 
   // BEST SCORES
-  input  logic                   in_valid,
-  input  logic                   in_first,
-  input  logic [SCORE_BITS-1:0]  in_score,
-  input  logic [RADIUS_BITS-1:0] in_radius,
-  input  logic [TAG_BITS-1:0]    event_tag,
+  input  logic                     in_valid,
+  input  logic                     in_first,
+  input  logic [SCORE_BITS-1:0]    in_score,
+  input  logic [$clog2(RADII)-1:0] in_radius,
+  input  logic [TAG_BITS-1:0]      event_tag,
 
   // CENTRE RESULTS
-  output logic                   center_valid,
-  output logic [TAG_BITS-1:0]    center_event,
-  output logic [7:0]             center_index,
-  output logic [SCORE_BITS-1:0]  center_score,
-  output logic [RADIUS_BITS-1:0] center_radius,
-  output logic                   center_peak
+  output logic                     center_valid,
+  output logic [TAG_BITS-1:0]      center_event,
+  output logic [7:0]               center_index,
+  output logic [SCORE_BITS-1:0]    center_score,
+  output logic [RADIUS_BITS-1:0]   center_radius,
+  output logic                     center_peak
 );
 
   // LINE BUFFERS
@@ -26,9 +26,10 @@ module peak_veto
   // leaves without a following event. With centre i at tap 16, the input is centre i + 17.
   localparam int CENTRE_TAP = QUAD;
   localparam int LINE = 2*QUAD + 2;
+  localparam int INDEX_BITS = $clog2(RADII);
 
   logic [LINE-1:0][SCORE_BITS-1:0]        score_line;
-  logic [CENTRE_TAP:0][RADIUS_BITS-1:0]   radius_line;
+  logic [CENTRE_TAP:0][INDEX_BITS-1:0]    radius_line;
   logic [CENTRE_TAP:0]                    valid_line;
   logic [CENTRE_TAP:0]                    first_line;
 
@@ -86,6 +87,10 @@ module peak_veto
   assign peak = valid_line[CENTRE_TAP] & (centre != '0) & beats_earlier & beats_later;
 
   // OUTPUT REGISTERS
+  logic [INDEX_BITS-1:0] radius_q;
+
+  assign center_radius = RADIUS_BITS'(radius_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       center_valid <= 1'b0;
@@ -100,7 +105,7 @@ module peak_veto
     if (valid_line[CENTRE_TAP]) begin
       center_index <= tap_index;
       center_score <= centre;
-      center_radius <= radius_line[CENTRE_TAP];
+      radius_q <= radius_line[CENTRE_TAP];
     end
     if (first_line[CENTRE_TAP]) begin
       center_event <= event_tag;

@@ -40,9 +40,10 @@ module ring_scorer
   output logic [2:0]             scan_out
 );
 
-  // Latency. With row_start at the port in cycle P, centre i of the event leaves in cycle
-  // P + 25 + i: input register P + 1, window P + 2 + i, popcount to P + 5 + i, best radius
-  // to P + 7 + i, then 17 cycles for the centre row below and the output register.
+  // With row_start at the port in cycle P, the word of centre i leaves in cycle P + 25 + i
+  // (latency L = 25). The start is registered in P + 1, the window holds centre i in
+  // P + 2 + i, the score is ready in P + 5 + i and the best radius in P + 7 + i. The veto
+  // then waits 17 cycles for the centre row below, and the output is registered.
 
   assign scan_out = '0;
 
@@ -150,8 +151,8 @@ module ring_scorer
     );
   end
 
-  logic [SCORE_BITS-1:0]  best_score;
-  logic [RADIUS_BITS-1:0] best_index;
+  logic [SCORE_BITS-1:0]    best_score;
+  logic [$clog2(RADII)-1:0] best_index;
 
   best_radius u_best_radius (
     .clk        (clk),
