@@ -15,6 +15,10 @@ run_pnr = mkdir -p $(dir $(2)) && $(PNR) $(1) > $(2) 2>&1 || { tail -40 $(2); ex
 PICTURE_TOOL := openroad
 run_picture = mkdir -p $(dir $(2)) && QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -threads $(NUM_THREADS) -no_splash -no_init -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
+# GDS MERGE
+GDS_TOOL := klayout
+run_gds = mkdir -p $(dir $(2)) && $(GDS_TOOL) -zz -r $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
 # SIMULATION
 SIM_TOOL := poppy
 run_sim = $(SIM_TOOL) sim $(1)
