@@ -43,6 +43,9 @@ PDN_SCRIPT := flow/common/pdn.tcl
 SCAN_SCRIPT := $(call level_script,scan_swap)
 PLACE_SCRIPT := $(call level_script,place)
 STITCH_SCRIPT := $(call level_script,scan_stitch)
+CTS_SCRIPT := $(call level_script,cts)
+ROUTE_SCRIPT := $(call level_script,route)
+FINAL_SCRIPT := $(call level_script,final)
 
 B := build/$(LEVEL)
 STAMP := scripts/stamp.sh
@@ -51,6 +54,15 @@ FLOORPLAN_STAGE := 4_scan
 LAST_STAGE := 5_2_place
 SETUP_CORNER := ss
 ABSTRACT_CORNERS := ss tt ff
+# The views come from the routed layout. ABSTRACT_STAGE=5_2_place gives early views from placement,
+# without the antenna areas of the pins.
+ABSTRACT_STAGE ?= final
+
+# GDS
+# A level's make settings can add its macros' layouts to MACRO_GDS.
+MACRO_GDS ?=
+GDS_LEF_FILES = $(TECH_LEF) $(SC_LEF) $(filter %.lef,$(MACRO_VIEWS))
+GDS_CELL_FILES = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACRO_GDS)
 
 export LEVEL TOP RTL_FILES SDC_FILE SDC_DIR NUM_THREADS PLATFORM_DIR LIB_DIR TECH_LEF SC_LEF
 export FLOW_DIR := flow
@@ -61,8 +73,8 @@ space := $(subst ,, )
 include tools/tools.mk
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan pdn scan place report abstract picture equivalence check-flow check-floorplan \
-  test-check-floorplan check-floorplan-top test-check-floorplan-top ci-flow clean-level FORCE
+.PHONY: synth floorplan pdn scan place cts route final gds report abstract picture equivalence \
+  check-flow check-floorplan test-check-floorplan check-floorplan-top test-check-floorplan-top ci-flow clean-level FORCE
 .DELETE_ON_ERROR:
 
 synth: $(B)/1_synth.v
@@ -70,6 +82,10 @@ floorplan: $(B)/2_floorplan.odb
 pdn: $(B)/3_pdn.odb
 scan: $(B)/4_scan.odb
 place: $(B)/5_2_place.odb
+cts: $(B)/6_cts.odb
+route: $(B)/7_route.odb
+final: $(B)/final.odb
+gds: $(B)/final.gds
 report: $(B)/summary.txt
 abstract: $(B)/abstract/$(LEVEL).lef $(foreach corner,$(ABSTRACT_CORNERS),$(B)/abstract/$(LEVEL)_$(corner).lib)
 picture: $(B)/$(LEVEL).png
@@ -110,6 +126,32 @@ $(B)/place.stamp: $(B)/4_scan.odb FORCE
 $(B)/5_2_place.odb: $(B)/place.stamp
 	$(call run_pnr,$(PLACE_SCRIPT),$(B)/logs/5_place.log)
 
+$(B)/cts.stamp: $(B)/5_2_place.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(CTS_SCRIPT)
+
+$(B)/6_cts.odb: $(B)/cts.stamp
+	$(call run_pnr,$(CTS_SCRIPT),$(B)/logs/6_cts.log)
+
+$(B)/route.stamp: $(B)/6_cts.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(ROUTE_SCRIPT)
+
+$(B)/7_route.odb: $(B)/route.stamp
+	$(call run_pnr,$(ROUTE_SCRIPT),$(B)/logs/7_route.log)
+
+$(B)/final.stamp: $(B)/7_route.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(FINAL_SCRIPT)
+
+$(B)/final.odb: $(B)/final.stamp
+	$(call run_pnr,$(FINAL_SCRIPT),$(B)/logs/final.log)
+
+$(B)/gds.stamp: $(B)/final.odb FORCE
+	@$(STAMP) $@ $(B)/final.def flow/common/gds.py $(GDS_CELL_FILES)
+
+$(B)/final.gds: $(B)/gds.stamp
+	export GDS_INPUT_DEF=$(B)/final.def GDS_OUTPUT=$@ GDS_LEF_FILES="$(GDS_LEF_FILES)" \
+	  GDS_CELL_FILES="$(GDS_CELL_FILES)" GDS_TECHNOLOGY=$(PLATFORM_DIR)/sky130hd.lyt; \
+	  $(call run_gds,flow/common/gds.py,$(B)/logs/gds.log)
+
 # REPORTS
 $(B)/report.stamp: $(B)/1_synth.v $(B)/$(LAST_STAGE).odb FORCE
 	@$(STAMP) $@ $(B)/1_synth.v $(B)/$(LAST_STAGE).odb $(COMMON) flow/common/report.tcl
@@ -123,14 +165,14 @@ $(B)/summary.txt: $(B)/report.stamp
 # Each corner's timing view is written in a session of its own, since a session with several
 # corners loaded gives every view the slow corner's clock-to-output. The views' constraints have
 # no driving cells, which would add the driver's delay to every arc.
-$(B)/abstract.stamp: $(B)/$(LAST_STAGE).odb FORCE
+$(B)/abstract.stamp: $(B)/$(ABSTRACT_STAGE).odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/common/abstract.tcl
 
 $(B)/abstract/$(LEVEL).lef: $(B)/abstract/$(LEVEL)_$(SETUP_CORNER).lib
 
 $(B)/abstract/$(LEVEL)_%.lib: $(B)/abstract.stamp
 	@mkdir -p $(B)/abstract
-	export CORNER=$* ABSTRACT_STAGE=$(LAST_STAGE) SDC_FILE=$(VIEW_SDC_FILE); $(call run_pnr,flow/common/abstract.tcl,$(B)/logs/abstract_$*.log)
+	export CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) SDC_FILE=$(VIEW_SDC_FILE); $(call run_pnr,flow/common/abstract.tcl,$(B)/logs/abstract_$*.log)
 
 # PICTURE
 $(B)/$(LEVEL).png: $(B)/$(LAST_STAGE).odb flow/common/picture.tcl
@@ -187,4 +229,4 @@ test-check-floorplan-top: $(SRAM_VIEWS)
 ci-flow: check-flow check-floorplan test-check-floorplan equivalence
 
 clean-level:
-	rm -rf $(B)/*.odb $(B)/*.def $(B)/*.v $(B)/*.stamp $(B)/reports $(B)/logs $(B)/abstract $(B)/equivalence $(B)/synth_stages
+	rm -rf $(B)/*.odb $(B)/*.def $(B)/*.v $(B)/*.gds $(B)/*.spef $(B)/*.stamp $(B)/reports $(B)/logs $(B)/abstract $(B)/equivalence $(B)/synth_stages

@@ -4,8 +4,16 @@ set stage $::env(ABSTRACT_STAGE)
 set folder $results/abstract
 file mkdir $folder
 
+# A stage behind the clock tree is timed with propagated clocks and, once routed, its extracted parasitics.
+set spef $results/${stage}_$corner.spef
+set ::clock_tree_built [file exists $spef]
 open_stage $results/$stage.odb [list $corner]
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner -cell_name $level $folder/${level}_$corner.lib
 if {$corner eq $setup_corner} {
   write_abstract_lef -bloat_occupied_layers $folder/$level.lef
