@@ -230,3 +230,4 @@ ci-flow: check-flow check-floorplan test-check-floorplan equivalence
 
 clean-level:
 	rm -rf $(B)/*.odb $(B)/*.def $(B)/*.v $(B)/*.gds $(B)/*.spef $(B)/*.stamp $(B)/reports $(B)/logs $(B)/abstract $(B)/equivalence $(B)/synth_stages
+include scripts/checks.mk

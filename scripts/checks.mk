@@ -1,0 +1,200 @@
+# PROJECT CHECKS
+# The checks read the netlists of stage CHECK_STAGE and build nothing, so a missing input fails them.
+include tools/checks.mk
+
+CHECK_STAGE ?= 5_2_place
+CHECK_DIR ?= build/checks
+CHECKS := reset-x scan-shift sram-slack flat-timing bist-netlist floorplans ir-split
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: checks test-checks $(addprefix check-,$(CHECKS)) $(addprefix test-check-,$(CHECKS))
+
+checks:
+	@failed=0; \
+	for check in $(CHECKS); do $(CHECK_MAKE) check-$$check || failed=$$((failed + 1)); done; \
+	if [ $$failed -ne 0 ]; then echo "checks: $$failed of $(words $(CHECKS)) checks failed"; exit 1; fi
+
+# INPUTS
+PARTITION_NETLIST = build/ring_scorer/$(CHECK_STAGE).v
+TOP_NETLIST = build/ring_finder/$(CHECK_STAGE).v
+CHECK_NETLISTS = $(PARTITION_NETLIST) $(TOP_NETLIST)
+TOP_RTL := $(shell tclsh scripts/design.tcl design.json files)
+PARTITION_LIBERTY ?= build/ring_scorer/abstract
+SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),build/ring_finder/macros/$(master).lef)
+SRAM_LIBERTY = $(foreach master,$(SRAM_MASTERS),build/ring_finder/macros/$(master)_TT_1p8V_25C.lib)
+
+# SIMULATION MODELS
+# Flops switch 1 ns after their clock edge. With no delay at all, a flop behind a clock gate or a
+# clock buffer, or an SRAM model's input register, could take the value of the same edge.
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_DEFINES := FUNCTIONAL UNIT_DELAY=\#1
+SRAM_MODELS ?= $(wildcard tb/models/*.v)
+SIM_LIBRARIES = $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODELS)
+
+# CORNERS
+corner_name.ss := ss_100C_1v60
+corner_role.ss := slow
+corner_name.ff := ff_n40C_1v95
+corner_role.ff := fast
+
+# RESET
+# Control outputs after both resets, on the RTL and on the netlist.
+RESET_X_RTL ?= $(TOP_RTL)
+RESET_X_DIR = $(CHECK_DIR)/reset_x
+
+check-reset-x:
+	@rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
+	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(RESET_X_RTL) tb/checks/reset_x_tb.sv,$(RESET_X_DIR)/rtl.f)
+	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(CHECK_NETLISTS) tb/checks/reset_x_tb.sv,$(RESET_X_DIR)/netlist.f)
+	@$(call check_sim,$(RESET_X_DIR)/rtl.f,reset_x_tb,$(RESET_X_DIR)/rtl.log)
+	@$(call check_sim,$(RESET_X_DIR)/netlist.f,reset_x_tb,$(RESET_X_DIR)/netlist.log)
+	@tclsh scripts/check_result.tcl reset-x rtl=$(RESET_X_DIR)/rtl.log $(CHECK_STAGE)=$(RESET_X_DIR)/netlist.log
+
+# SCAN SHIFT
+# The chains are traced through the netlists first, and the bench's measured lengths must match.
+SCAN_NETLISTS ?= $(CHECK_NETLISTS)
+SCAN_DIR = $(CHECK_DIR)/scan_shift
+
+check-scan-shift:
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR) && touch $(SCAN_DIR)/chains.f
+	@export CHECK_NETLISTS="$(SCAN_NETLISTS)" CHECK_MACRO_LEFS="$(SRAM_LEFS)" CHECK_CHAINS=$(SCAN_DIR)/chains.f; \
+	  $(call check_pnr,scripts/scan_chains.tcl,$(SCAN_DIR)/chains.log)
+	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(SCAN_NETLISTS) tb/checks/scan_shift_tb.sv,$(SCAN_DIR)/shift.f)
+	@$(call check_sim,$(SCAN_DIR)/shift.f -f $(SCAN_DIR)/chains.f,scan_shift_tb,$(SCAN_DIR)/shift.log)
+	@tclsh scripts/check_result.tcl scan-shift connections=$(SCAN_DIR)/chains.log shift=$(SCAN_DIR)/shift.log
+
+# SRAM SLACK
+# Functional setup slack at every SRAM pin of the top, at the slow corner. Parasitics are the
+# stage's SPEF where it has one, else placement estimates.
+SRAM_SLACK_DESIGN ?= build/ring_finder/$(CHECK_STAGE).odb
+SRAM_SLACK_SDC ?= constraints/ring_finder/func.sdc
+SRAM_SLACK_SPEF ?= $(wildcard build/ring_finder/$(CHECK_STAGE).spef)
+SRAM_SLACK_DIR = $(CHECK_DIR)/sram_slack
+
+check-sram-slack:
+	@rm -rf $(SRAM_SLACK_DIR) && mkdir -p $(SRAM_SLACK_DIR)
+	@export CHECK_DESIGN=$(SRAM_SLACK_DESIGN) CHECK_SDC=$(SRAM_SLACK_SDC) CHECK_SPEF="$(SRAM_SLACK_SPEF)" \
+	  CHECK_LIBERTY="$(LIB_DIR)/sky130_fd_sc_hd__$(corner_name.ss).lib $(SRAM_LIBERTY) $(PARTITION_LIBERTY)/ring_scorer_ss.lib" \
+	  SIGNOFF_MODE=func SIGNOFF_CORNER=$(corner_name.ss) SIGNOFF_ROLE=$(corner_role.ss); \
+	  $(call check_pnr,scripts/sram_slack.tcl,$(SRAM_SLACK_DIR)/sram_slack.log)
+	@tclsh scripts/check_result.tcl sram-slack $(SRAM_SLACK_DIR)/sram_slack.log
+
+# FLAT TIMING
+# Both levels' netlists linked as one design, in every mode at both corners.
+FLAT_NETLISTS ?= $(CHECK_NETLISTS)
+FLAT_MODES := func scan_shift scan_capture mbist
+FLAT_CORNERS := ss ff
+FLAT_SPEF_TOP ?= $(wildcard build/ring_finder/$(CHECK_STAGE).spef)
+FLAT_SPEF_PARTITION ?= $(wildcard build/ring_scorer/$(CHECK_STAGE).spef)
+FLAT_DIR = $(CHECK_DIR)/flat_timing
+flat_runs = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+check-flat-timing:
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@export CHECK_NETLISTS="$(FLAT_NETLISTS)" CHECK_MACRO_LEFS="$(SRAM_LEFS)" \
+	  CHECK_SPEF_TOP="$(FLAT_SPEF_TOP)" CHECK_SPEF_PARTITION="$(FLAT_SPEF_PARTITION)"; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  SIGNOFF_MODE=$(mode) SIGNOFF_CORNER=$(corner_name.$(corner)) SIGNOFF_ROLE=$(corner_role.$(corner)) \
+	  CHECK_CORNER=$(corner) CHECK_SDC=constraints/ring_finder/$(mode).sdc \
+	  CHECK_LIBERTY="$(LIB_DIR)/sky130_fd_sc_hd__$(corner_name.$(corner)).lib $(SRAM_LIBERTY)" \
+	  $(call check_pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/$(mode)_$(corner).log);))
+	@tclsh scripts/check_result.tcl flat-timing $(foreach run,$(flat_runs),$(FLAT_DIR)/$(run).log)
+
+# BIST
+# March C- over the register ring on the top's netlist, clean and with one macro's fault injected.
+BIST_DIR = $(CHECK_DIR)/bist_netlist
+
+check-bist-netlist:
+	@rm -rf $(BIST_DIR) && mkdir -p $(BIST_DIR)
+	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(CHECK_NETLISTS) tb/checks/bist_tb.sv,$(BIST_DIR)/bist.f)
+	@$(call check_sim,$(BIST_DIR)/bist.f +inject_macro=2,bist_tb,$(BIST_DIR)/bist.log)
+	@tclsh scripts/check_result.tcl bist-netlist $(BIST_DIR)/bist.log
+
+# FLOORPLANS
+# Chains, utilization, keep-out, pin sides and channels, by the flow's own floorplan checks.
+FLOORPLAN_DIR = $(CHECK_DIR)/floorplans
+floorplan_results = sed -n -e 's/^check_floorplan[_a-z]*: \(.* passes .*\)$$/RESULT PASS \1/p' \
+  -e 's/^FAIL \(.*\)$$/RESULT FAIL \1/p' -e 's/^check_floorplan[_a-z]*: \(.* failures .*\)$$/RESULT FAIL \1/p' $(1)
+
+check-floorplans:
+	@rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
+	@$(CHECK_MAKE) LEVEL=ring_scorer check-floorplan > $(FLOORPLAN_DIR)/ring_scorer.out 2>&1; \
+	  status=$$?; $(call floorplan_results,$(FLOORPLAN_DIR)/ring_scorer.out) > $(FLOORPLAN_DIR)/ring_scorer.log; \
+	  cat $(FLOORPLAN_DIR)/ring_scorer.out >> $(FLOORPLAN_DIR)/ring_scorer.log; echo "exit $$status" >> $(FLOORPLAN_DIR)/ring_scorer.log
+	@$(CHECK_MAKE) LEVEL=ring_finder check-floorplan-top > $(FLOORPLAN_DIR)/ring_finder.out 2>&1; \
+	  status=$$?; $(call floorplan_results,$(FLOORPLAN_DIR)/ring_finder.out) > $(FLOORPLAN_DIR)/ring_finder.log; \
+	  cat $(FLOORPLAN_DIR)/ring_finder.out >> $(FLOORPLAN_DIR)/ring_finder.log; echo "exit $$status" >> $(FLOORPLAN_DIR)/ring_finder.log
+	@status=0; \
+	tclsh scripts/check_result.tcl floorplan $(FLOORPLAN_DIR)/ring_scorer.log || status=1; \
+	tclsh scripts/check_result.tcl floorplan-top $(FLOORPLAN_DIR)/ring_finder.log || status=1; \
+	exit $$status
+
+# IR DROP
+# Each level's static drop from its sign-off report, against its share of the 3% per rail.
+IR_REPORTS ?= ring_finder 2.0 build/signoff/ring_finder/report.json ring_scorer 1.0 build/signoff/ring_scorer/report.json
+IR_DIR = $(CHECK_DIR)/ir_split
+
+check-ir-split:
+	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
+	@tclsh scripts/ir_split.tcl $(IR_REPORTS) > $(IR_DIR)/ir_split.log 2>&1; echo "exit $$?" >> $(IR_DIR)/ir_split.log
+	@tclsh scripts/check_result.tcl ir-split $(IR_DIR)/ir_split.log
+
+# BAD INPUTS
+# Each check runs once more on its bad input and must fail with the reason given. The bad netlists
+# and copies are made under CASE_DIR from the stage's netlists.
+CASE_DIR = $(CHECK_DIR)/cases
+
+# $(1) check, $(2) make variables that give the bad input, $(3) text of the expected failure,
+# $(4) the bad input in words
+define expect_failure
+	@if $(CHECK_MAKE) check-$(1) CHECK_DIR=$(CASE_DIR)/$(1) $(2) > $(CASE_DIR)/$(1).log 2>&1; then \
+	  echo "CHECK test-$(1) FAIL passed $(4)"; exit 1; fi
+	@grep -q '^CHECK $(1) FAIL .*$(3)' $(CASE_DIR)/$(1).log || { cat $(CASE_DIR)/$(1).log; \
+	  echo "CHECK test-$(1) FAIL failed on $(4), but not with '$(3)'"; exit 1; }
+	@echo "CHECK test-$(1) PASS fails on $(4): $$(grep '^CHECK $(1) FAIL' $(CASE_DIR)/$(1).log | cut -d' ' -f4-)"
+endef
+
+test-checks:
+	@failed=0; \
+	for check in $(CHECKS); do $(CHECK_MAKE) test-check-$$check || failed=$$((failed + 1)); done; \
+	if [ $$failed -ne 0 ]; then echo "test-checks: $$failed of $(words $(CHECKS)) bad inputs not caught"; exit 1; fi
+
+test-check-reset-x:
+	@rm -rf $(CASE_DIR)/reset-x* && mkdir -p $(CASE_DIR)/reset-x/rtl
+	@cp --parents $(TOP_RTL) $(CASE_DIR)/reset-x/rtl
+	@patch -s -d $(CASE_DIR)/reset-x/rtl -p1 < tests/cases/reset_x_ring_valid.patch
+	$(call expect_failure,reset-x,RESET_X_RTL="$(addprefix $(CASE_DIR)/reset-x/rtl/,$(TOP_RTL))",unknown after reset: ring_valid,tests/cases/reset_x_ring_valid.patch)
+
+test-check-scan-shift:
+	@rm -rf $(CASE_DIR)/scan-shift* && mkdir -p $(CASE_DIR)/scan-shift
+	@tclsh scripts/netlist_fault.tcl cut-scan $(TOP_NETLIST) $(CASE_DIR)/scan-shift/ring_finder.v 500 > /dev/null
+	$(call expect_failure,scan-shift,SCAN_NETLISTS="$(PARTITION_NETLIST) $(CASE_DIR)/scan-shift/ring_finder.v",stops after,a top netlist with one chain cut (scripts/netlist_fault.tcl cut-scan))
+
+test-check-sram-slack:
+	@rm -rf $(CASE_DIR)/sram-slack* && mkdir -p $(CASE_DIR)
+	$(call expect_failure,sram-slack,SRAM_SLACK_SDC=tests/cases/sram_slack_fast_clock.sdc,pin classes under 0.5 ns,tests/cases/sram_slack_fast_clock.sdc)
+
+test-check-flat-timing:
+	@rm -rf $(CASE_DIR)/flat-timing* && mkdir -p $(CASE_DIR)/flat-timing
+	@tclsh scripts/netlist_fault.tcl open-pin $(TOP_NETLIST) $(CASE_DIR)/flat-timing/ring_finder.v u_scorer1 row_valid > /dev/null
+	$(call expect_failure,flat-timing,FLAT_NETLISTS="$(PARTITION_NETLIST) $(CASE_DIR)/flat-timing/ring_finder.v",without a driver,a top netlist with u_scorer1/row_valid open (scripts/netlist_fault.tcl open-pin))
+
+test-check-bist-netlist:
+	@rm -rf $(CASE_DIR)/bist-netlist* && mkdir -p $(CASE_DIR)/bist-netlist/models
+	@cp --parents $(SRAM_MODELS) $(CASE_DIR)/bist-netlist/models
+	@patch -s -d $(CASE_DIR)/bist-netlist/models -p1 < tests/cases/bist_stuck_bit.patch
+	$(call expect_failure,bist-netlist,SRAM_MODELS="$(addprefix $(CASE_DIR)/bist-netlist/models/,$(SRAM_MODELS))",clean run reports failing macros,tests/cases/bist_stuck_bit.patch)
+
+test-check-floorplans:
+	@mkdir -p $(CASE_DIR)
+	@$(CHECK_MAKE) LEVEL=ring_scorer test-check-floorplan > $(CASE_DIR)/floorplan.log 2>&1 \
+	  && echo "CHECK test-floorplan PASS $$(tail -1 $(CASE_DIR)/floorplan.log)" \
+	  || { echo "CHECK test-floorplan FAIL $$(tail -1 $(CASE_DIR)/floorplan.log)"; exit 1; }
+	@$(CHECK_MAKE) LEVEL=ring_finder test-check-floorplan-top > $(CASE_DIR)/floorplan-top.log 2>&1 \
+	  && echo "CHECK test-floorplan-top PASS $$(tail -1 $(CASE_DIR)/floorplan-top.log)" \
+	  || { echo "CHECK test-floorplan-top FAIL $$(tail -1 $(CASE_DIR)/floorplan-top.log)"; exit 1; }
+
+test-check-ir-split:
+	@rm -rf $(CASE_DIR)/ir-split* && mkdir -p $(CASE_DIR)
+	$(call expect_failure,ir-split,IR_REPORTS="ring_scorer 1.0 tests/cases/ir_split_over_share.json",over its 1.0% share,tests/cases/ir_split_over_share.json)

@@ -1,0 +1,147 @@
+set mode $::env(SIGNOFF_MODE)
+set corner $::env(CHECK_CORNER)
+set partitions {u_scorer0 u_scorer1 u_scorer2 u_scorer3}
+
+proc finish {status detail} {
+  puts "RESULT $status $::mode $::corner: $detail"
+  exit [expr {$status eq "PASS" ? 0 : 1}]
+}
+
+# NETLISTS
+# The partition's netlist is linked as a module of the top, not as a macro, so its paths are timed
+# cell by cell together with the top's.
+set inputs [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(CHECK_MACRO_LEFS) {*}$::env(CHECK_LIBERTY) \
+  {*}$::env(CHECK_NETLISTS) $::env(CHECK_SDC)]
+foreach file $inputs {
+  if {![file exists $file]} {
+    finish FAIL "missing $file"
+  }
+}
+foreach library $::env(CHECK_LIBERTY) {
+  read_liberty $library
+}
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(CHECK_MACRO_LEFS) {
+  read_lef $lef
+}
+foreach netlist $::env(CHECK_NETLISTS) {
+  read_verilog $netlist
+}
+if {[catch {link_design ring_finder -hier} message]} {
+  finish FAIL "not linked: $message"
+}
+set block [ord::get_db_block]
+
+# CONNECTIONS
+# An open partition pin leaves a net without a driver on one side of the boundary, which the timer
+# would pass over as an untimed input.
+# Linking gives each copy a module of its own, named after the partition and the instance.
+set linked [lmap module_inst [$block getModInsts] {
+  if {![string match ring_scorer* [[$module_inst getMaster] getName]]} continue
+  $module_inst getName
+}]
+foreach partition $partitions {
+  if {$partition ni $linked} {
+    finish FAIL "$partition is not linked as a module of ring_scorer"
+  }
+}
+set open_pins {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set undriven {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set drivers [llength [lmap bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set bterm
+  }]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  if {$drivers == 0} {
+    lappend undriven [$net getName]
+  }
+}
+if {[llength $open_pins]} {
+  finish FAIL "[llength $open_pins] unconnected input pins, first [lindex $open_pins 0]"
+}
+if {[llength $undriven]} {
+  finish FAIL "[llength $undriven] nets without a driver, first [lindex $undriven 0]"
+}
+
+# CONSTRAINTS AND PARASITICS
+read_sdc $::env(CHECK_SDC)
+set top_spef $::env(CHECK_SPEF_TOP)
+set partition_spef $::env(CHECK_SPEF_PARTITION)
+if {($top_spef eq "") != ($partition_spef eq "")} {
+  finish FAIL "parasitics for one level only ($top_spef$partition_spef)"
+}
+if {$top_spef ne ""} {
+  read_spef $top_spef
+  foreach partition $partitions {
+    read_spef -path $partition $partition_spef
+  }
+  set parasitics "SPEF of both levels"
+} else {
+  set parasitics "no parasitics"
+  puts "NOTE no parasitics, placed netlists"
+}
+
+# SLACK
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {$setup > 1e29 || $hold > 1e29} {
+  finish FAIL "no timed path"
+}
+puts "flat-timing: $mode $corner: setup WNS [format %.3f $setup] ns, hold WNS [format %.3f $hold] ns"
+
+# PATHS ACROSS THE BOUNDARY
+# Outside scan shift the scan outputs carry only the last flop of each chain, so the scan pins are
+# left out there and the crossings shown are the functional ones.
+set boundary {}
+foreach partition $partitions {
+  foreach pin [get_pins $partition/*] {
+    if {$mode ne "scan_shift" && [string match {scan_*} [get_property $pin lib_pin_name]]} continue
+    lappend boundary $pin
+  }
+}
+report_checks -path_delay max -through $boundary -format end -group_path_count 3
+report_checks -path_delay min -through $boundary -format end -group_path_count 3
+report_checks -path_delay max -through $boundary -format full_clock_expanded
+report_checks -path_delay min -through $boundary -format full_clock_expanded
+
+proc worst_crossing {delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -through $::boundary] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
+    return none
+  }
+  return "[format %.3f [get_property $worst slack]] ns from [get_full_name [get_property $worst startpoint]]\
+    to [get_full_name [get_property $worst endpoint]]"
+}
+set crossing_setup [worst_crossing max]
+set crossing_hold [worst_crossing min]
+puts "flat-timing: $mode $corner: worst crossing setup $crossing_setup"
+puts "flat-timing: $mode $corner: worst crossing hold $crossing_hold"
+
+# Setup is judged at the slow corner only, hold at both.
+set summary "setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+if {$corner eq "ss" && $setup < 0} {
+  finish FAIL "setup WNS [format %.3f $setup] ns"
+}
+if {$hold < 0} {
+  finish FAIL "hold WNS [format %.3f $hold] ns"
+}
+finish PASS $summary

@@ -1,0 +1,203 @@
+proc finish {status detail} {
+  puts "RESULT $status $detail"
+  exit [expr {$status eq "PASS" ? 0 : 1}]
+}
+
+# NETLISTS
+# The partition's netlist is read as a module of the top, so every chain is traced flat from its
+# scan_in port to its scan_out port.
+foreach file [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(CHECK_MACRO_LEFS) {*}$::env(CHECK_NETLISTS)] {
+  if {![file exists $file]} {
+    finish FAIL "missing $file"
+  }
+}
+read_liberty $::env(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(CHECK_MACRO_LEFS) {
+  read_lef $lef
+}
+foreach netlist $::env(CHECK_NETLISTS) {
+  read_verilog $netlist
+}
+if {[catch {link_design ring_finder} message]} {
+  finish FAIL "link: $message"
+}
+set block [ord::get_db_block]
+
+# CELL ROLES
+# Buffers and inverters are told from their Liberty function, so that a chain may pass through the
+# repair's buffers. Inverters are counted, since they turn the pattern over.
+proc cell_role {master} {
+  set name [$master getName]
+  if {[info exists ::roles($name)]} {
+    return $::roles($name)
+  }
+  set role other
+  if {[$master findMTerm SCD] ne "NULL"} {
+    set role scan_flop
+  } elseif {[$master findMTerm GATE_N] ne "NULL" && [$master findMTerm D] ne "NULL"} {
+    set role lockup
+  } else {
+    set cell [get_lib_cells -quiet */$name]
+    if {[llength $cell] == 1} {
+      set inputs {}
+      set outputs {}
+      foreach pin [get_lib_pins -of_objects $cell] {
+        switch [get_property $pin direction] {
+          input { lappend inputs [get_name $pin] }
+          output { lappend outputs [get_property $pin function] }
+        }
+      }
+      if {[llength $inputs] == 1 && [llength $outputs] == 1} {
+        if {[lindex $outputs 0] eq [lindex $inputs 0]} {
+          set role buffer
+        } elseif {[lindex $outputs 0] eq "![lindex $inputs 0]"} {
+          set role inverter
+        }
+      }
+    }
+  }
+  set ::roles($name) $role
+  return $role
+}
+
+proc plain_name {name} {
+  string map {\\ {}} $name
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# The next element of a chain is sought through buffers and inverters from one net. It is a scan
+# flop's SCD pin, a lockup latch's D pin, or the chain's own scan_out port.
+proc next_elements {net inverted end_port} {
+  set found {}
+  set pending [list [list $net $inverted]]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net inverted
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [$bterm getName] eq $end_port} {
+        lappend found [list port $bterm $inverted]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      switch [cell_role [$inst getMaster]] {
+        scan_flop {
+          if {$pin eq "SCD"} {
+            lappend found [list flop $inst $inverted]
+          }
+        }
+        lockup {
+          if {$pin eq "D"} {
+            lappend found [list lockup $inst $inverted]
+          }
+        }
+        buffer {
+          lappend pending [list [output_net $inst] $inverted]
+        }
+        inverter {
+          lappend pending [list [output_net $inst] [expr {!$inverted}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# TRACE
+set chain_limit 1500
+set ports [lsort -dictionary [lmap bterm [$block getBTerms] {
+  if {![string match {scan_in\[*\]} [$bterm getName]]} continue
+  $bterm getName
+}]]
+if {[llength $ports] != 16} {
+  finish FAIL "[llength $ports] scan_in ports, not 16"
+}
+
+set output [open $::env(CHECK_CHAINS) w]
+set errors {}
+set lengths {}
+set on_chain {}
+foreach in_port $ports {
+  regexp {\[([0-9]+)\]} $in_port -> chain
+  set end_port "scan_out\[$chain\]"
+  set net [[$block findBTerm $in_port] getNet]
+  set inverted 0
+  set flops 0
+  set lockups 0
+  set last $in_port
+  while 1 {
+    set found [next_elements $net $inverted $end_port]
+    if {[llength $found] != 1} {
+      if {[llength $found] == 0} {
+        lappend errors "chain $chain stops after [plain_name $last] ($flops flops)"
+      } else {
+        set names [lmap element $found { plain_name [[lindex $element 1] getName] }]
+        lappend errors "chain $chain forks after [plain_name $last] into [join $names {, }]"
+      }
+      set flops -1
+      break
+    }
+    lassign [lindex $found 0] kind object inverted
+    if {$kind eq "port"} break
+    set last [$object getName]
+    if {[dict exists $on_chain $last]} {
+      lappend errors "chain $chain meets [plain_name $last] a second time"
+      set flops -1
+      break
+    }
+    dict set on_chain $last $chain
+    if {$kind eq "flop"} {
+      incr flops
+    } else {
+      incr lockups
+    }
+    set net [[$object findITerm Q] getNet]
+  }
+  if {$flops > $chain_limit} {
+    lappend errors "chain $chain has $flops flops, over $chain_limit"
+  }
+  if {$flops < 0} continue
+  puts "scan chain $chain: $flops flops, $lockups lockup latches, [expr {$inverted ? {inverted} : {not inverted}}]"
+  puts $output "+chain_length_$chain=$flops"
+  puts $output "+chain_inverted_$chain=$inverted"
+  lappend lengths $flops
+}
+close $output
+
+# FLOPS OFF THE CHAINS
+set scan_flops 0
+set off_chain {}
+foreach inst [$block getInsts] {
+  if {[cell_role [$inst getMaster]] ne "scan_flop"} continue
+  incr scan_flops
+  if {![dict exists $on_chain [$inst getName]]} {
+    lappend off_chain [plain_name [$inst getName]]
+  }
+}
+if {[llength $off_chain]} {
+  lappend errors "[llength $off_chain] scan flops on no chain, first [lindex $off_chain 0]"
+}
+
+set summary "[llength $lengths] of [llength $ports] chains traced, [::tcl::mathop::+ {*}$lengths] of $scan_flops scan flops on them, longest [tcl::mathfunc::max 0 {*}$lengths]"
+if {[llength $errors]} {
+  foreach error $errors {
+    puts "scan chains: $error"
+  }
+  finish FAIL "[lindex $errors 0]; $summary"
+}
+finish PASS $summary

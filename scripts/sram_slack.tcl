@@ -1,0 +1,137 @@
+proc finish {status detail} {
+  puts "RESULT $status $detail"
+  exit [expr {$status eq "PASS" ? 0 : 1}]
+}
+
+# DESIGN
+foreach file [list $::env(CHECK_DESIGN) $::env(CHECK_SDC) {*}$::env(CHECK_LIBERTY)] {
+  if {![file exists $file]} {
+    finish FAIL "missing $file"
+  }
+}
+foreach library $::env(CHECK_LIBERTY) {
+  read_liberty $library
+}
+read_db $::env(CHECK_DESIGN)
+read_sdc $::env(CHECK_SDC)
+
+# PARASITICS
+if {$::env(CHECK_SPEF) ne ""} {
+  if {![file exists $::env(CHECK_SPEF)]} {
+    finish FAIL "missing $::env(CHECK_SPEF)"
+  }
+  read_spef $::env(CHECK_SPEF)
+  set parasitics "SPEF [file tail $::env(CHECK_SPEF)]"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+set conditions "$::env(SIGNOFF_MODE), $::env(SIGNOFF_CORNER), $parasitics"
+
+# MACROS
+set macros [get_cells -quiet -filter "ref_name =~ sky130_sram_*"]
+if {[llength $macros] == 0} {
+  finish FAIL "no SRAM instance in $::env(CHECK_DESIGN)"
+}
+
+proc lib_pin {pin} {
+  set cell [get_cells -of_objects $pin]
+  get_lib_pins */[get_property $cell ref_name]/[get_property $pin lib_pin_name]
+}
+
+# A pin with no timed path passes only when it is tied to a constant, as wmask0 is, or drives
+# nothing. Any other pin without a path is an error.
+proc pin_use {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return unconnected
+  }
+  set others [lmap other [get_pins -quiet -of_objects $net] {
+    if {[get_full_name $other] eq [get_full_name $pin]} continue
+    set other
+  }]
+  if {[get_property $pin direction] eq "output"} {
+    return [expr {[llength $others] || [llength [get_ports -quiet -of_objects $net]] ? "used" : "unloaded"}]
+  }
+  foreach other $others {
+    if {[get_property $other direction] ne "output"} continue
+    set function [get_property [lib_pin $other] function]
+    if {$function ni {0 1}} {
+      return used
+    }
+  }
+  if {[llength [get_ports -quiet -of_objects $net]]} {
+    return used
+  }
+  return tied
+}
+
+set slack_limit 0.5
+set errors {}
+set short_classes {}
+set worst_slack 1e30
+set worst_pin ""
+foreach macro $macros {
+  set name [get_full_name $macro]
+  set worst {}
+  set silent {}
+  foreach pin [get_pins -of_objects $macro] {
+    if {[get_property $pin is_clock]} continue
+    set class [regsub {\[[0-9]+\]$} [get_property $pin lib_pin_name] {}]
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack > 1e29} {
+      set use [pin_use $pin]
+      if {$use eq "used"} {
+        lappend errors "[get_full_name $pin] has no timed path"
+      } else {
+        dict set silent $class $use
+      }
+      continue
+    }
+    if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+      dict set worst $class [list $slack [get_full_name $pin]]
+    }
+    if {$slack < $worst_slack} {
+      set worst_slack $slack
+      set worst_pin [get_full_name $pin]
+    }
+  }
+
+  set fields {}
+  dict for {class entry} $worst {
+    lassign $entry slack pin
+    lappend fields "$class [format %.2f $slack]"
+    if {$slack < $slack_limit} {
+      lappend short_classes "$name/$class"
+    }
+  }
+  dict for {class use} $silent {
+    if {![dict exists $worst $class]} {
+      lappend fields "$class $use"
+    }
+  }
+  puts "sram-slack: $name ([get_property $macro ref_name]): [join $fields {, }]"
+}
+
+# WORST PATH
+if {$worst_pin ne ""} {
+  if {[get_property [get_pins $worst_pin] direction] eq "output"} {
+    report_checks -path_delay max -from [get_pins $worst_pin] -format full_clock_expanded -fields {slew cap fanout}
+  } else {
+    report_checks -path_delay max -to [get_pins $worst_pin] -format full_clock_expanded -fields {slew cap fanout}
+  }
+}
+
+set worst "worst [format %.3f $worst_slack] ns at $worst_pin, limit $slack_limit ns ($conditions)"
+if {[llength $short_classes]} {
+  puts "sram-slack: under $slack_limit ns: [join $short_classes {, }]"
+  lappend errors "[llength $short_classes] pin classes under $slack_limit ns, $worst"
+}
+if {[llength $errors]} {
+  foreach error $errors {
+    puts "sram-slack: $error"
+  }
+  finish FAIL [join $errors {; }]
+}
+finish PASS $worst
