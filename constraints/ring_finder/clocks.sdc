@@ -1,0 +1,89 @@
+# CLOCKS
+# In scan shift the tester runs both clocks on the same 40 ns edges, so they are timed as one
+# domain there, and their trees must be balanced against each other.
+if {$timing_mode eq "scan_shift"} {
+  set clk_period 40.0
+  set ring_period 40.0
+} else {
+  set clk_period 12.5
+  set ring_period 50.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name reg_ring_clk -period $ring_period [get_ports reg_ring_clk]
+
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# SRAM DERATES
+# The SRAMs have a typical view only, so it is scaled by the kit's own ratio of the corner's cells
+# to typical ones. The flow times its slow and fast corners in one session and takes the wider
+# factor of each.
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set corner_role $::env(SIGNOFF_ROLE)
+} else {
+  set corner_role flow
+}
+switch $corner_role {
+  slow    { set sram_derates {0.9 2.1} }
+  fast    { set sram_derates {0.6 1.1} }
+  typical { set sram_derates {0.9 1.1} }
+  default { set sram_derates {0.6 2.1} }
+}
+set sram_cells [get_lib_cells {
+  */sky130_sram_1kbyte_1rw1r_32x256_8
+  */sky130_sram_2kbyte_1rw1r_32x512_8
+}]
+set_timing_derate -early -cell_delay [lindex $sram_derates 0] $sram_cells
+set_timing_derate -late -cell_delay [lindex $sram_derates 1] $sram_cells
+
+# TEST CONTROLS
+# Functional use and BIST hold test_mode and scan_en low. The BIST select is the controller's
+# bist_active register, set over the register ring, and is left to the logic.
+if {$timing_mode in {func mbist}} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Capture lowers scan_en and keeps test mode, so the reset synchronizers stay bypassed and the
+# read-capture flops load the bypass data in place of the SRAM outputs.
+if {$timing_mode eq "scan_capture"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Shift holds test_mode and scan_en high, so every scan flop loads its scan input. The reset
+# synchronizers are bypassed.
+if {$timing_mode eq "scan_shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# CLOCK CROSSINGS
+# The data input of a synchronizer's first stage comes from the other clock. It is bounded to one
+# clk period and has no hold check, because the two clocks have no phase relation.
+if {$timing_mode ne "scan_shift"} {
+  set first_stages [get_pins {
+    *u_request_sync.capture*/D
+    *u_acknowledge_sync.capture*/D
+    *u_core_reset_sync.capture*/D
+  }]
+  set_max_delay -ignore_clock_latency $clk_period -to $first_stages
+  set_false_path -hold -to $first_stages
+}
+
+# The request fields are held from the ring side until the acknowledge returns, and the response
+# fields from the core side likewise. Each must settle within one clk period, so that it is stable
+# before the synchronized request or acknowledge is seen.
+if {$timing_mode ne "scan_shift"} {
+  set request_fields [get_cells *request_payload*]
+  set_max_delay -ignore_clock_latency $clk_period -from $request_fields -to [get_clocks clk]
+  set_false_path -hold -from $request_fields -to [get_clocks clk]
+  set response_fields [get_cells *response_payload*]
+  set ring_clock [get_clocks reg_ring_clk]
+  set_max_delay -ignore_clock_latency $clk_period -from $response_fields -to $ring_clock
+  set_false_path -hold -from $response_fields -to $ring_clock
+}
