@@ -23,8 +23,8 @@ Bench runs are named by their ``+test=`` argument in ``design.json``.
      - Sliding 12-row store plus a 12-row preload store. The scheduler sends
        rows k + 6 and k + 22 during centre row k and the next event's 18
        preload rows, 43 rows an event.
-     - bench ``directed``: back-to-back events with rings in every quadrant
-       and across both boundaries, at full rate
+     - bench ``rings``: back-to-back events with rings in every quadrant and
+       across both boundaries, at full rate
    * - DR2
      - A hit in row 0 followed at once by its stream's last word. The event
        completed before the hit was written, and the scoring read came before
@@ -33,7 +33,7 @@ Bench runs are named by their ``+test=`` argument in ``design.json``.
      - The last word passes through every bank's fill pipeline as a marker,
        and an event is complete only when all sixteen marker passages are
        done.
-     - bench ``directed``: last word directly behind a hit to the first row
+     - bench ``last_word``: last word directly behind a hit to the first row
        scored, on every stream and bank
    * - DR3
      - Two tied neighbouring centres each vetoed the other, and the ring was
@@ -42,7 +42,7 @@ Bench runs are named by their ``+test=`` argument in ``design.json``.
      - A centre is kept when it is at least every earlier neighbour and
        greater than every later one in global raster order, at both veto
        stages.
-     - bench ``directed``: ties inside a quadrant and on both boundaries
+     - bench ``rings``: ties inside a quadrant and on both boundaries
    * - DR4
      - With 257 entries free, an event was admitted while the previous one
        still had words to write, and results were lost.
@@ -56,7 +56,7 @@ Bench runs are named by their ``+test=`` argument in ``design.json``.
      - serious
      - Mask and threshold writes are accepted only with ``hold`` set and the
        partition idle, and are refused otherwise.
-     - bench ``registers``: write while scoring refused, then hold, idle,
+     - bench ``mask_change``: write while scoring refused, then hold, idle,
        load and release with the new masks
    * - DR6
      - A stream sending only last words ran 32 events ahead and put its next
@@ -64,7 +64,7 @@ Bench runs are named by their ``+test=`` argument in ``design.json``.
      - serious
      - Closed bit per stream and slot. A stream is held on a tag it has
        closed until the slot is free.
-     - bench ``directed``: one stream far ahead of the others
+     - bench ``mask_change``: one stream far ahead of the others
    * - DR7
      - BIST started with events in flight, overwrote them and drained March
        data as rings.
@@ -132,8 +132,8 @@ Bench runs are named by their ``+test=`` argument in ``design.json``.
      - serious
      - A preload flag on the row broadcast and the partition port selects the
        store.
-     - bench ``directed``: an event followed at once by the next with the same
-       tag
+     - bench ``last_word``: an event followed at once by the next with the
+       same tag
    * - R4
      - A reset of one domain alone could create or repeat a register write
        through the handshake.
