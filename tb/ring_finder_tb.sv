@@ -671,7 +671,7 @@ module ring_finder_tb;
   endtask
 
   // RESETS
-  // Waits for the rising ring edge at which an access reaches its node and is posted, then a few ns more.
+  // posting edge of an access, plus a delay
   task automatic wait_for_post(ring_access access, int delay_ns);
     do
       @(negedge clk);
@@ -1567,28 +1567,29 @@ module ring_finder_tb;
         2: repeat (3)
              add_random_ring(ev, QUAD - 2, QUAD + 1, 2, GRID - 3, 85);
         3: add_random_ring(ev, QUAD - 1, QUAD, QUAD - 1, QUAD, 90);
+        // Tie rings are complete and clear of the edges, so the mirror image is exact and both centres qualify.
         4: begin
           row = random_range(4, 11);
           column = QUAD * random_below(2);
-          column += random_range(4, 10);
-          ev.add_ring(masks[k], row, column, 80);
+          column += random_range(5, 9);
+          ev.add_ring(masks[k], row, column, 100);
           ev.mirror_columns(column);
           tie = '{row, column, row, column + 1};
         end
         5: begin
           row = random_range(4, GRID - 5);
-          ev.add_ring(masks[k], row, QUAD - 1, 80);
+          ev.add_ring(masks[k], row, QUAD - 1, 100);
           ev.mirror_columns(QUAD - 1);
           tie = '{row, QUAD - 1, row, QUAD};
         end
         6: begin
           column = random_range(4, GRID - 5);
-          ev.add_ring(masks[k], QUAD - 1, column, 80);
+          ev.add_ring(masks[k], QUAD - 1, column, 100);
           ev.mirror_rows(QUAD - 1);
           tie = '{QUAD - 1, column, QUAD, column};
         end
         default: begin
-          ev.add_ring(masks[k], QUAD - 1, QUAD - 1, 80);
+          ev.add_ring(masks[k], QUAD - 1, QUAD - 1, 100);
           ev.mirror_columns(QUAD - 1);
           ev.mirror_rows(QUAD - 1);
           tie = '{QUAD - 1, QUAD - 1, QUAD, QUAD};
@@ -1811,15 +1812,15 @@ module ring_finder_tb;
     finish_traffic(36 * 400 + 5000);
   endtask
 
-  // MAIN
   // WATCHDOG
   initial begin : watchdog
-    #4ms;
-    fail("watchdog: the run did not finish in 4 ms");
+    #1.5ms;
+    fail("watchdog: the run did not finish in 1.5 ms");
     $display("BENCH FAIL");
     $finish;
   end
 
+  // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

@@ -161,7 +161,7 @@ package ring_registers;
     return access;
   endfunction
 
-  // A list of accesses that the register-ring service runs in order.
+  // SERVICE JOB
   class ring_job;
     ring_access accesses [$];
 

@@ -131,7 +131,7 @@ package ring_stimulus;
       return bitmap[row][column];
     endfunction
 
-    // Hits on the annulus of a mask around a centre, each taken with the given chance.
+    // annulus hits
     function void add_ring(bit [MASK_BITS-1:0] mask, int row, int column, int percent);
       for (int b = 0; b < MASK_BITS; b++)
         if (mask[b] && random_chance(percent))
@@ -172,7 +172,7 @@ package ring_stimulus;
           set_pixel(2 * axis_row + 1 - p / GRID, p % GRID);
     endfunction
 
-    // Spread the set pixels in random order over the chosen streams, repeat some on a second one, and close every stream.
+    // hit words in random order, some repeated on a second stream
     function void spread(int repeat_percent, bit [STREAMS-1:0] streams);
       int pixels [$];
       int chosen [$];
