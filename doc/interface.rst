@@ -101,8 +101,9 @@ word with tag t is held (not taken) while:
 * the stream has closed t and slot t has not yet returned to free, or
 * slot t is complete, scoring or clearing.
 
-Other streams go on while one stream is held, so a stream may run ahead of the
-others by up to 31 events. A stream is also held while ``CONTROL.enable`` is
+Other streams go on while one stream is held, so a stream may close up to 32
+events ahead of the others, with one more word waiting in its input register.
+``hitN_valid`` may fall before its word is taken, which withdraws the word. A stream is also held while ``CONTROL.enable`` is
 clear, during a core reset and the bitmap clear after it, and while BIST runs or
 is being started. Each stream has a one-word input register at its pins, so
 ``ready`` can be high while a word already taken waits in that register. The
@@ -289,6 +290,12 @@ already raised when it leaves reset is acknowledged as refused and not
 executed. The host reads ``RESULT`` of a node after each request whose outcome
 or data it needs.
 
+A posted or refused frame leaves its node with its data field unchanged.
+Posting clears ``RESULT``, and so does a ring reset (done 0, error 0, data 0).
+``RESULT`` data is 0 after a write and after a refused request. Reads of
+``RESULT`` are answered in every cycle, also in the cycles right after a ring
+reset.
+
 Around the resets the nodes answer as follows.
 
 * After ``reg_ring_rst_n`` is released, every node refuses frames (done 0,
@@ -321,7 +328,8 @@ Top registers (node 0)
    * - 0x01
      - ``STATUS``
      - read
-     - bit 0 ``idle``: no event admitted or being scored. Bit 1 ``bist_busy``.
+     - bit 0 ``idle``: no event admitted or being scored. It rises once the
+       end word of the last admitted event is written to the ring buffer. Bit 1 ``bist_busy``.
        Bit 2 ``bist_done``. Bit 3 ``bist_fail``. Bits 9:4 ``bist_fail_mask``.
        Bit 10 ``empty``: every slot free, input registers and fill pipelines
        empty, and the ring buffer empty. Bit 11 ``clearing``: the bitmap clear
@@ -346,8 +354,11 @@ Top registers (node 0)
 
 Macro numbers in ``bist_fail_mask`` and ``BIST_INJECT``: 0 to 3 are bitmap banks
 0 to 3, 4 and 5 are ring-buffer banks 0 and 1. A write or read of any other
-address is refused, and so is a write to ``RESULT`` (it is posted and the core
-refuses it). All fields reset to 0.
+address is refused, and so is a write to ``STATUS``, ``BIST_CYCLES``,
+``EVENTS`` or ``RESULT`` (it is posted and the core refuses it). A write to
+``CONTROL`` during the bitmap clear after a core reset is accepted, and the
+streams stay not ready until the clear has ended. All fields reset to 0, and
+only a core reset clears ``EVENTS``.
 
 A write to ``CONTROL`` with ``bist_start`` clear sets ``enable`` and ``hold``.
 A write with ``bist_start`` set first stops the hit streams and admission for
