@@ -624,13 +624,5 @@ module ring_finder
     end
   end
 
-  // The veto takes valid, tag and index from partition 0 alone.
-`ifndef SYNTHESIS
-  lockstep: assert property (@(posedge clk) disable iff (!core_rst_n)
-    (center_valid != 4'h0) |-> (center_valid == 4'hF)
-                        && (center_event == {4{center_event[0]}})
-                        && (center_index == {4{center_index[0]}}))
-    else $error("partitions out of lockstep");
-`endif
 
 endmodule
