@@ -74,13 +74,13 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "ring_scorer"
-lef = "build/ring_scorer/views/ring_scorer.lef"
+lef = "build/ring_scorer/abstract/ring_scorer.lef"
 gds = "build/ring_scorer/final.gds"
 
 [macro.lib]
-slow = "build/ring_scorer/views/ring_scorer_ss_100C_1v60.lib"
-typical = "build/ring_scorer/views/ring_scorer_tt_025C_1v80.lib"
-fast = "build/ring_scorer/views/ring_scorer_ff_n40C_1v95.lib"
+slow = "build/ring_scorer/abstract/ring_scorer_ss.lib"
+typical = "build/ring_scorer/abstract/ring_scorer_tt.lib"
+fast = "build/ring_scorer/abstract/ring_scorer_ff.lib"
 
 # CROSSINGS
 # Test mode bypasses the reset synchronizers, so the resets have an entry of their own there.
@@ -95,6 +95,12 @@ scheme = "other"
 from = ["rst_n", "reg_ring_rst_n"]
 modes = ["scan_shift", "scan_capture"]
 reason = "in test mode the reset pins drive the registers directly, and the tester changes them only with the clocks stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["*release_stage*"]
+to = ["u_scorer*.rst_n"]
+reason = "the released core reset enters each partition, whose ring node synchronizes it into reg_ring_clk, as the partition's own run checks"
 
 [[crossing]]
 scheme = "other"

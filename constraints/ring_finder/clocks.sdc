@@ -41,8 +41,9 @@ set_timing_derate -early -cell_delay [lindex $sram_derates 0] $sram_cells
 set_timing_derate -late -cell_delay [lindex $sram_derates 1] $sram_cells
 
 # TEST CONTROLS
-# Functional use and BIST hold test_mode and scan_en low. The BIST select is the controller's
-# bist_active register, set over the register ring, and is left to the logic.
+# Functional use and BIST hold test_mode and scan_en low. BIST runs while the controller's
+# bist_active register is set by a register-ring write. A register can't be held by case analysis,
+# so mbist times the same paths as func, both legs of every BIST mux included.
 if {$timing_mode in {func mbist}} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
