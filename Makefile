@@ -231,3 +231,18 @@ ci-flow: check-flow check-floorplan test-check-floorplan equivalence
 clean-level:
 	rm -rf $(B)/*.odb $(B)/*.def $(B)/*.v $(B)/*.gds $(B)/*.spef $(B)/*.stamp $(B)/reports $(B)/logs $(B)/abstract $(B)/equivalence $(B)/synth_stages
 include scripts/checks.mk
+
+# SIGN-OFF
+# Every level from its sources to GDS, the partition first, then the sign-off command at each level
+# and the project's own checks on the final netlists. Each level's run has its own folder.
+SIGNOFF_DIR ?= build/signoff
+.PHONY: signoff
+signoff:
+	$(MAKE) LEVEL=ring_scorer gds abstract picture
+	$(MAKE) LEVEL=ring_finder gds picture
+	signoff run signoff/ring_scorer.toml --out $(SIGNOFF_DIR)/ring_scorer -j $(NUM_THREADS) > build/signoff_ring_scorer.log 2>&1; \
+	  status=$$?; tail -3 build/signoff_ring_scorer.log; \
+	signoff run signoff/ring_finder.toml --out $(SIGNOFF_DIR)/ring_finder -j $(NUM_THREADS) > build/signoff_ring_finder.log 2>&1; \
+	  status=$$((status | $$?)); tail -3 build/signoff_ring_finder.log; \
+	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	exit $$status
