@@ -1,0 +1,91 @@
+Scan chains and memory BIST
+===========================
+
+Scan chains
+-----------
+
+Every flop is swapped for its scan twin after the floorplan, and the chains are
+stitched by location after the first global placement. A chain that passes
+from one clock domain to the other does so through a lockup latch (``dlxtn``), which holds the last bit
+of the earlier domain for half a cycle. In ``scan_shift`` both clocks run at
+40 ns in phase, and the flow balances the two trees so that their mean
+arrivals at the flops agree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in, scan out
+     - Level
+     - Flops
+     - Lockup latches
+   * - 4q, 4q + 1, 4q + 2 (q = 0 to 3)
+     - ``scan_in[4q+2:4q]``, ``scan_out[4q+2:4q]``
+     - partition ``u_scorer<q>``
+     - 1,375 or 1,376 each
+     - 1 on chain 4q + 2
+   * - 4q + 3 (q = 0 to 3)
+     - ``scan_in[4q+3]``, ``scan_out[4q+3]``
+     - top
+     - 844 or 845 each
+     - 1 on chain 15
+
+The counts are those of the placed netlists (``RADII`` = 10) as traced by the
+project's scan check (``make check-scan-shift``), which also shifts a random
+pattern through all sixteen chains in simulation and finds each chain's length
+equal to the traced one. All 19,886 scan flops are on a chain, and the longest
+chain holds 1,376 flops against the limit of 1,500.
+
+In test mode the reset synchronizers are bypassed, the SRAMs' chip selects are
+held off, and every read-capture flop loads the registered write data of its
+own macro, so no SRAM output reaches a capture flop. The clock gates of the
+partitions' mask registers take ``scan_en`` on their test enable.
+
+Memory BIST
+-----------
+
+``mbist_controller`` runs March C- on all six macros in parallel at 80 MHz and
+reads both ports at each read step. The 512-word ring-buffer banks set the
+length. A 256-word bank skips the upper half of the address sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro number
+     - Instance
+     - Macro
+     - Floorplan
+   * - 0
+     - ``u_bank0.u_macro``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - west column, south, R0
+   * - 1
+     - ``u_bank1.u_macro``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - west column, MX
+   * - 2
+     - ``u_bank2.u_macro``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - west column, R0
+   * - 3
+     - ``u_bank3.u_macro``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - west column, north, MX
+   * - 4
+     - ``u_ring_bank0.u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - east column, south, R0
+   * - 5
+     - ``u_ring_bank1.u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - east column, MX
+
+The macro number is the bit of ``bist_fail_mask`` and ``BIST_INJECT``
+(:doc:`interface`). Each wrapper compares the captured read data of both ports
+against the expected background one cycle after capture and keeps a sticky
+fail bit, which the controller collects into the mask.
+
+A run takes 5,125 cycles, against 12,000 allowed. This was measured on the RTL
+by the testbench's ``bist`` run and on the placed netlist by the project's BIST
+check (``make check-bist-netlist``), which also sets ``BIST_INJECT`` on macro 2
+and reads back a mask with only that bit set.
