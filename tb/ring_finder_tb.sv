@@ -16,8 +16,8 @@ module ring_finder_tb;
   // CLOCKS AND RESETS
   logic clk = 1'b0;
   logic reg_ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_ring_rst_n = 1'b1;
 
   // DESIGN PORTS
   logic [STREAMS-1:0] hit_valid = '0;
@@ -721,7 +721,10 @@ module ring_finder_tb;
     reg_ring_rst_n = 1'b1;
   endtask
 
+  // Both resets fall 1 ns after the start, before any clock edge, so that their asynchronous clears
+  // act on a random start before a check in the design samples it.
   task automatic power_on();
+    #1;
     rst_n = 1'b0;
     reg_ring_rst_n = 1'b0;
     core_in_reset = 1'b1;
