@@ -1,0 +1,66 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Setup figures are at ss
+1.60 V 100 C with 5% OCV and 0.4 ns uncertainty, hold at ff 1.95 V -40 C unless
+a row says otherwise. Figures that rest on the SRAMs' derated typical views
+are estimates. Area is the placed cell area without taps, fill and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - ``ring_scorer``
+     - ``3ceacda``
+     - detailed placement, ``RADII`` = 8
+     - 0.000 (worst +1.287)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 152,212
+     - :doc:`01_partition_sizing`
+   * - 2
+     - ``ring_scorer``
+     - ``263ee41``
+     - synthesis, ``RADII`` = 10
+     - -1.059 (estimate, unbuffered reset)
+     - -761
+     - not timed
+     - not routed
+     - not routed
+     - 145,239
+     - :doc:`01_partition_sizing`
+   * - 3
+     - ``ring_scorer``
+     - ``e1b5a63``
+     - GDS, whole sign-off run
+     - +2.780
+     - 0
+     - +0.097
+     - 0 real tracks short
+     - 0
+     - not recorded
+     - :doc:`02_partition_scan_hold`
+   * - 4
+     - ``ring_finder``
+     - ``33a84fa``
+     - detailed placement
+     - 0.000 (worst +0.474)
+     - 0
+     - not timed
+     - 37 gcells over, cluster channel, trial route
+     - not routed
+     - 175,000
+     - this table
