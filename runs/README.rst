@@ -64,3 +64,14 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - not routed
      - 175,000
      - this table
+   * - 5
+     - ``ring_scorer``
+     - ``f4e4a6c``
+     - GDS, whole sign-off run
+     - +1.310 (all modes)
+     - 0
+     - +0.085
+     - none
+     - 0
+     - 183,346
+     - :doc:`03_partition_signoff`
