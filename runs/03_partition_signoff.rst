@@ -20,11 +20,11 @@ passed 24 checks and failed four:
    SIGNOFF FAIL ring_scorer (not signed off): 24 passed; failed: power, ir, lvs, record
 
 Power, IR and record failed only because their pending rows were still
-listed, and the rows were removed. The LVS error came from a GDS that was
-older than the final DEF: the partition's GDS had been streamed before a
-last rewrite of the database, and one master of the DEF had no cell in it.
-Streamed again from the final DEF, the GDS passed LVS (9 of 9 items) and DRC
-(3 of 3) in a run of those two checks.
+listed, and the rows were removed. The LVS error was raised inside the
+sign-off command while it read the GDS, which was older than the final DEF
+(streamed at 07:24, DEF written at 07:28). We did not find which shape it
+stopped on. Streamed again from the final DEF, the GDS passed LVS (9 of 9
+items) and DRC (3 of 3) in a run of those two checks.
 
 .. list-table::
    :header-rows: 1
