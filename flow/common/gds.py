@@ -11,11 +11,11 @@ lefdef = options.lefdef_config
 
 # LIBRARY VIEWS
 # The technology names its LEF files relative to the DEF's folder, so a DEF from elsewhere loses its
-# vias with only a warning. The files are named here instead, and the cells' layouts replace their
-# LEF views.
+# vias with only a warning. The files are named here instead, by absolute path for the same reason,
+# and the cells' layouts replace their LEF views.
 lefdef.read_lef_with_def = False
-lefdef.lef_files = os.environ["GDS_LEF_FILES"].split()
-lefdef.macro_layout_files = os.environ["GDS_CELL_FILES"].split()
+lefdef.lef_files = [os.path.abspath(path) for path in os.environ["GDS_LEF_FILES"].split()]
+lefdef.macro_layout_files = [os.path.abspath(path) for path in os.environ["GDS_CELL_FILES"].split()]
 lefdef.macro_resolution_mode = 2
 
 layout = pya.Layout()
