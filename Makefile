@@ -175,8 +175,9 @@ $(B)/abstract/$(LEVEL)_%.lib: $(B)/abstract.stamp
 	export CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) SDC_FILE=$(VIEW_SDC_FILE); $(call run_pnr,flow/common/abstract.tcl,$(B)/logs/abstract_$*.log)
 
 # PICTURE
-$(B)/$(LEVEL).png: $(B)/$(LAST_STAGE).odb flow/common/picture.tcl
-	export PICTURE_DEF=$(B)/$(LAST_STAGE).def PICTURE_PNG=$@; $(call run_picture,flow/common/picture.tcl,$(B)/logs/picture.log)
+PICTURE_STAGE ?= final
+$(B)/$(LEVEL).png: $(B)/$(PICTURE_STAGE).odb flow/common/picture.tcl
+	export PICTURE_DEF=$(B)/$(PICTURE_STAGE).def PICTURE_PNG=$@; $(call run_picture,flow/common/picture.tcl,$(B)/logs/picture.log)
 
 # EQUIVALENCE
 # The netlist of the last stage against the RTL, guided by the stages that synthesis kept.
