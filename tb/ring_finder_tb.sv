@@ -401,12 +401,12 @@ module ring_finder_tb;
     check_header(access.request, 1'b0);
     if (access.result != null)
       check_header(access.result, 1'b1);
+    if (access.finished() && (access.is_write || access.refused()) && access.read_data() != 16'h0000)
+      fail($sformatf("%s: RESULT data %04h after a write or a refused request", access.text(), access.read_data()));
     case (access.expected)
       EXPECT_OK:
         if (!access.accepted())
           fail($sformatf("%s not executed: %s", access.text(), outcome_text(access)));
-        else if (access.is_write && access.read_data() != 16'h0000)
-          fail($sformatf("%s: RESULT data %04h for a write", access.text(), access.read_data()));
       EXPECT_REFUSED:
         if (!access.refused())
           fail($sformatf("%s not refused by the core: %s", access.text(), outcome_text(access)));
@@ -635,6 +635,38 @@ module ring_finder_tb;
       if (read_field(list[i]) != partition_value(masks, thresholds, i))
         fail($sformatf("%s: %s reads %04h, expected %04h", what, list[i].text(), read_field(list[i]),
                        partition_value(masks, thresholds, i)));
+  endtask
+
+  // Every word and threshold gets its own value, built from node, radius and word, and the inverse on a second pass.
+  function automatic bit [15:0] partition_pattern(int index, bit invert);
+    int k;
+    int w;
+    bit [15:0] value;
+    k = index / ((MASK_WORDS + 1) * (NODES - 1));
+    w = (index % ((MASK_WORDS + 1) * (NODES - 1))) / (NODES - 1);
+    if (w < MASK_WORDS)
+      value = {4'(register_node(index)), 4'(k), 4'(w), 4'h6} ^ 16'ha5c3;
+    else
+      value = {8'h00, 4'(k), 4'(register_node(index))} ^ 16'h005a;
+    return invert ? value ^ (w < MASK_WORDS ? 16'hffff : 16'h00ff) : value;
+  endfunction
+
+  // A write that also lands in another word shows only when the other word is written first, hence both orders.
+  task automatic sweep_partitions(bit descending, bit invert);
+    ring_access list [$];
+    for (int n = 0; n < PARTITION_REGISTERS; n++) begin
+      ring_access access;
+      int index;
+      index = descending ? PARTITION_REGISTERS - 1 - n : n;
+      access = new_access(1'b1, register_node(index), partition_address(index), partition_pattern(index, invert), EXPECT_OK);
+      list.push_back(access);
+    end
+    run_accesses(list);
+    read_partitions(list);
+    foreach (list[i])
+      if (read_field(list[i]) != partition_pattern(i, invert))
+        fail($sformatf("register sweep: %s reads %04h, expected %04h", list[i].text(), read_field(list[i]),
+                       partition_pattern(i, invert)));
   endtask
 
   task automatic wait_ring_quiet(int cycles);
@@ -917,6 +949,15 @@ module ring_finder_tb;
     return masks;
   endfunction
 
+  // Radius k leaves out every bit b with b mod RADII = k, at most one in each group of eight. The best radius at a
+  // centre is then the one whose left-out bits hold the fewest hits, which spreads the best radius over all of them.
+  function automatic mask_set_t sparse_gap_masks();
+    mask_set_t masks;
+    for (int b = 0; b < RADII * MASK_BITS; b++)
+      masks[b / MASK_BITS][b % MASK_BITS] = (b % MASK_BITS) % RADII != b / MASK_BITS;
+    return masks;
+  endfunction
+
   task automatic test_random();
     mask_set_t masks;
     random_seed(seed);
@@ -1075,7 +1116,7 @@ module ring_finder_tb;
     mask_set_t new_masks;
     threshold_set_t new_thresholds;
     ring_access list [$];
-    ring_slot after [4];
+    ring_slot after [7];
     bit [15:0] data;
     int ticket;
     masks = annulus_masks();
@@ -1106,13 +1147,18 @@ module ring_finder_tb;
       wait_ring_cycles(1);
     wait_ring_cycles(2);
 
-    // frames from the first cycle after the release: two are not taken, the rest are
+    // frames from the first cycle after the release
+    // Two are not taken, and each node refuses in its own first two cycles, so the first frame taken is refused
+    // at nodes 0 and 1, the second at node 0, and the third is posted there.
     @(negedge reg_ring_clk);
     #1;
     after[0] = new_slot(1'b1, ring_frame(1'b0, 0, STATUS, 16'h0000));
     after[1] = new_slot(1'b1, ring_frame(1'b1, 6, 8'h12, 16'h3456));
-    after[2] = new_slot(1'b1, ring_frame(1'b1, 5, 8'ha5, 16'h5a5a));
-    after[3] = new_slot(1'b1, ring_frame(1'b0, 1, RESULT, 16'h0000));
+    after[2] = new_slot(1'b1, ring_frame(1'b0, 1, PARTITION_STATUS, 16'h0000));
+    after[3] = new_slot(1'b1, ring_frame(1'b0, 0, STATUS, 16'h0000));
+    after[4] = new_slot(1'b1, ring_frame(1'b0, 0, STATUS, 16'h0000));
+    after[5] = new_slot(1'b1, ring_frame(1'b1, 5, 8'ha5, 16'h5a5a));
+    after[6] = new_slot(1'b1, ring_frame(1'b0, 1, RESULT, 16'h0000));
     foreach (after[i])
       ring_tx_queue.push_back(after[i]);
     release_ring_reset();
@@ -1125,9 +1171,19 @@ module ring_finder_tb;
     end
     if (!after[0].dropped || !after[1].dropped)
       fail("bench: the frames around the ring reset release were not placed in its first two cycles");
-    if (after[2].dropped || after[2].response != after[2].frame)
-      fail($sformatf("frame for node 5 in the third cycle after a ring reset came back as %s", frame_text(after[2].response)));
-    check_header(after[3], 1'b1);
+    for (int i = 2; i < 5; i++) begin
+      bit [1:0] outcome;
+      outcome = i == 4 ? 2'b10 : 2'b01;
+      check_header(after[i], 1'b0);
+      if (after[i].dropped || after[i].response[1:0] != outcome)
+        fail($sformatf("frame %0d cycles after a ring reset came back as %s, expected done %0d error %0d", i + 1,
+                       frame_text(after[i].response), outcome[1], outcome[0]));
+    end
+    if (after[5].dropped || after[5].response != after[5].frame)
+      fail($sformatf("frame for node 5 after a ring reset came back as %s", frame_text(after[5].response)));
+    check_header(after[6], 1'b1);
+    if (after[6].dropped || after[6].response[19:0] != 20'h00000)
+      fail($sformatf("RESULT of node 1 after a ring reset is %s, expected cleared", frame_text(after[6].response)));
     expect_register(0, CONTROL, 16'h0007, 16'h0001, "CONTROL after a ring reset");
     read_register(0, STATUS, data);
     read_register(0, EVENTS, data);
@@ -1288,14 +1344,21 @@ module ring_finder_tb;
     run_accesses(list);
 
     // busy node: a second frame right behind a posted one is refused, and RESULT is not done yet
-    begin
+    // Two reads with different nonzero data follow each other, so stale data from the first shows in the second.
+    for (int n = 0; n < 2; n++) begin
       ring_slot slots [$];
       ring_slot posted;
       ring_slot second;
       ring_slot early;
       ring_slot late;
       ring_slot spacer;
-      posted = new_slot(1'b1, ring_frame(1'b0, 3, mask_address(0, 0), 16'h0000));
+      bit [7:0] address;
+      bit [15:0] value;
+      address = n == 0 ? mask_address(RADII - 1, MASK_WORDS / 2) : threshold_address(RADII - 1);
+      value = n == 0 ? masks[RADII - 1][16 * (MASK_WORDS / 2) +: 16] : {8'h00, thresholds[RADII - 1]};
+      if (value == 16'h0000)
+        fail($sformatf("bench: register %02h holds 0, which hides stale RESULT data", address));
+      posted = new_slot(1'b1, ring_frame(1'b0, 3, address, 16'h0000));
       second = new_slot(1'b1, ring_frame(1'b0, 3, threshold_address(0), 16'h0000));
       early = new_slot(1'b1, ring_frame(1'b0, 3, RESULT, 16'h0000));
       late = new_slot(1'b1, ring_frame(1'b0, 3, RESULT, 16'h0000));
@@ -1310,15 +1373,17 @@ module ring_finder_tb;
       raw_frames(slots);
       check_header(posted, 1'b0);
       check_header(second, 1'b0);
+      check_header(early, 1'b1);
+      check_header(late, 1'b1);
       if (posted.response[1:0] != 2'b10)
         fail($sformatf("read of an idle node came back as %s", frame_text(posted.response)));
       if (second.response[1:0] != 2'b01)
         fail($sformatf("frame right behind a posted one came back as %s", frame_text(second.response)));
-      if (early.response[1])
-        fail($sformatf("RESULT one cycle after posting shows done: %s", frame_text(early.response)));
-      if (late.response[1:0] != 2'b10 || late.response[19:4] != masks[0][15:0])
+      if (early.response[1:0] != 2'b00 || early.response[19:4] != 16'h0000)
+        fail($sformatf("RESULT one cycle after posting is %s, expected not done with data 0000", frame_text(early.response)));
+      if (late.response[1:0] != 2'b10 || late.response[19:4] != value)
         fail($sformatf("RESULT seven cycles after posting is %s, expected done with data %04h", frame_text(late.response),
-                       masks[0][15:0]));
+                       value));
     end
 
     // random masks, read back and scored
@@ -1334,6 +1399,28 @@ module ring_finder_tb;
       for (int i = 0; i < 8; i++)
         send_event(ring_event_random(4, 30, 90));
       finish_traffic(20000);
+    end
+
+    // every mask word and threshold on its own, in both write orders
+    set_control(1'b1, 1'b1);
+    wait_idle();
+    sweep_partitions(1'b1, 1'b0);
+    sweep_partitions(1'b0, 1'b1);
+
+    // nearly full masks and dense events, so that every group of mask bits counts high
+    begin
+      mask_set_t dense;
+      dense = sparse_gap_masks();
+      load_partitions(dense, mask_thresholds(dense, 30, 2));
+      set_control(1'b1, 1'b0);
+      for (int i = 0; i < 8; i++) begin
+        ring_event ev;
+        ev = new_event();
+        ev.add_density(random_range(40, 90));
+        ev.spread(5, 4'b1111);
+        send_event(ev);
+      end
+      finish_traffic(8 * 700 + 5000);
     end
   endtask
 
