@@ -75,3 +75,14 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - 183,346
      - :doc:`03_partition_signoff`
+   * - 6
+     - ``ring_finder``
+     - ``5e3f31d`` and working layout
+     - GDS, whole sign-off run
+     - +1.790 (all modes)
+     - 0
+     - -0.050 (scan shift, ff)
+     - none
+     - 0
+     - 188,797
+     - :doc:`04_top_signoff`
