@@ -38,7 +38,9 @@ The sizing parameter is ``RADII`` in ``ring_finder_pkg``. It is planned at 8
 and may be set from 6 to 10 after the first synthesis to bring the partition
 nearest 15,000 cells. Throughput does not depend on it. The partition is
 instantiated with no parameter override, so both levels read the same package.
-The counts of the first synthesis are recorded in the runs table.
+The first synthesis gave 9,583 cells at 8 radii and 11,338 at 10, so
+``RADII`` is set to 10, the nearest to the estimate within the allowed range.
+The counts are recorded in the runs table.
 
 Data flow
 ---------
@@ -345,3 +347,12 @@ loads, readback and errors, BIST with and without an injected fault, and a
 directed case for each design-review finding (:doc:`design_review`). The
 workload prints ``FIGURE cycles_per_event``, which must not exceed 256, and the
 BIST run prints ``FIGURE bist_cycles``, which must not exceed 12,000.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``bf792de``. Its last changes before the freeze
+were the ring nodes' answers around resets, the sizing to ten radii, and the
+removal of a lockstep assertion that fired in gate-level runs from a random
+start. After the freeze, an RTL change needs a reason from a sign-off report,
+a review finding or a failing test, named in its commit.
