@@ -69,7 +69,7 @@ check-scan-shift:
 # stage's SPEF where it has one, else placement estimates.
 SRAM_SLACK_DESIGN ?= build/ring_finder/$(CHECK_STAGE).odb
 SRAM_SLACK_SDC ?= constraints/ring_finder/func.sdc
-SRAM_SLACK_SPEF ?= $(wildcard build/ring_finder/$(CHECK_STAGE).spef)
+SRAM_SLACK_SPEF ?= $(firstword $(wildcard build/ring_finder/$(CHECK_STAGE).spef build/ring_finder/$(CHECK_STAGE)_ss.spef))
 SRAM_SLACK_DIR = $(CHECK_DIR)/sram_slack
 
 check-sram-slack:
@@ -85,8 +85,10 @@ check-sram-slack:
 FLAT_NETLISTS ?= $(CHECK_NETLISTS)
 FLAT_MODES := func scan_shift scan_capture mbist
 FLAT_CORNERS := ss ff
-FLAT_SPEF_TOP ?= $(wildcard build/ring_finder/$(CHECK_STAGE).spef)
-FLAT_SPEF_PARTITION ?= $(wildcard build/ring_scorer/$(CHECK_STAGE).spef)
+spef_of = $(firstword $(wildcard build/$(1)/$(CHECK_STAGE).spef) \
+  $(if $(wildcard build/$(1)/$(CHECK_STAGE)_ss.spef),build/$(1)/$(CHECK_STAGE)_@CORNER@.spef))
+FLAT_SPEF_TOP ?= $(call spef_of,ring_finder)
+FLAT_SPEF_PARTITION ?= $(call spef_of,ring_scorer)
 FLAT_DIR = $(CHECK_DIR)/flat_timing
 flat_runs = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 

@@ -79,8 +79,9 @@ if {[llength $undriven]} {
 
 # CONSTRAINTS AND PARASITICS
 read_sdc $::env(CHECK_SDC)
-set top_spef $::env(CHECK_SPEF_TOP)
-set partition_spef $::env(CHECK_SPEF_PARTITION)
+# Routed stages have one SPEF per corner, named with @CORNER@ in its path.
+set top_spef [string map [list @CORNER@ $corner] $::env(CHECK_SPEF_TOP)]
+set partition_spef [string map [list @CORNER@ $corner] $::env(CHECK_SPEF_PARTITION)]
 if {($top_spef eq "") != ($partition_spef eq "")} {
   finish FAIL "parasitics for one level only ($top_spef$partition_spef)"
 }
