@@ -86,3 +86,14 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - 188,797
      - :doc:`04_top_signoff`
+   * - 7
+     - both
+     - routed layouts of runs 6
+     - project checks on the final netlists
+     - +1.944 (flat)
+     - 0
+     - +0.165 (flat)
+     - none
+     - not run
+     - not recorded
+     - :doc:`05_final_checks`
