@@ -24,9 +24,9 @@ SPEF under its instance path, and finds no setup or hold miss in any mode.
 The sign-off command, which times the top against the partition's Liberty
 views, found a hold miss of 0.050 ns in scan shift at ff on three paths that
 lie entirely in the top (the top node's request payload into
-``core_control``). The two tools read the same SDC and SPEF, so the flat
-script's 0.165 ns against sign-off's -0.050 ns on those paths is a difference
-we have not explained yet. Until it is, the sign-off figure stands, and the
+``core_control``). Sign-off extracts its own parasitics, while the flat
+script reads the flow's SPEF, and the flat script's 0.165 ns against
+sign-off's -0.050 ns is a difference we have not explained yet. Until it is, the sign-off figure stands, and the
 miss stays open in ``signoff/pending``.
 
 The SRAM path figure rests on the macros' typical views derated as the plan
