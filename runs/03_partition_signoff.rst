@@ -58,3 +58,23 @@ test, which the bench is given in a later commit.
 The IR figure is taken with the partition fed at all its met4 pins, which is
 how the top joins them. The drop across the top's grid to those pins is the
 top's share.
+
+Second run
+----------
+
+A second whole run on the same partition layout, with the pending rows
+cleaned and the GDS streamed again, gave:
+
+.. code-block:: text
+
+   FAIL  slack        44 of 45 items passed
+           fail hold/scan_shift/ff_n40C_1v95: -0.005918 ns (at least 0), rst_n to
+           u_reg_ring_node.u_core_reset_sync.capture$_DFF_P_/D; 1 of 8369 endpoints miss
+   SIGNOFF FAIL ring_scorer (not signed off): 26 passed; failed: slack
+
+LVS, DRC, power, IR, gate simulation, coverage and mutants all passed. The
+first run had passed slack in all 45 items on what we took to be the same
+layout, and we have not found why the one hold path moved by a few
+picoseconds. The miss is a single input path of 6 ps, a case for a hold
+buffer placed by an ECO on the routed database, and it stands in
+``signoff/pending`` until then. The run's figures are in ``runs/signoff.csv``.
