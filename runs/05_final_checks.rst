@@ -30,7 +30,14 @@ sign-off's -0.050 ns is a difference we have not explained yet. Until it is, the
 miss stays open in ``signoff/pending``.
 
 The SRAM path figure rests on the macros' typical views derated as the plan
-states, so it is an estimate. The IR split check was not run on these
-layouts, because the partition's report under ``build/signoff`` belongs to a
-later partition layout. Sign-off's own IR figures were 0.174% at the top and
-0.0085% in the partition, against shares of 2.0% and 1.0%.
+states, so it is an estimate. The IR split check read the top's report of
+:doc:`04_top_signoff` and the partition's second report of
+:doc:`03_partition_signoff`, which belongs to the later partition layout of
+10:38:
+
+.. code-block:: text
+
+   CHECK ir-split PASS ring_finder: 0.17% within its 2.0% share, ring_scorer: 0.01% within its 1.0% share
+
+Both IR figures take the macros' and partitions' power as the configuration
+states it, so they are estimates.
