@@ -306,9 +306,10 @@ Around the resets the nodes answer as follows.
   arrives up to three ring cycles after ``rst_n`` falls can still be posted,
   and its ``RESULT`` then reads refused. Frames are refused for about two ring
   cycles after the core's reset is released.
-* A request that the core executed just before a core reset, whose acknowledge
-  the ring had not yet seen, reads refused, although the reset clears what it
-  wrote anyway.
+* A request that the core executed in the cycles just before a core reset
+  reads done if its acknowledge had been raised before the reset, and refused
+  otherwise. A raised acknowledge is kept through the reset until the request
+  drops. Either way the reset clears what the request wrote.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1628,6 +1628,82 @@ module ring_finder_tb;
       fail($sformatf("bench: event %0d has no tie between (%0d, %0d) and (%0d, %0d)", ev.serial, row, column, other_row, other_column));
   endfunction
 
+  function automatic int centre_score(ring_event ev, int row, int column);
+    int best;
+    best = 0;
+    for (int k = 0; k < RADII; k++) begin
+      int sum;
+      sum = 0;
+      for (int b = 0; b < MASK_BITS; b++)
+        if (model_masks[k][b])
+          sum += ev.pixel(row + b / WINDOW - WINDOW_OFFSET, column + b % WINDOW - WINDOW_OFFSET);
+      if (sum != 0 && sum >= int'(model_thresholds[k]) && sum > best)
+        best = sum;
+    end
+    return best;
+  endfunction
+
+  function automatic bit has_centre(word_queue_t rings, int row, int column);
+    foreach (rings[i])
+      if (rings[i][9:5] == row && rings[i][4:0] == column)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Pixels are dropped from a mirrored tie until the two centres differ by one, with the winner a ring. The lower
+  // score is taken with bits 1 and 2 clear where possible, so that either bit stuck at 1 turns the veto around.
+  function automatic ring_event near_tie_event(int k, int row, int column, int other_row, int other_column, bit first_wins);
+    ring_event ev;
+    ring_event fallback;
+    int winner_row;
+    int winner_column;
+    int loser_row;
+    int loser_column;
+    winner_row = first_wins ? row : other_row;
+    winner_column = first_wins ? column : other_column;
+    loser_row = first_wins ? other_row : row;
+    loser_column = first_wins ? other_column : column;
+    fallback = null;
+    for (int attempt = 0; attempt < 80; attempt++) begin
+      int high;
+      int low;
+      word_queue_t rings;
+      ev = new_event(next_tag);
+      ev.add_ring(model_masks[k], row, column, 100);
+      if (row == other_row)
+        ev.mirror_columns(column);
+      else
+        ev.mirror_rows(row);
+      repeat (1 + random_below(3)) begin
+        int pixel_row;
+        int pixel_column;
+        pixel_row = random_range(row - WINDOW_OFFSET, other_row + WINDOW_OFFSET);
+        pixel_column = random_range(column - WINDOW_OFFSET, other_column + WINDOW_OFFSET);
+        if (ev.pixel(pixel_row, pixel_column))
+          ev.bitmap[pixel_row][pixel_column] = 1'b0;
+      end
+      high = centre_score(ev, winner_row, winner_column);
+      low = centre_score(ev, loser_row, loser_column);
+      if (low == 0 || high != low + 1)
+        continue;
+      rings = event_rings(ev.bitmap, model_masks, model_thresholds, ev.tag);
+      if (!has_centre(rings, winner_row, winner_column))
+        continue;
+      if ((low & 6) == 0) begin
+        next_tag = (next_tag + 1) % TAGS;
+        return ev;
+      end
+      if (fallback == null)
+        fallback = ev;
+    end
+    next_tag = (next_tag + 1) % TAGS;
+    if (fallback == null) begin
+      $display("no near tie found at (%0d, %0d), the last draw is sent", row, column);
+      return ev;
+    end
+    return fallback;
+  endfunction
+
   task automatic test_rings();
     mask_set_t masks;
     int k;
@@ -1700,7 +1776,25 @@ module ring_finder_tb;
         fail($sformatf("bench: no ring in quadrant %0d", q));
     if (boundary_rings[0] == 0 || boundary_rings[1] == 0)
       fail("bench: no ring on one of the boundaries");
-    finish_traffic(45 * 400 + 5000);
+    wait_events_done(45 * 400 + 5000);
+
+    // near ties across the row boundary in every column, and across the column boundary every other row
+    // Row 16 loses in every column, and then wins in each column of the west half.
+    for (int i = 0; i < 3 * QUAD; i++) begin
+      ring_event ev;
+      k = random_range(1, RADII - 1);
+      ev = near_tie_event(k, QUAD - 1, i % GRID, QUAD, i % GRID, i < GRID);
+      ev.spread(10, 4'b1111);
+      send_event(ev);
+    end
+    for (int row = 1; row < GRID; row += 2) begin
+      ring_event ev;
+      k = random_range(1, RADII - 1);
+      ev = near_tie_event(k, row, QUAD - 1, row, QUAD, row % 4 == 1);
+      ev.spread(10, 4'b1111);
+      send_event(ev);
+    end
+    finish_traffic(64 * 400 + 5000);
   endtask
 
   // LAST WORD RIGHT BEHIND A HIT, AND TAG REUSE
