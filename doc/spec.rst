@@ -348,6 +348,23 @@ directed case for each design-review finding (:doc:`design_review`). The
 workload prints ``FIGURE cycles_per_event``, which must not exceed 256, and the
 BIST run prints ``FIGURE bist_cycles``, which must not exceed 12,000.
 
+Mutants that survive the bench:
+
+* In the partition, bit 1 of the ring node's settle counter inverted. The
+  mutant counts 0, 3, 2 after a ring reset where the design counts 0, 1, 2,
+  and the node compares the count with 2 alone, so no output differs from
+  any reset state. The sign-off command's proof did not finish in its time.
+* At the top, the boundary veto's input stage ignoring the soft reset at the
+  end of BIST. BIST starts only with the core empty and idle, so no centre
+  word is valid when the pulse comes, and no port shows the difference.
+* At the top, one bit of one bank's test-mode bypass. It shows only with
+  ``test_mode`` set, which the functional bench never drives. The scan shift
+  check shifts the chains but does not capture through the bypass.
+* At the top, the core reset keeping a raised acknowledge in a partition's
+  ring node. The mutant differs only when the core raises the acknowledge less
+  than one ring cycle before a core reset. A sweep of short core resets around
+  a posted read could show it. That test is not written yet.
+
 RTL freeze
 ----------
 
