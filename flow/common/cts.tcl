@@ -11,6 +11,8 @@ proc is_repeater {inst} {
   expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}
 }
 
+level_steps pre_cts
+
 # CLOCK TREES
 # The skew bound keeps the tree builder from spending skew on timing, which would move the
 # registers on port paths away from the mean arrival that the port budgets count from.
@@ -34,6 +36,8 @@ foreach clock [all_clocks] {
     }
   }
 }
+
+level_steps post_cts
 
 # BALANCED SCAN CLOCKS
 # The scan clocks shift on the same tester edges, so in scan shift every path between their trees is

@@ -11,8 +11,11 @@ set reports $results/reports
 
 # LAYER ADJUSTMENTS
 # Lower layers give up more capacity to pin access and the rails. These are set here and not before
-# placement, where the placer would read them as congestion and spread the cells.
-set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15 met5 0.15}
+# placement, where the placer would read them as congestion and spread the cells. A level's settings
+# can give its own.
+if {![info exists layer_adjustments]} {
+  set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15 met5 0.15}
+}
 set routing_layers {}
 for {set index [[$tech findLayer $min_routing_layer] getRoutingLevel]} \
     {$index <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {incr index} {
@@ -26,10 +29,15 @@ foreach layer $routing_layers {
 global_route -congestion_report_file $reports/7_1_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# Slew and capacitance can keep a share of their limits in hand for the detailed routes and the
+# antenna diodes still to come. A level's settings can give it, in percent.
+if {![info exists route_repair_margin]} {
+  set route_repair_margin 0
+}
 set hold_margin 0.1
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -47,12 +55,49 @@ check_antennas -report_file $reports/7_1_antennas.rpt
 # FILL
 # Decap and fill cells go in before detailed routing, since decap cells added after it can break
 # spacing to the wires.
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement $fill_cells
 connect_supplies
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/7_2_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+# A call that leaves violations is followed by up to two more, each going on from the wires of the
+# last. The result tells whether the route is clean.
+proc route_details {} {
+  set report $::reports/7_2_route_drc.rpt
+  foreach call {1 2 3} {
+    detailed_route -output_drc $report \
+      -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer -verbose 1
+    if {[file size $report] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+route_details
+
+# ANTENNAS ON DETAILED ROUTES
+# Long met5 wires into small gates can break the rule only once routed. Each round takes the fill and
+# decap cells out to make room for diodes, repairs the nets that fail, fills again and routes the
+# changes, until no net fails, a round gains nothing or its route is not clean.
+set antenna_rounds 2
+set antenna_nets [check_antennas]
+for {set round 1} {$round <= $antenna_rounds && $antenna_nets > 0} {incr round} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  repair_antennas $diode_cell -ratio_margin 15
+  check_placement
+  filler_placement $fill_cells
+  connect_supplies
+  if {![route_details]} break
+  set left [check_antennas]
+  puts "route: antenna round $round, $antenna_nets nets before and $left after"
+  if {$left >= $antenna_nets} break
+  set antenna_nets $left
+}
 check_antennas -report_file $reports/7_2_antennas.rpt
 save_stage 7_route

@@ -47,6 +47,14 @@ proc open_stage {input {corners ""}} {
   set_dont_use $::dont_use_cells
 }
 
+# A level adds steps of its own to a stage in flow/LEVEL/NAME.tcl, run at the top level.
+proc level_steps {name} {
+  set steps $::env(FLOW_DIR)/$::level/$name.tcl
+  if {[file exists $steps]} {
+    uplevel #0 [list source $steps]
+  }
+}
+
 proc connect_supplies {} {
   add_global_connection -net $::power_net -inst_pattern .* -pin_pattern $::power_pins -power
   add_global_connection -net $::ground_net -inst_pattern .* -pin_pattern $::ground_pins -ground

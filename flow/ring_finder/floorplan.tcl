@@ -47,8 +47,26 @@ proc place_fixed {inst x y orientation} {
 }
 
 # OUTLINE
-lassign $die_size die_width die_height
+# The die is as wide as its columns, west to east: the strip at the hit pins, the bank column, the
+# capture strip, the partition cluster, the strip east of it, and the ring-buffer banks with the strip
+# at the east edge. Each macro counts at the width of its view.
+foreach library [[ord::get_db] getLibs] {
+  if {[$library findSite $place_site] ne "NULL"} {
+    set site [$library findSite $place_site]
+  }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+proc master_width {name} {
+  um [[[ord::get_db] findMaster $name] getWidth]
+}
 lassign $core_margin margin_bottom margin_top margin_left margin_right
+set columns [expr {$west_strip + [master_width $bank_master] + $capture_strip \
+  + 2 * [master_width $partition_master] + $cluster_channel + $cluster_east_strip \
+  + [master_width $ring_bank_master] + $ring_east_strip}]
+set die_width [expr {$margin_left + $site_width * ceil($columns / $site_width) + $margin_right}]
+puts [format "floorplan: die %.2f x %.2f um" $die_width $die_height]
 initialize_floorplan -site $place_site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_left $margin_bottom [expr {$die_width - $margin_right}] [expr {$die_height - $margin_top}]]
@@ -63,13 +81,6 @@ set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-foreach library [[ord::get_db] getLibs] {
-  if {[$library findSite $place_site] ne "NULL"} {
-    set site [$library findSite $place_site]
-  }
-}
-set site_width [um [$site getWidth]]
-set row_height [um [$site getHeight]]
 
 # BITMAP BANKS
 set banks [instances_of $bank_master]
@@ -134,6 +145,15 @@ foreach partition $partitions {
   place_fixed $partition $x $y $orientation
 }
 
+# CLUSTER CHANNELS
+# Every partition pin faces a cluster channel, and only met5 crosses the partitions, so the channels
+# have few tracks to spare. Soft blockages keep the logic out of them, and leave room for the
+# repeaters of the partitions' nets.
+set channel_x0 [expr {$cluster_x + $partition_width}]
+set channel_y0 [expr {$cluster_y + $partition_height}]
+create_blockage -soft -region [list $cluster_x $channel_y0 [expr {$cluster_x + $cluster_width}] [expr {$channel_y0 + $channel_y}]]
+create_blockage -soft -region [list $channel_x0 $cluster_y [expr {$channel_x0 + $channel_x}] [expr {$cluster_y + $cluster_height}]]
+
 # MACRO EDGES
 # Rows between a macro and the core edge that are narrower than the tap distance get no tap, so such strips are blocked.
 foreach macro [concat $banks $ring_banks $partitions] {
@@ -154,7 +174,8 @@ foreach macro [concat $banks $ring_banks $partitions] {
 
 # KEEP-OUT
 # Rows are cut back from the square so that no rail runs there, and the routing blockage reaches out to
-# the die edge so that no wire below met4 passes between the square and the boundary.
+# the die edge so that no wire below met4 passes between the square and the boundary. The rows stop
+# short of the blockage, or the via stack of a met4 strap at its edge breaks spacing to it.
 set keepout_side [expr {$keepout_share * $core_width}]
 set keepout_x0 [expr {$core_x0 + $site_width * floor(($core_x1 - $keepout_side - $core_x0) / $site_width)}]
 set keepout_y0 [expr {$core_y1 - $keepout_side}]
@@ -170,12 +191,13 @@ foreach layer $keepout_layers {
     [dbu $keepout_x0] [dbu $keepout_y0] [dbu $die_width] [dbu $die_height]
 }
 
+set row_end [expr {$keepout_x0 - $keepout_rail_clearance}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[um [$box yMax]] <= $keepout_y0 || [um [$box xMax]] <= $keepout_x0} continue
+  if {[um [$box yMax]] <= $keepout_y0 || [um [$box xMax]] <= $row_end} continue
   set name [$row getName]
   lassign [$row getOrigin] origin_x origin_y
-  set sites [expr {([dbu $keepout_x0] - $origin_x) / [$site getWidth]}]
+  set sites [expr {([dbu $row_end] - $origin_x) / [$site getWidth]}]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites [$site getWidth]

@@ -13,6 +13,7 @@ set flow_corners {ss ff}
 set bank_master sky130_sram_1kbyte_1rw1r_32x256_8
 set ring_bank_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_masters [list $bank_master $ring_bank_master]
+set sram_clock_pin_names {clk0 clk1}
 set macro_view_dir build/ring_finder/macros
 set partition_master ring_scorer
 if {[info exists ::env(PARTITION_VIEWS)]} {
@@ -48,7 +49,7 @@ set synth_blackboxes [list $partition_master]
 
 # FLOORPLAN
 set place_site unithd
-set die_size {2450.0 1900.0}            ;# width height, um
+set die_height 1900.0                   ;# um, the width follows the columns
 set core_margin {10.88 10.88 10.12 10.12}  ;# bottom top left right, um
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
@@ -60,7 +61,7 @@ set clock_routing_layers met3-met5
 # West column: hit ingest strip, then the bank stack from the south, R0 MX R0 MX, so that each
 # pair faces its port 1 (north in R0) edges into a read channel. The rest of the core height goes
 # to the fill channels at the port 0 edges, the middle one twice as high since it serves two banks.
-set west_strip 60.0
+set west_strip 140.0
 set bank_orientations {R0 MX R0 MX}
 set read_channel 60.0
 set fill_channel_shares {1 2 1}         ;# south, middle, north
@@ -71,8 +72,9 @@ set gcell_top_offset 0.8
 
 # Centre column: capture and select strip, then the 2 x 2 cluster of partitions. Each placement
 # turns the abstract's north-east corner, where its pins sit, to the cluster centre.
-set capture_strip 120.0
+set capture_strip 200.0
 set cluster_channel 40.0
+set cluster_east_strip 140.0            ;# boundary veto, result writes and the ring node
 set partition_places {
   0 {north west MX}
   1 {north east R180}
@@ -90,6 +92,7 @@ set drain_channel 60.0
 # Process monitor keep-out, a square at the north-east corner of the core
 set keepout_share 0.2
 set keepout_layers {met1 met2 met3}
+set keepout_rail_clearance 2.0          ;# um between the rows' end and the routing blockage
 
 # Channels between two SRAM faces keep their ends free of cells for the wires that leave them.
 set channel_mouth 30.0
@@ -140,3 +143,11 @@ set place_density 0.55
 set place_seed 1
 set placement_padding [list $tie_cell 1 1]
 set setup_repair 1
+
+# GLOBAL ROUTE
+# The top's cells are sparse outside the SRAM channels, so the lower layers lose less to pin access
+# than in a partition. The cluster channels overflowed with the partition's adjustments.
+set layer_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1 met5 0.05}
+# Repair on global routes keeps half of each slew and capacitance limit in hand for the router's
+# detours round the cluster centre and for the antenna diodes still to come.
+set route_repair_margin 50
