@@ -97,3 +97,14 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - not run
      - not recorded
      - :doc:`05_final_checks`
+   * - 8
+     - ``ring_finder``
+     - ``6d5cac1``
+     - GDS, layout and timing groups of sign-off
+     - +1.547 (all modes)
+     - 0
+     - -0.109 (scan shift, tt)
+     - 447 over adjusted capacity, none short of tracks
+     - 0
+     - 186,609
+     - :doc:`06_top_reroute`
