@@ -65,7 +65,8 @@ if {$timing_mode eq "scan_shift"} {
 
 # CLOCK CROSSINGS
 # The data input of a synchronizer's first stage comes from the other clock. It is bounded to one
-# clk period and has no hold check, because the two clocks have no phase relation.
+# clk period and has no hold check, because the two clocks have no phase relation. The flow keeps
+# the hold check, since scan shift runs both clocks on the same edges and its hold needs repair.
 if {$timing_mode ne "scan_shift"} {
   set first_stages [get_pins {
     *u_request_sync.capture*/D
@@ -73,7 +74,9 @@ if {$timing_mode ne "scan_shift"} {
     *u_core_reset_sync.capture*/D
   }]
   set_max_delay -ignore_clock_latency $clk_period -to $first_stages
-  set_false_path -hold -to $first_stages
+  if {$timing_mode ne "flow"} {
+    set_false_path -hold -to $first_stages
+  }
 }
 
 # The request fields are held from the ring side until the acknowledge returns, and the response
@@ -82,9 +85,11 @@ if {$timing_mode ne "scan_shift"} {
 if {$timing_mode ne "scan_shift"} {
   set request_fields [get_cells *request_payload*]
   set_max_delay -ignore_clock_latency $clk_period -from $request_fields -to [get_clocks clk]
-  set_false_path -hold -from $request_fields -to [get_clocks clk]
   set response_fields [get_cells *response_payload*]
   set ring_clock [get_clocks reg_ring_clk]
   set_max_delay -ignore_clock_latency $clk_period -from $response_fields -to $ring_clock
-  set_false_path -hold -from $response_fields -to $ring_clock
+  if {$timing_mode ne "flow"} {
+    set_false_path -hold -from $request_fields -to [get_clocks clk]
+    set_false_path -hold -from $response_fields -to $ring_clock
+  }
 }
