@@ -281,7 +281,7 @@ Partition pins
      - 29.6 ns
 
 The top's share covers its clock-to-output and the wire from the cluster
-centre to the inner corner of each partition. Both sides are register to pin,
+centre to each partition's pins on its inner edge. Both sides are register to pin,
 so 0.4 ns of uncertainty leaves 6.1 ns inside the partition, which holds only a
 buffer and a wire to the input register.
 
@@ -302,10 +302,10 @@ The die is laid out in three columns that follow the data from west to east.
   flops and BIST compare sit, and its port 0 edges into the fill channels.
 * Centre column. A capture and select strip, then the four partitions in a
   2 x 2 grid with 40 um channels. They are placed SW R0, SE MY, NW MX and
-  NE R180, so the local north-east corner of the one abstract, where all its
-  signal pins sit, faces the cluster centre in every placement. The broadcast
-  register, the partition clock feed and the ring hops sit in the centre
-  channels.
+  NE R180, so the local east edge of the one abstract, where all its signal
+  pins sit, faces the vertical cluster channel in every placement, and its
+  north-east corner faces the cluster centre. The broadcast register, the
+  partition clock feed and the ring hops sit in the centre channels.
 * East column. The two ring-buffer macros, R0 at the south and MX above it,
   with their ``dout1`` edges facing a shared channel level with the ring-stream
   pins. A 60 um strip east of them holds the read-address registers, drivers
@@ -319,6 +319,16 @@ The partitions route on met1 to met4, with met1 rails and vertical met4 straps
 as their power pins. The top routes on met1 to met5, crosses the partitions
 on met5 only, adds met4 and horizontal met5 straps, and is fed at the met5
 strap ends on the west and east edges.
+
+The partition's signal pins are spread over the whole east edge, clocks,
+resets and the row broadcast nearest the north-east corner, then the results,
+the ring link and the scan ports. The plan first kept them within 150 um of
+the corner, on the north and east edges. The top's routes then crowded the
+horizontal channel, which met5 cannot leave northward or southward over a
+partition, and long nets detoured round the cluster with up to 3 ns of slew
+(``runs/06_top_reroute.rst``). Spread along the vertical channel, each net
+climbs to met5 at its own height and crosses a partition straight to the
+logic west or east of the cluster.
 
 Test
 ----

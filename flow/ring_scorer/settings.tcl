@@ -37,10 +37,9 @@ set max_routing_layer met4
 set clock_routing_layers met3-met4
 
 # PINS
-set pin_corner_span 150.0
-set pin_corner_clearance 6.0
+set pin_edge_clearance 6.0             ;# um from each corner
 set pin_length 2.0
-set pin_track_step 3
+set pin_track_step 3                   ;# at least, in met3 tracks
 
 # POWER GRID
 set power_net VDD

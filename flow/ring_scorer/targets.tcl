@@ -5,9 +5,8 @@ set target_top_layer met4
 set target_bottom_layer met1
 
 # PINS
-# Each entry names ports by pattern and the edges they may sit on; the corner limit holds for all.
-set target_pin_sides {* {north east}}
-set target_pin_corner {north east 150.0}
+# Each entry names ports by pattern and the edges they may sit on.
+set target_pin_sides {* {east}}
 
 # SCAN
 set target_scan_cells {^sky130_fd_sc_hd__s(e)?df}
