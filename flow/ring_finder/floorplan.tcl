@@ -234,6 +234,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_h
 # 10 um of the pin. Each is fixed on the free site nearest its pin before global placement, and it
 # and its pin net are kept from resizing and buffering.
 set driver_reach 12.0
+set predriver_cell sky130_fd_sc_hd__buf_12
 set occupied [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
@@ -293,13 +294,34 @@ foreach sram $srams {
     $driver setOrient $orient
     $driver setLocation $x $y
     $driver setPlacementStatus FIRM
-    $driver setDoNotTouch 1
-    [$iterm getNet] setDoNotTouch 1
     dict lappend occupied $y [list $x [expr {$x + $width}]]
     incr driver_count
+
+    # The inverter meets the pin's limit only from a sharp input, so a strong buffer drives it from
+    # the next free site.
+    set input [lindex [lmap pin [$driver getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
+    set input_name [$driver getName]/[[$input getMTerm] getName]
+    lassign [$input getAvgXY] found input_x input_y
+    set buffer_width [[[ord::get_db] findMaster $predriver_cell] getWidth]
+    set site [nearest_free_site $input_x $input_y $buffer_width]
+    if {![llength $site]} {
+      error "floorplan: no free site within $driver_reach um of $input_name"
+    }
+    lassign $site distance x y orient
+    insert_buffer -buffer_cell $predriver_cell -load_pins [list $input_name] \
+      -location [list [um $x] [um $y]] -buffer_name address_predriver -net_name address_sharp
+    set predriver [[[$input getNet] getFirstOutput] getInst]
+    $predriver setOrient $orient
+    $predriver setLocation $x $y
+    $predriver setPlacementStatus FIRM
+    $predriver setDoNotTouch 1
+    $driver setDoNotTouch 1
+    [$input getNet] setDoNotTouch 1
+    [$iterm getNet] setDoNotTouch 1
+    dict lappend occupied $y [list $x [expr {$x + $buffer_width}]]
   }
 }
-puts "floorplan: $driver_count address drivers fixed beside their pins"
+puts "floorplan: $driver_count address drivers and their buffers fixed beside their pins"
 
 # PINS
 source $::env(FLOW_DIR)/$level/pins.tcl
