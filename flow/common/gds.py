@@ -42,5 +42,8 @@ for index in layout.layer_indexes():
             copied += 1
 print(f"gds: {copied} pin shapes copied to datatype {drawing_datatype}")
 
-layout.write(output_gds)
+# A layout written twice from one database is the same file, with no time stamp in it.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(output_gds, save_options)
 print(f"gds: wrote {output_gds}, top cell {top.name}, {layout.cells()} cells")
