@@ -14,17 +14,18 @@ SDC_DIR ?= /opt/signoff
 # partition's files are taken from the package, the common modules and its own folder.
 DESIGN_JSON ?= $(firstword $(wildcard designs/$(LEVEL).json) design.json)
 design_value = $(shell tclsh scripts/design.tcl $(DESIGN_JSON) $(1))
+# These follow LEVEL alone, since a make for one level that calls make for the other exports its own.
 ifneq ($(wildcard $(DESIGN_JSON)),)
-TOP ?= $(call design_value,top)
-RTL_FILES ?= $(call design_value,files)
-CLOCK_PORTS ?= $(call design_value,clocks)
+TOP := $(call design_value,top)
+RTL_FILES := $(call design_value,files)
+CLOCK_PORTS := $(call design_value,clocks)
 else
-TOP ?= $(LEVEL)
-RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(wildcard rtl/common/*.sv) $(wildcard rtl/$(LEVEL)/*.sv)
-CLOCK_PORTS ?= clk reg_ring_clk
+TOP := $(LEVEL)
+RTL_FILES := $(wildcard rtl/*_pkg.sv) $(wildcard rtl/common/*.sv) $(wildcard rtl/$(LEVEL)/*.sv)
+CLOCK_PORTS := clk reg_ring_clk
 endif
-SDC_FILE ?= constraints/$(LEVEL)/flow.sdc
-VIEW_SDC_FILE ?= constraints/$(LEVEL)/views.sdc
+SDC_FILE := constraints/$(LEVEL)/flow.sdc
+VIEW_SDC_FILE := constraints/$(LEVEL)/views.sdc
 SDC_INPUTS ?= $(wildcard $(dir $(SDC_FILE))*.sdc) $(SDC_FILE)
 
 # LEVEL SETTINGS
