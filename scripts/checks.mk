@@ -116,8 +116,8 @@ check-bist-netlist:
 # FLOORPLANS
 # Chains, utilization, keep-out, pin sides and channels, by the flow's own floorplan checks.
 FLOORPLAN_DIR = $(CHECK_DIR)/floorplans
-floorplan_results = sed -n -e 's/^check_floorplan[_a-z]*: \(.* passes .*\)$$/RESULT PASS \1/p' \
-  -e 's/^FAIL \(.*\)$$/RESULT FAIL \1/p' -e 's/^check_floorplan[_a-z]*: \(.* failures .*\)$$/RESULT FAIL \1/p' $(1)
+floorplan_results = sed -n -e 's/^check_floorplan[_a-z]*: \(.*passes .*\)$$/RESULT PASS \1/p' \
+  -e 's/^FAIL \(.*\)$$/RESULT FAIL \1/p' -e 's/^check_floorplan[_a-z]*: \(.*failures .*\)$$/RESULT FAIL \1/p' $(1)
 
 check-floorplans:
 	@rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
