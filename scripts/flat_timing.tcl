@@ -77,8 +77,9 @@ if {[llength $undriven]} {
   finish FAIL "[llength $undriven] nets without a driver, first [lindex $undriven 0]"
 }
 
-# CONSTRAINTS AND PARASITICS
-read_sdc $::env(CHECK_SDC)
+# PARASITICS AND CONSTRAINTS
+# A routed stage has its clock trees. The constraints then propagate the clocks and take the port
+# budgets from the mean arrival at the registers, so the parasitics are read first.
 # Routed stages have one SPEF per corner, named with @CORNER@ in its path.
 set top_spef [string map [list @CORNER@ $corner] $::env(CHECK_SPEF_TOP)]
 set partition_spef [string map [list @CORNER@ $corner] $::env(CHECK_SPEF_PARTITION)]
@@ -90,10 +91,16 @@ if {$top_spef ne ""} {
   foreach partition $partitions {
     read_spef -path $partition $partition_spef
   }
-  set parasitics "SPEF of both levels"
+  set ::clock_tree_built 1
+  set parasitics "SPEF of both levels, propagated clocks"
 } else {
+  set ::clock_tree_built 0
   set parasitics "no parasitics"
   puts "NOTE no parasitics, placed netlists"
+}
+read_sdc $::env(CHECK_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 # SLACK

@@ -13,16 +13,21 @@ foreach library $::env(CHECK_LIBERTY) {
   read_liberty $library
 }
 read_db $::env(CHECK_DESIGN)
-read_sdc $::env(CHECK_SDC)
 
-# PARASITICS
+# PARASITICS AND CONSTRAINTS
+# A routed stage has its clock trees. The constraints then propagate the clocks and take the port
+# budgets from the mean arrival at the registers, so the parasitics are read first.
 if {$::env(CHECK_SPEF) ne ""} {
   if {![file exists $::env(CHECK_SPEF)]} {
     finish FAIL "missing $::env(CHECK_SPEF)"
   }
   read_spef $::env(CHECK_SPEF)
-  set parasitics "SPEF [file tail $::env(CHECK_SPEF)]"
+  set ::clock_tree_built 1
+  read_sdc $::env(CHECK_SDC)
+  set_propagated_clock [all_clocks]
+  set parasitics "SPEF [file tail $::env(CHECK_SPEF)], propagated clocks"
 } else {
+  read_sdc $::env(CHECK_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
   set parasitics "placement estimate"
