@@ -96,8 +96,12 @@ Bench runs are named by their ``+test=`` argument in ``design.json``.
        of slew against a 0.04 ns limit.
      - serious
      - Each address pin has its own ``inv_12`` beside it, fed by a register
-       holding the complement. ``wmask0`` is tied high.
-     - sign-off ``electrical`` at the top
+       holding the complement through a ``buf_12`` on the next site.
+       ``wmask0`` is tied high.
+     - sign-off ``electrical`` at the top: met at tt and ff. At ss the pins
+       reach 0.048 ns and stand open in the pending list. The macros state
+       their limit from 10 to 90% of the swing, so the inverter's 0.034 ns
+       from 20 to 80% counts as 0.045 ns, and no cell meets the limit there.
    * - DR11
      - The ring-buffer macros' ``addr1`` and ``csb1`` pins faced the die edge,
        and the lower macro's port 0 data faced the south boundary.

@@ -90,9 +90,9 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - both
      - routed layouts of runs 6
      - project checks on the final netlists
-     - +1.944 (flat)
+     - +1.944 (flat, ideal clocks)
      - 0
-     - +0.165 (flat)
+     - +0.165 (flat, ideal clocks)
      - none
      - not run
      - not recorded
@@ -108,3 +108,36 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - 186,609
      - :doc:`06_top_reroute`
+   * - 9
+     - ``ring_scorer``
+     - ``d6c122d``
+     - GDS, whole sign-off run, PASS
+     - +2.284 (all modes)
+     - 0
+     - +0.069
+     - none
+     - 0
+     - 182,405
+     - :doc:`07_both_levels_signoff`
+   * - 10
+     - ``ring_finder``
+     - ``9d09780``
+     - GDS, whole sign-off run, open on SRAM address slew at ss
+     - +1.044 (all modes)
+     - 0
+     - +0.121
+     - 13 over adjusted capacity, none short of tracks
+     - 0
+     - 188,190
+     - :doc:`07_both_levels_signoff`
+   * - 11
+     - both
+     - routed layouts of runs 9 and 10
+     - project checks on the final netlists
+     - +1.267 (flat)
+     - 0
+     - +0.117 (flat)
+     - none
+     - not run
+     - not recorded
+     - :doc:`07_both_levels_signoff`
