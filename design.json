@@ -57,7 +57,8 @@
       "+test=rings",
       "+test=last_word",
       "+test=backpressure",
-      "+test=mask_change"
+      "+test=mask_change",
+      "+test=core_reset_sweep"
     ]
   },
   "spec": "doc/spec.rst",

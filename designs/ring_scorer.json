@@ -56,7 +56,8 @@
       "+test=rings",
       "+test=last_word",
       "+test=backpressure",
-      "+test=mask_change"
+      "+test=mask_change",
+      "+test=core_reset_sweep"
     ]
   },
   "spec": "doc/spec.rst",

@@ -147,4 +147,5 @@ Bench runs are named by their ``+test=`` argument in ``design.json``.
        as refused, and a node refuses frames after a ring reset until the old
        acknowledge has dropped.
      - bench ``core_reset`` and ``ring_reset`` with writes in flight and
-       readback
+       readback, and ``core_reset_sweep`` with short core resets at every
+       clk offset around posted reads and writes

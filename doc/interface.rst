@@ -303,9 +303,11 @@ Around the resets the nodes answer as follows.
   acknowledge left over from before the reset. The first frame sent after the
   release is therefore refused at nodes 0 and 1.
 * A core reset reaches the nodes through a two-flop synchronizer. A frame that
-  arrives up to three ring cycles after ``rst_n`` falls can still be posted,
-  and its ``RESULT`` then reads refused. Frames are refused for about two ring
-  cycles after the core's reset is released.
+  arrives up to three ring cycles after ``rst_n`` falls can still be posted.
+  Its ``RESULT`` reads refused if the core is still in reset when the request
+  reaches it. A request that reaches the core after a short reset has ended
+  is executed, and a read then returns the register's reset value. Frames are
+  refused for about two ring cycles after the core's reset is released.
 * A request that the core executed in the cycles just before a core reset
   reads done if its acknowledge had been raised before the reset, and refused
   otherwise. A raised acknowledge is kept through the reset until the request

@@ -358,6 +358,18 @@ directed case for each design-review finding (:doc:`design_review`). The
 workload prints ``FIGURE cycles_per_event``, which must not exceed 256, and the
 BIST run prints ``FIGURE bist_cycles``, which must not exceed 12,000.
 
+The run ``core_reset_sweep`` checks the answers to requests cut by a short
+core reset. Reads go to two partition nodes and writes to the other two, all
+posted at the same ring edge, and a core reset of two ``clk`` cycles falls at
+one ``clk`` offset from that edge, from 8 cycles before it to 16 after. A
+request whose acknowledge rose before the reset must read done. The bench
+times the first ``RESULT`` read that shows done in a run without a reset. The
+acknowledge passes two synchronizer flops and the ``RESULT`` register before
+that read, so it rose at least three ring cycles earlier, and every reset that
+falls later than that must leave the request done. After each reset the
+registers read zero and the nodes take requests again, and events are scored
+after the last one.
+
 Mutants that survive the bench:
 
 * In the partition, bit 1 of the ring node's settle counter inverted. The
@@ -370,10 +382,13 @@ Mutants that survive the bench:
 * At the top, one bit of one bank's test-mode bypass. It shows only with
   ``test_mode`` set, which the functional bench never drives. The scan shift
   check shifts the chains but does not capture through the bypass.
-* At the top, the core reset keeping a raised acknowledge in a partition's
-  ring node. The mutant differs only when the core raises the acknowledge less
-  than one ring cycle before a core reset. A sweep of short core resets around
-  a posted read could show it. That test is not written yet.
+
+The core reset clearing a raised acknowledge in the ring node of
+``u_scorer0``, where the design keeps it, survived the other runs. The mutant
+drops the acknowledge before the node has taken the outcome into ``RESULT``,
+and the request is then acknowledged again as refused. A read or write whose
+acknowledge rose up to two ring cycles before a core reset therefore reads
+refused instead of done. The run ``core_reset_sweep`` kills it.
 
 RTL freeze
 ----------

@@ -1996,6 +1996,201 @@ module ring_finder_tb;
     finish_traffic(36 * 400 + 5000);
   endtask
 
+  // SHORT CORE RESETS AROUND A POSTED REQUEST
+  // Each trial posts a request to every partition node at the same ring edge, reads of a loaded threshold at two
+  // nodes and writes at the other two, and asserts a core reset for two clk cycles at one clk offset from that edge.
+  localparam int SWEEP_FIRST = -8;            // clk cycles from the posting edge
+  localparam int SWEEP_LAST = 16;
+  localparam int SWEEP_RESET_CYCLES = 2;
+  localparam int SWEEP_RESULT_SLOT = 14;      // ring cycles from posting to the RESULT reads
+  localparam bit [7:0] SWEEP_REGISTER = 8'hf0 + 8'(RADII - 1);
+
+  int sweep_done_cycles [2][NODES];           // by write flag and node: ring cycles from posting to RESULT done
+  int sweep_window_resets = 0;
+
+  // A request alone, then a RESULT read in each of the next ring cycles, to time its outcome without a reset.
+  task automatic sweep_reference(bit write, int node, bit [15:0] value);
+    ring_slot slots [$];
+    ring_slot request;
+    int first;
+    request = new_slot(1'b1, ring_frame(write, node, SWEEP_REGISTER, value));
+    slots.push_back(request);
+    for (int i = 0; i < 8; i++) begin
+      ring_slot result;
+      result = new_slot(1'b1, ring_frame(1'b0, node, RESULT, 16'h0000));
+      slots.push_back(result);
+    end
+    raw_frames(slots);
+    check_header(request, 1'b0);
+    if (request.response[1:0] != 2'b10)
+      fail($sformatf("reference %s came back as %s", frame_text(request.frame), frame_text(request.response)));
+    first = 0;
+    for (int i = 1; i < slots.size(); i++) begin
+      check_header(slots[i], 1'b1);
+      if (first == 0 && slots[i].response[1])
+        first = i;
+    end
+    if (first == 0) begin
+      fail($sformatf("reference %s: RESULT not done within 8 ring cycles", frame_text(request.frame)));
+      first = 8;
+    end
+    else if (slots[first].response[0] || slots[first].response[11:4] != (write ? 8'h00 : value[7:0]))
+      fail($sformatf("reference %s: RESULT reads %s", frame_text(request.frame), frame_text(slots[first].response)));
+    sweep_done_cycles[write][node] = first;
+  endtask
+
+  // The acknowledge passes two synchronizer flops and the RESULT register before a RESULT read can show it, so it
+  // was raised at least three ring cycles before the first read that showed done. A reset that falls after that
+  // must leave the request done, while an earlier one may leave it refused.
+  task automatic sweep_trial(int offset);
+    ring_access list [$];
+    ring_access access;
+    ring_slot slots [$];
+    ring_slot request [NODES];
+    ring_slot result [NODES];
+    bit is_write [NODES];
+    bit [15:0] value [NODES];
+    realtime post_time;
+    realtime reset_time;
+    realtime release_time;
+    string outcomes;
+
+    // hold set and the read values loaded
+    set_control(1'b0, 1'b1);
+    for (int node = 1; node < NODES; node++) begin
+      is_write[node] = ((node + offset) & 1) != 0;
+      value[node] = {8'h00, 1'b1, 3'(node), 4'(offset)};
+      if (!is_write[node]) begin
+        access = new_access(1'b1, node, SWEEP_REGISTER, value[node], EXPECT_OK);
+        list.push_back(access);
+      end
+    end
+    run_accesses(list);
+
+    // requests that reach nodes 4 to 1 at the same edge, and the RESULT reads long after
+    @(posedge reg_ring_clk);
+    post_time = $realtime + 5 * ring_period;
+    for (int node = NODES - 1; node >= 1; node--) begin
+      bit [15:0] data;
+      data = is_write[node] ? value[node] : 16'h0000;
+      request[node] = new_slot(1'b1, ring_frame(is_write[node], node, SWEEP_REGISTER, data));
+      slots.push_back(request[node]);
+    end
+    while (slots.size() < SWEEP_RESULT_SLOT) begin
+      ring_slot idle;
+      idle = new_slot(1'b0, 32'h0);
+      slots.push_back(idle);
+    end
+    for (int node = NODES - 1; node >= 1; node--) begin
+      result[node] = new_slot(1'b1, ring_frame(1'b0, node, RESULT, 16'h0000));
+      slots.push_back(result[node]);
+    end
+    foreach (slots[i])
+      ring_tx_queue.push_back(slots[i]);
+
+    // the core reset, 2 ns after a falling clk edge
+    #(5 * ring_period + offset * clk_period);
+    @(negedge clk);
+    #2;
+    reset_time = $realtime;
+    assert_core_reset();
+    repeat (SWEEP_RESET_CYCLES - 1)
+      @(negedge clk);
+    release_core_reset();
+    release_time = $realtime;
+    wait_slots(slots);
+
+    // outcome of each request
+    outcomes = "";
+    for (int node = 1; node < NODES; node++) begin
+      string what;
+      bit before_post;
+      bit in_reset;
+      bit late;
+      bit [15:0] data;
+      what = $sformatf("%s node %0d with a core reset %0.1f ns after posting", is_write[node] ? "write" : "read", node,
+                       reset_time - post_time);
+      before_post = reset_time < post_time;
+      in_reset = before_post && release_time > post_time;
+      late = reset_time > post_time + (sweep_done_cycles[is_write[node]][node] - 3) * ring_period;
+      if (late && reset_time < post_time + (sweep_done_cycles[is_write[node]][node] - 1) * ring_period)
+        sweep_window_resets++;
+      check_header(request[node], 1'b0);
+      check_header(result[node], 1'b1);
+      data = result[node].response[19:4];
+      if (request[node].response[1:0] == 2'b01) begin
+        outcomes = {outcomes, " busy"};
+        if (!before_post)
+          fail($sformatf("%s: refused at its node, which it reached before the reset", what));
+      end
+      else if (request[node].response[1:0] != 2'b10)
+        fail($sformatf("%s: frame came back as %s", what, frame_text(request[node].response)));
+      else if (!result[node].response[1])
+        fail($sformatf("%s: RESULT not done %0d ring cycles after posting", what, SWEEP_RESULT_SLOT));
+      else if (result[node].response[0]) begin
+        outcomes = {outcomes, " refused"};
+        if (data != 16'h0000)
+          fail($sformatf("%s: refused with RESULT data %04h", what, data));
+        if (late)
+          fail($sformatf("%s: refused, although the acknowledge rose before the reset (done after %0d ring cycles unreset)",
+                         what, sweep_done_cycles[is_write[node]][node]));
+      end
+      else begin
+        outcomes = {outcomes, " done"};
+        if (in_reset)
+          fail($sformatf("%s: done, although it reached its node while the core was in reset", what));
+        else if (is_write[node] && before_post)
+          fail($sformatf("%s: accepted although the reset had cleared hold", what));
+        else if (is_write[node] && data != 16'h0000)
+          fail($sformatf("%s: RESULT data %04h after a write", what, data));
+        else if (!is_write[node] && data[7:0] != (before_post ? 8'h00 : value[node][7:0]))
+          fail($sformatf("%s: RESULT data %04h, expected %02h", what, data, before_post ? 8'h00 : value[node][7:0]));
+      end
+    end
+    $display("core reset %6.1f ns after posting:%s", reset_time - post_time, outcomes);
+
+    // the reset cleared whatever was written
+    list.delete();
+    for (int node = 1; node < NODES; node++) begin
+      access = new_access(1'b0, node, SWEEP_REGISTER, 16'h0000, EXPECT_OK);
+      list.push_back(access);
+    end
+    run_accesses(list);
+    foreach (list[i])
+      if (read_field(list[i]) != 16'h0000)
+        fail($sformatf("%s reads %04h after a core reset %0.1f ns after posting", list[i].text(), read_field(list[i]),
+                       reset_time - post_time));
+  endtask
+
+  task automatic test_core_reset_sweep();
+    bit [15:0] status;
+    power_on();
+    wait_status(16'(1 << CLEARING), 16'h0000, 20, "the bitmap clear finished", status);
+
+    // outcome times without a reset
+    set_control(1'b0, 1'b1);
+    for (int node = 1; node < NODES; node++) begin
+      write_register(node, SWEEP_REGISTER, 16'h005a);
+      sweep_reference(1'b0, node, 16'h005a);
+      sweep_reference(1'b1, node, 16'h00a5);
+      expect_register(node, SWEEP_REGISTER, 16'h00ff, 16'h00a5, "THRESHOLD after the reference write");
+      $display("node %0d: RESULT done %0d ring cycles after posting a read, %0d after a write", node,
+               sweep_done_cycles[0][node], sweep_done_cycles[1][node]);
+    end
+
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++)
+      sweep_trial(offset);
+    if (sweep_window_resets == 0)
+      fail("bench: no reset fell between a raised acknowledge and its RESULT");
+
+    // traffic after the last reset, with the masks at their reset value of zero
+    wait_status(16'(1 << CLEARING), 16'h0000, 20, "the bitmap clear finished", status);
+    set_control(1'b1, 1'b0);
+    for (int i = 0; i < 4; i++)
+      send_event(ring_event_random(3, 10, 85));
+    finish_traffic(20000);
+  endtask
+
   // WATCHDOG
   initial begin : watchdog
     #1.5ms;
@@ -2033,6 +2228,7 @@ module ring_finder_tb;
       "last_word": test_last_word();
       "backpressure": test_backpressure();
       "mask_change": test_mask_change();
+      "core_reset_sweep": test_core_reset_sweep();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 
