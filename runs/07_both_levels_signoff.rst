@@ -129,3 +129,25 @@ fixes, passed all eight checks:
 The flat worst hold lies inside a partition's peak veto, and the flat worst
 setup of 1.267 ns is 0.22 ns better than the top's own figure, whose worst
 path ends at a partition pin whose budget the flat run does not apply.
+
+From a clean checkout
+---------------------
+
+``make signoff NUM_THREADS=8`` on a fresh clone of commit ``b6eca23``, with
+``build/`` empty, rebuilt both levels from their sources to GDS, ran the
+sign-off command at each level and then the project's checks, in 31 minutes
+18 seconds. It is run 12.
+
+.. code-block:: text
+
+   SIGNOFF PASS ring_scorer: 28 passed; not applicable: frozen, macros,
+         rebuilt, levels, goals, faults
+   SIGNOFF OPEN ring_finder (not signed off): 30 passed; open: electrical;
+         not applicable: frozen, rebuilt, faults
+   CHECK reset-x, scan-shift, sram-slack, flat-timing, bist-netlist,
+         floorplan, floorplan-top, ir-split: PASS
+
+The ``record`` check passed at both levels, so every main figure of runs 9
+and 10 came out within 2% of the committed ``runs/signoff.csv``. The printed
+figures are the same to the last digit. The bench now has its twelfth run,
+``core_reset_sweep``, at both levels.

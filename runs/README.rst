@@ -141,3 +141,15 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - not run
      - not recorded
      - :doc:`07_both_levels_signoff`
+   * - 12
+     - both
+     - ``b6eca23``
+     - ``make signoff`` from a clean checkout: partition PASS, top open on
+       SRAM address slew at ss, project checks pass
+     - +2.284 and +1.044
+     - 0
+     - +0.069 and +0.121
+     - as runs 9 and 10
+     - 0
+     - as runs 9 and 10
+     - :doc:`07_both_levels_signoff`
