@@ -144,6 +144,41 @@ set crossing_hold [worst_crossing min]
 puts "flat-timing: $mode $corner: worst crossing setup $crossing_setup"
 puts "flat-timing: $mode $corner: worst crossing hold $crossing_hold"
 
+# CLOCK TREES
+# Insertion delay at the rising-edge registers of each clock, late arrivals with the corner's derates,
+# for the top's own registers and the partitions' apart. The top's tree is balanced against the
+# latency that the partition's views give, so only this flat run shows how the two meet.
+set unclocked {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set arrivals [dict create top {} partitions {}]
+  foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    set side [expr {[lsearch -exact $partitions [lindex [split [get_full_name $pin] /] 0]] >= 0 ? "partitions" : "top"}]
+    dict lappend arrivals $side $arrival
+  }
+  set all [concat [dict get $arrivals top] [dict get $arrivals partitions]]
+  if {![llength $all]} {
+    finish FAIL "clock $name reaches no register"
+  }
+  foreach side {top partitions} {
+    set times [dict get $arrivals $side]
+    if {![llength $times]} continue
+    puts [format "flat-timing: %s %s: clock %s at %d %s registers, insertion %.3f to %.3f ns, mean %.3f ns" \
+      $mode $corner $name [llength $times] $side [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+  puts [format "flat-timing: %s %s: clock %s spread %.3f ns over %d registers" $mode $corner $name \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] [llength $all]]
+}
+if {[llength $unclocked]} {
+  finish FAIL "[llength $unclocked] register clock pins without a clock arrival, first [lindex $unclocked 0]"
+}
+
 # Setup is judged at the slow corner only, hold at both.
 set summary "setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
 if {$corner eq "ss" && $setup < 0} {
