@@ -128,7 +128,51 @@ fixes, passed all eight checks:
 
 The flat worst hold lies inside a partition's peak veto, and the flat worst
 setup of 1.267 ns is 0.22 ns better than the top's own figure, whose worst
-path ends at a partition pin whose budget the flat run does not apply.
+path ends at a partition pin whose budget the flat run does not apply. The
+worst paths that cross a partition boundary, from the same logs:
+
+.. code-block:: text
+
+   func ss        setup 5.029 ns  u_core_reset.release_stage[1] to a mask-bank clock gate
+                                  in u_scorer0
+   func ff        hold  0.342 ns  u_node.out_data[17] to
+                                  u_scorer0/u_reg_ring_node.request_payload[13]
+   scan_shift ff  hold  0.336 ns  scan_in[10] to a mask-bank scan flop in u_scorer2
+
+The clock-tree lines were added to the flat timing script after run 12 (commit
+``8ac7db4``) and read from the same layouts. Insertion delay is the late
+arrival at the rising-edge registers, with the corner's derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Top registers
+     - Partition registers
+     - Spread over all
+   * - ``clk``, ss
+     - 3.794 to 4.199 ns (3,270)
+     - 3.746 to 3.975 ns (16,176)
+     - 0.453 ns
+   * - ``clk``, ff
+     - 1.399 to 1.546 ns
+     - 1.398 to 1.484 ns
+     - 0.148 ns
+   * - ``reg_ring_clk``, ss
+     - 4.048 to 4.213 ns (108)
+     - 3.982 to 3.993 ns (332)
+     - 0.231 ns
+   * - ``reg_ring_clk``, ff
+     - 1.443 to 1.518 ns
+     - 1.442 to 1.449 ns
+     - 0.076 ns
+
+The partitions' registers, behind the top's tree to each partition's clock
+pin and the partition's own tree, are clocked 0.15 ns before the top's on
+average at ss, and 0.05 ns at ff. The flat setup and hold figures above include
+that difference. The script fails on a register clock pin that no clock
+reaches; no bad input exercises that branch yet, since a netlist with an open
+clock pin fails earlier, on the unconnected pin.
 
 From a clean checkout
 ---------------------
