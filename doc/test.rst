@@ -38,8 +38,11 @@ chain holds 1,376 flops against the limit of 1,500.
 
 In test mode the reset synchronizers are bypassed, the SRAMs' chip selects are
 held off, and every read-capture flop loads the registered write data of its
-own macro, so no SRAM output reaches a capture flop. The clock gates of the
-partitions' mask registers take ``scan_en`` on their test enable.
+own macro, so no SRAM output reaches a capture flop. The project's check
+``test-bypass`` finds no timed path from any of the 384 SRAM output pins
+under the scan-capture constraints of the final top, and finds one from each
+under the functional ones. The clock gates of the partitions' mask registers
+take ``scan_en`` on their test enable.
 
 Memory BIST
 -----------

@@ -4,7 +4,7 @@ include tools/checks.mk
 
 CHECK_STAGE ?= 5_2_place
 CHECK_DIR ?= build/checks
-CHECKS := reset-x scan-shift sram-slack flat-timing bist-netlist floorplans ir-split
+CHECKS := reset-x scan-shift sram-slack test-bypass flat-timing bist-netlist floorplans ir-split
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks test-checks $(addprefix check-,$(CHECKS)) $(addprefix test-check-,$(CHECKS))
@@ -79,6 +79,19 @@ check-sram-slack:
 	  SIGNOFF_MODE=func SIGNOFF_CORNER=$(corner_name.ss) SIGNOFF_ROLE=$(corner_role.ss); \
 	  $(call check_pnr,scripts/sram_slack.tcl,$(SRAM_SLACK_DIR)/sram_slack.log)
 	@tclsh scripts/check_result.tcl sram-slack $(SRAM_SLACK_DIR)/sram_slack.log
+
+# TEST-MODE BYPASS
+# In scan capture the read-capture flops load the registered write data, so no path leaves an SRAM.
+BYPASS_SDC ?= constraints/ring_finder/scan_capture.sdc
+BYPASS_DIR = $(CHECK_DIR)/test_bypass
+
+check-test-bypass:
+	@rm -rf $(BYPASS_DIR) && mkdir -p $(BYPASS_DIR)
+	@export CHECK_DESIGN=build/ring_finder/$(CHECK_STAGE).odb CHECK_SDC=$(BYPASS_SDC) \
+	  CHECK_LIBERTY="$(LIB_DIR)/sky130_fd_sc_hd__$(corner_name.ss).lib $(SRAM_LIBERTY) $(PARTITION_LIBERTY)/ring_scorer_ss.lib" \
+	  SIGNOFF_MODE=scan_capture SIGNOFF_CORNER=$(corner_name.ss) SIGNOFF_ROLE=$(corner_role.ss); \
+	  $(call check_pnr,scripts/test_bypass.tcl,$(BYPASS_DIR)/test_bypass.log)
+	@tclsh scripts/check_result.tcl test-bypass $(BYPASS_DIR)/test_bypass.log
 
 # FLAT TIMING
 # Both levels' netlists linked as one design, in every mode at both corners.
@@ -176,6 +189,11 @@ test-check-scan-shift:
 test-check-sram-slack:
 	@rm -rf $(CASE_DIR)/sram-slack* && mkdir -p $(CASE_DIR)
 	$(call expect_failure,sram-slack,SRAM_SLACK_SDC=tests/cases/sram_slack_fast_clock.sdc,pin classes under 0.5 ns,tests/cases/sram_slack_fast_clock.sdc)
+
+# The functional constraints leave test mode low, so the SRAM read paths are timed there.
+test-check-test-bypass:
+	@rm -rf $(CASE_DIR)/test-bypass* && mkdir -p $(CASE_DIR)
+	$(call expect_failure,test-bypass,BYPASS_SDC=constraints/ring_finder/func.sdc,timed paths leave the SRAM outputs,constraints/ring_finder/func.sdc)
 
 test-check-flat-timing:
 	@rm -rf $(CASE_DIR)/flat-timing* && mkdir -p $(CASE_DIR)/flat-timing
