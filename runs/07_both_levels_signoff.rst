@@ -126,6 +126,10 @@ fixes, passed all eight checks:
    CHECK floorplan-top PASS  channels up to 39.560 um, keep-out 517.868 um
    CHECK ir-split PASS  ring_finder 0.35% of 2.0%, ring_scorer 0.01% of 1.0%
 
+The test-mode bypass check, added after run 12 (commit ``27fdea5``), passes on
+the same top layout: no timed path leaves the 384 SRAM output pins under the
+scan-capture constraints. Under the functional ones it finds a path from each.
+
 The flat worst hold lies inside a partition's peak veto, and the flat worst
 setup of 1.267 ns is 0.22 ns better than the top's own figure, whose worst
 path ends at a partition pin whose budget the flat run does not apply. The
