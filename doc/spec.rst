@@ -381,7 +381,9 @@ Mutants that survive the bench:
   word is valid when the pulse comes, and no port shows the difference.
 * At the top, one bit of one bank's test-mode bypass. It shows only with
   ``test_mode`` set, which the functional bench never drives. The scan shift
-  check shifts the chains but does not capture through the bypass.
+  check shifts the chains but does not capture through the bypass, and the
+  test-bypass check shows only that no SRAM output is timed in capture, not
+  which data the capture flops load.
 
 The core reset clearing a raised acknowledge in the ring node of
 ``u_scorer0``, where the design keeps it, survived the other runs. The mutant
