@@ -59,3 +59,7 @@ max = 256
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+
+[[goal]]
+figure = "die_area_um2"
+max = 4960000

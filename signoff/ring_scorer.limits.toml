@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 30000
+cells = 23000
 
 [limits]
 ir_drop_pct = 1.0
@@ -25,3 +25,7 @@ name = "reg_ring_clk"
 modes = ["func", "scan_shift", "scan_capture"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.4]
+
+[[goal]]
+figure = "die_area_um2"
+max = 366000
