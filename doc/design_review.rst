@@ -95,13 +95,15 @@ Bench runs are named by their ``+test=`` argument in ``design.json``.
      - A BIST mux as the last cell before an address pin gave 0.05 to 0.15 ns
        of slew against a 0.04 ns limit.
      - serious
-     - Each address pin has its own ``inv_12`` beside it, fed by a register
-       holding the complement through a ``buf_12`` on the next site.
-       ``wmask0`` is tied high.
-     - sign-off ``electrical`` at the top: met at tt and ff. At ss the pins
-       reach 0.048 ns and stand open in the pending list. The macros state
-       their limit from 10 to 90% of the swing, so the inverter's 0.034 ns
-       from 20 to 80% counts as 0.045 ns, and no cell meets the limit there.
+     - Each address pin has its own chain of three inverters ending in a
+       ``clkinv_16`` within 15 um of the pin, fed by a register holding the
+       complement through a ``buf_12``. ``wmask0`` is tied high.
+     - sign-off ``electrical`` at the top, in all modes and corners. The first
+       driver, one ``inv_12`` per pin fed through a ``buf_12``, met the limit
+       at tt and ff but reached 0.048 ns at ss, since the macros state it from
+       10 to 90% and the timer counts the inverter's 0.036 ns from 20 to 80%
+       as 0.048 ns. The ``clkinv_16`` has the stronger pull-up, and with a
+       sharp input gives at most 0.039 ns at ss (run 13).
    * - DR11
      - The ring-buffer macros' ``addr1`` and ``csb1`` pins faced the die edge,
        and the lower macro's port 0 data faced the south boundary.

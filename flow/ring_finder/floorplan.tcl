@@ -230,10 +230,13 @@ foreach lower $srams {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ADDRESS DRIVERS
-# The SRAM address pins allow 0.04 ns of slew, which their own inverters meet only within about
-# 10 um of the pin. Each is fixed on the free site nearest its pin before global placement, and it
-# and its pin net are kept from resizing and buffering.
-set driver_reach 12.0
+# The SRAM address pins allow 0.04 ns of slew, which at the slow corner only a clkinv_16 within a few
+# um of the pin meets, and only from an input near 0.05 ns. Each pin's chain of three inverters is
+# fixed stage by stage before global placement, every final stage first and nearest its pin, then
+# each earlier stage nearest the input it drives. A strong buffer ahead of the chain keeps the first
+# stage's input sharp. The chain and its nets are kept from resizing and buffering.
+set final_reach 12.0
+set chain_reach 30.0
 set predriver_cell sky130_fd_sc_hd__buf_12
 set occupied [dict create]
 foreach inst [$block getInsts] {
@@ -242,9 +245,9 @@ foreach inst [$block getInsts] {
   dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-proc nearest_free_site {pin_x pin_y width} {
+proc nearest_free_site {pin_x pin_y width reach_um} {
   set best {}
-  set reach [dbu $::driver_reach]
+  set reach [dbu $reach_um]
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
     set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -272,56 +275,104 @@ proc nearest_free_site {pin_x pin_y width} {
   return $best
 }
 
-set driver_count 0
+proc input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "floorplan: [$inst getName] has no signal input"
+}
+
+proc single_driver {net what} {
+  set drivers [lmap iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    $iterm getInst
+  }]
+  if {[llength $drivers] != 1 || ![string match *inv_* [[[lindex $drivers 0] getMaster] getName]]} {
+    error "floorplan: $what is not driven by an inverter of its own"
+  }
+  return [lindex $drivers 0]
+}
+
+proc fix_beside {inst target reach} {
+  if {[[[$target getInst] getMaster] isBlock]} {
+    set box [$target getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [$target getAvgXY] found x y
+  }
+  set width [[$inst getMaster] getWidth]
+  set site [nearest_free_site $x $y $width $reach]
+  if {![llength $site]} {
+    error "floorplan: no free site within $reach um for [$inst getName]"
+  }
+  lassign $site distance x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict lappend ::occupied $y [list $x [expr {$x + $width}]]
+  return [um $distance]
+}
+
+# Chains, from the pin back to the register's net
+set chains {}
 foreach sram $srams {
   foreach iterm [$sram getITerms] {
     if {![regexp {^addr[01]\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    set drivers [lmap load [[$iterm getNet] getITerms] {
-      if {![$load isOutputSignal]} continue
-      $load getInst
-    }]
-    set driver [lindex $drivers 0]
-    if {[llength $drivers] != 1 || ![string match *inv_* [[$driver getMaster] getName]]} {
-      error "floorplan: [$sram getName]/[[$iterm getMTerm] getName] is not driven by an inverter of its own"
+    set what [$sram getName]/[[$iterm getMTerm] getName]
+    set stages [list $iterm]
+    set net [$iterm getNet]
+    foreach stage {final second first} {
+      set inverter [single_driver $net "$what ($stage stage)"]
+      $net setDoNotTouch 1
+      lappend stages $inverter
+      set net [[input_pin $inverter] getNet]
     }
-    set pin [$iterm getBBox]
-    set width [[$driver getMaster] getWidth]
-    set site [nearest_free_site [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] $width]
-    if {![llength $site]} {
-      error "floorplan: no free site within $driver_reach um of [$sram getName]/[[$iterm getMTerm] getName]"
-    }
-    lassign $site distance x y orient
-    $driver setOrient $orient
-    $driver setLocation $x $y
-    $driver setPlacementStatus FIRM
-    dict lappend occupied $y [list $x [expr {$x + $width}]]
-    incr driver_count
-
-    # The inverter meets the pin's limit only from a sharp input, so a strong buffer drives it from
-    # the next free site.
-    set input [lindex [lmap pin [$driver getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
-    set input_name [$driver getName]/[[$input getMTerm] getName]
-    lassign [$input getAvgXY] found input_x input_y
-    set buffer_width [[[ord::get_db] findMaster $predriver_cell] getWidth]
-    set site [nearest_free_site $input_x $input_y $buffer_width]
-    if {![llength $site]} {
-      error "floorplan: no free site within $driver_reach um of $input_name"
-    }
-    lassign $site distance x y orient
-    insert_buffer -buffer_cell $predriver_cell -load_pins [list $input_name] \
-      -location [list [um $x] [um $y]] -buffer_name address_predriver -net_name address_sharp
-    set predriver [[[$input getNet] getFirstOutput] getInst]
-    $predriver setOrient $orient
-    $predriver setLocation $x $y
-    $predriver setPlacementStatus FIRM
-    $predriver setDoNotTouch 1
-    $driver setDoNotTouch 1
-    [$input getNet] setDoNotTouch 1
-    [$iterm getNet] setDoNotTouch 1
-    dict lappend occupied $y [list $x [expr {$x + $buffer_width}]]
+    lappend chains $stages
   }
 }
-puts "floorplan: $driver_count address drivers and their buffers fixed beside their pins"
+
+# Stages, each beside the input it drives
+set longest 0.0
+foreach depth {1 2 3} reach [list $final_reach $chain_reach $chain_reach] {
+  foreach stages $chains {
+    set load [lindex $stages [expr {$depth - 1}]]
+    set target [expr {$depth == 1 ? $load : [input_pin $load]}]
+    set distance [fix_beside [lindex $stages $depth] $target $reach]
+    if {$depth == 1} {
+      set longest [expr {max($longest, $distance)}]
+    }
+  }
+}
+
+# Predrivers ahead of the first stages
+set buffer_width [[[ord::get_db] findMaster $predriver_cell] getWidth]
+foreach stages $chains {
+  set first [lindex $stages 3]
+  set input [input_pin $first]
+  lassign [$input getAvgXY] found input_x input_y
+  set site [nearest_free_site $input_x $input_y $buffer_width $chain_reach]
+  if {![llength $site]} {
+    error "floorplan: no free site within $chain_reach um of [$first getName]"
+  }
+  lassign $site distance x y orient
+  insert_buffer -buffer_cell $predriver_cell -load_pins [list [$first getName]/[[$input getMTerm] getName]] \
+    -location [list [um $x] [um $y]] -buffer_name address_predriver -net_name address_sharp
+  set predriver [[[$input getNet] getFirstOutput] getInst]
+  $predriver setOrient $orient
+  $predriver setLocation $x $y
+  $predriver setPlacementStatus FIRM
+  $predriver setDoNotTouch 1
+  [$input getNet] setDoNotTouch 1
+  dict lappend occupied $y [list $x [expr {$x + $buffer_width}]]
+  foreach inverter [lrange $stages 1 end] {
+    $inverter setDoNotTouch 1
+  }
+}
+puts [format "floorplan: %d address driver chains fixed, final stages within %.1f um of their pins" \
+  [llength $chains] $longest]
 
 # PINS
 source $::env(FLOW_DIR)/$level/pins.tcl
