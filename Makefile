@@ -46,6 +46,7 @@ PLACE_SCRIPT := $(call level_script,place)
 STITCH_SCRIPT := $(call level_script,scan_stitch)
 CTS_SCRIPT := $(call level_script,cts)
 ROUTE_SCRIPT := $(call level_script,route)
+ECO_SCRIPT := $(call level_script,eco)
 FINAL_SCRIPT := $(call level_script,final)
 
 B := build/$(LEVEL)
@@ -74,7 +75,7 @@ space := $(subst ,, )
 include tools/tools.mk
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan pdn scan place cts route final gds report abstract picture equivalence \
+.PHONY: synth floorplan pdn scan place cts route eco final gds report abstract picture equivalence \
   check-flow check-floorplan test-check-floorplan check-floorplan-top test-check-floorplan-top ci-flow clean-level FORCE
 .DELETE_ON_ERROR:
 
@@ -85,6 +86,7 @@ scan: $(B)/4_scan.odb
 place: $(B)/5_2_place.odb
 cts: $(B)/6_cts.odb
 route: $(B)/7_route.odb
+eco: $(B)/8_eco.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 report: $(B)/summary.txt
@@ -139,7 +141,15 @@ $(B)/route.stamp: $(B)/6_cts.odb FORCE
 $(B)/7_route.odb: $(B)/route.stamp
 	$(call run_pnr,$(ROUTE_SCRIPT),$(B)/logs/7_route.log)
 
-$(B)/final.stamp: $(B)/7_route.odb FORCE
+# The ECO reads the routed layout's extracted parasitics, which a session of their own writes.
+$(B)/eco.stamp: $(B)/7_route.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) flow/common/extract.tcl $(ECO_SCRIPT)
+
+$(B)/8_eco.odb: $(B)/eco.stamp
+	export EXTRACT_STAGE=7_route; $(call run_pnr,flow/common/extract.tcl,$(B)/logs/8_extract.log)
+	$(call run_pnr,$(ECO_SCRIPT),$(B)/logs/8_eco.log)
+
+$(B)/final.stamp: $(B)/8_eco.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(FINAL_SCRIPT)
 
 $(B)/final.odb: $(B)/final.stamp
@@ -233,6 +243,7 @@ ci-flow: check-flow check-floorplan test-check-floorplan equivalence
 clean-level:
 	rm -rf $(B)/*.odb $(B)/*.def $(B)/*.v $(B)/*.gds $(B)/*.spef $(B)/*.stamp $(B)/reports $(B)/logs $(B)/abstract $(B)/equivalence $(B)/synth_stages
 include scripts/checks.mk
+include flow/handoff.mk
 
 # SIGN-OFF
 # Every level from its sources to GDS, the partition first, then the sign-off command at each level

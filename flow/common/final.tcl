@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 set ::clock_tree_built 1
-open_stage $results/7_route.odb
+open_stage $results/8_eco.odb
 set_propagated_clock [all_clocks]
 set reports $results/reports
 set block [ord::get_db_block]
