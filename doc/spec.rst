@@ -24,23 +24,122 @@ Levels
    * - Level
      - Module
      - Copies
-     - Cells (estimate)
+     - Planned cells
+     - Estimate before synthesis
+     - ``cells`` ceiling
    * - top
      - ``ring_finder``
      - 1
-     - 14,000 of its own
+     - 13,100 of its own
+     - 14,000
+     - 28,000
    * - partition
      - ``ring_scorer``
      - 4 (``u_scorer0`` to ``u_scorer3``)
+     - 11,400
      - 15,000
+     - 23,000
 
-The sizing parameter is ``RADII`` in ``ring_finder_pkg``. It is planned at 8
-and may be set from 6 to 10 after the first synthesis to bring the partition
-nearest 15,000 cells. Throughput does not depend on it. The partition is
-instantiated with no parameter override, so both levels read the same package.
-The first synthesis gave 9,583 cells at 8 radii and 11,338 at 10, so
-``RADII`` is set to 10, the nearest to the estimate within the allowed range.
-The counts are recorded in the runs table.
+The sizing parameter is ``RADII`` in ``ring_finder_pkg``. It was planned at 8
+and may be set from 6 to 10 after the first synthesis. Throughput does not
+depend on it. The partition is instantiated with no parameter override, so
+both levels read the same package. The first synthesis gave 9,583 cells at 8
+radii and 11,338 at 10, both short of the estimate of 15,000, so ``RADII`` is
+set to 10, the top of its range. The counts are recorded in the runs table.
+
+The planned sizes are those of synthesis with ``RADII`` = 10, about 11,400
+cells for the partition and 13,100 for the top (11,360 and 13,107 in the last
+sign-off run). The statement of work's 15,000 and 14,000 were estimates made before
+any synthesis. No logic was added to reach them, and none was removed. The
+``cells`` setting of each level's limits file is a ceiling, not the plan. It
+is 23,000 for the partition and 28,000 for the top, each about twice the
+planned size, and the sign-off command's size check allows a synthesized
+netlist of up to 1.5 times the setting.
+
+Placed cells
+~~~~~~~~~~~~
+
+The placed count of a level is every standard cell of its routed database
+except taps, decap and fill cells. It includes what the flow adds to the
+synthesized netlist: the clock trees, the buffers of port, design, setup, hold
+and antenna repair, the gates that timing repair maps afresh, tie cells,
+antenna diodes, scan lockup latches and, at the top, the buffers ahead of the
+SRAM address inverters. The split below was counted with
+``scripts/cell_kinds.tcl`` on the routed databases of runs 9 and 10
+(``build/ring_scorer/final.odb`` and ``build/ring_finder/final.odb``), each
+against its level's synthesized netlist, and its totals are the placed counts
+of those runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Partition
+     - Top
+     - Core (top and four partitions)
+   * - logic from synthesis, with its own buffers and inverters
+     - 7,093
+     - 9,234
+     - 37,606
+   * - flops, every one a scan flop
+     - 4,127
+     - 3,378
+     - 19,886
+   * - clock gates
+     - 114
+     - 0
+     - 456
+   * - SRAM address drivers (inverters from synthesis, buffers from the
+       floorplan)
+     - 0
+     - 200
+     - 200
+   * - clock-tree buffers and inverters
+     - 450
+     - 454
+     - 2,254
+   * - repair buffers and inverters
+     - 1,016
+     - 3,734
+     - 7,798
+   * - gates mapped by timing repair
+     - 14
+     - 365
+     - 421
+   * - scan lockup latches
+     - 1
+     - 1
+     - 5
+   * - tie cells
+     - 0
+     - 34
+     - 34
+   * - antenna diodes
+     - 6
+     - 107
+     - 131
+   * - placed count
+     - 12,821
+     - 17,507
+     - 68,791
+   * - taps, not in the placed count
+     - 4,437
+     - 23,901
+     - 41,649
+   * - decap cells, not in the placed count
+     - 13,952
+     - 127,564
+     - 183,372
+   * - fill cells, not in the placed count
+     - 5,423
+     - 9,866
+     - 31,558
+
+The statement of work's estimate of 74,000 placed cells is 14,000 + 4 x 15,000,
+with each partition counted four times. The same sum of the synthesized counts
+is 58,547 (13,107 + 4 x 11,360). Repair removes 497 of those cells, 26 in each
+partition and 393 at the top, and the flow adds 10,741, 1,487 in each partition
+and 4,793 at the top, which gives the placed count of 68,791.
 
 Data flow
 ---------
@@ -223,9 +322,19 @@ Memories
 Bank b holds the rows with row modulo 4 equal to b, at address {tag, row / 4}.
 Every macro stands in a wrapper with its input registers, the BIST collar
 (input muxes, compare on the registered read data), the read-capture flops and
-the scan bypass. ``wmask0`` is tied high. Each address pin has its own inverter
-(``inv_12``) beside the pin, fed by a register that holds the complement,
-because the pins carry a 0.04 ns slew limit.
+the scan bypass. ``wmask0`` is tied high.
+
+Each address pin carries a slew limit of 0.04 ns, which the macros state from
+10 to 90% of the swing. In the cells' 20 to 80% terms that is 0.030 ns. The
+pin and its wire load the driver with 10 to 11 fF. At ss the strongest
+inverter of the kit for a rising and a falling edge, ``clkinv_16``, gives
+0.028 ns into that load from an input of 0.055 ns, and 0.031 ns from 0.08 ns,
+so its input must be kept near 0.05 ns. Its own input is about 38 fF, which a
+second ``clkinv_16`` drives in 0.055 ns from 0.08 ns. Each pin therefore has
+a chain of three inverters (``clkinv_8``, ``clkinv_16``, ``clkinv_16``) fed by
+a register that holds the complement, with a ``buf_12`` ahead of the chain.
+The final stage is fixed within 15 um of its pin, and each earlier stage
+beside the input it drives.
 
 The macros have a typical Liberty view only. We derate it by the kit's own
 ratios of slow and fast cells to typical ones: late x2.1 and early x0.9 at the
@@ -245,11 +354,16 @@ Budgets
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-At 15,000 cells and about 12 um2 a cell with scan flops, the partition needs
-180,000 um2 of cells, so 360,000 um2 of core at 50% utilization. We make it
-about twice as tall as wide (about 420 x 860 um) so that two partitions and a
-40 um channel match the height of the bank column (four macros of 397.5 um and
-their channels, about 1.7 mm). The first synthesis sets the final outline.
+The outline is derived from the synthesized netlist at 50% utilization, with
+every flop counted at the area of its scan twin. The 11,360 cells of the last
+synthesis need 171,080 um2, about 15 um2 a cell because 36% of them are flops,
+so the core needs 342,160 um2. We make it twice as tall as wide so that two
+partitions and a 40 um channel match the height of the bank column (four
+macros of 397.5 um and their channels, about 1.7 mm). On the site grid the
+core is 414.0 x 826.9 um (342,328 um2) and the die 423.2 x 837.8 um. The
+floorplan check reads 51.6% with taps, and the routed layout 54.9% with the
+cells that the flow adds. The estimate of 15,000 cells at about 12 um2 a cell
+had given about 420 x 860 um.
 
 Die
 ~~~
@@ -289,7 +403,10 @@ Power
 ~~~~~
 
 The static IR-drop limit of 3% per rail is shared as 2.0% for the top and
-1.0% for a partition, because the drops add. Each macro is taken at 5 mW.
+1.0% for a partition, because a partition's own drop adds to the drop of the
+top's grid at its power pins. Each level's limits file carries its share
+(``ir_drop_pct``), and the sign-off command's ``ir`` check holds that level's
+drop on each supply net to it. Each macro is taken at 5 mW.
 
 Floorplan
 ---------

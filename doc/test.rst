@@ -30,7 +30,7 @@ arrivals at the flops agree.
      - 844 or 845 each
      - 1 on chain 15
 
-The counts are those of the placed netlists (``RADII`` = 10) as traced by the
+The counts are those of the final netlists (``RADII`` = 10) as traced by the
 project's scan check (``make check-scan-shift``), which also shifts a random
 pattern through all sixteen chains in simulation and finds each chain's length
 equal to the traced one. All 19,886 scan flops are on a chain, and the longest
@@ -43,6 +43,23 @@ own macro, so no SRAM output reaches a capture flop. The project's check
 under the scan-capture constraints of the final top, and finds one from each
 under the functional ones. The clock gates of the partitions' mask registers
 take ``scan_en`` on their test enable.
+
+No control or observe test points were inserted, in the popcount trees or
+elsewhere. The DFT references put them on faults that pattern generation
+leaves undetected, once its aborted searches have been given more effort, and
+that are hard to control or observe (*Untestable, Aborted & Redundant Faults*,
+sections 4 and 10; *DFT test point insertion: control/observe points that
+remove coverage blind spots*, sections 1 and 2). No pattern generation has been
+run on either level, so there is no fault coverage figure and no count of
+undetected faults in the trees, and nothing shows that they resist scan. Their
+structure does not suggest it. Registers cut each radius's tree into 18 counts
+of 8 masked bits, three sums of six counts and one sum of three, so the widest
+cone between scan flops has 24 inputs, and every register of the trees is on a
+chain. Test points may be added to the trees if a later pattern run leaves
+faults there undetected. None may go on a functional SRAM path (statement of work,
+Known risks), since a control point puts a gate in series with the path it
+controls (*DFT test point insertion*, section 4) and those paths must keep
+their setup slack.
 
 Memory BIST
 -----------
@@ -89,6 +106,7 @@ against the expected background one cycle after capture and keeps a sticky
 fail bit, which the controller collects into the mask.
 
 A run takes 5,125 cycles, against 12,000 allowed. This was measured on the RTL
-by the testbench's ``bist`` run and on the placed netlist by the project's BIST
-check (``make check-bist-netlist``), which also sets ``BIST_INJECT`` on macro 2
-and reads back a mask with only that bit set.
+by the testbench's ``bist`` run and on the final netlists of both levels by the
+project's BIST check (``make check-bist-netlist CHECK_STAGE=final``, as ``make
+signoff`` runs it), which also sets ``BIST_INJECT`` on macro 2 and reads back a
+mask with only that bit set.

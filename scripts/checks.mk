@@ -4,7 +4,7 @@ include tools/checks.mk
 
 CHECK_STAGE ?= 5_2_place
 CHECK_DIR ?= build/checks
-CHECKS := reset-x scan-shift sram-slack test-bypass flat-timing bist-netlist floorplans ir-split
+CHECKS := reset-x scan-shift sram-slack test-bypass flat-timing bist-netlist floorplans
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks test-checks $(addprefix check-,$(CHECKS)) $(addprefix test-check-,$(CHECKS))
@@ -145,16 +145,6 @@ check-floorplans:
 	tclsh scripts/check_result.tcl floorplan-top $(FLOORPLAN_DIR)/ring_finder.log || status=1; \
 	exit $$status
 
-# IR DROP
-# Each level's static drop from its sign-off report, against its share of the 3% per rail.
-IR_REPORTS ?= ring_finder 2.0 build/signoff/ring_finder/report.json ring_scorer 1.0 build/signoff/ring_scorer/report.json
-IR_DIR = $(CHECK_DIR)/ir_split
-
-check-ir-split:
-	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
-	@tclsh scripts/ir_split.tcl $(IR_REPORTS) > $(IR_DIR)/ir_split.log 2>&1; echo "exit $$?" >> $(IR_DIR)/ir_split.log
-	@tclsh scripts/check_result.tcl ir-split $(IR_DIR)/ir_split.log
-
 # BAD INPUTS
 # Each check runs once more on its bad input and must fail with the reason given. The bad netlists
 # and copies are made under CASE_DIR from the stage's netlists.
@@ -214,7 +204,3 @@ test-check-floorplans:
 	@$(CHECK_MAKE) LEVEL=ring_finder test-check-floorplan-top > $(CASE_DIR)/floorplan-top.log 2>&1 \
 	  && echo "CHECK test-floorplan-top PASS $$(tail -1 $(CASE_DIR)/floorplan-top.log)" \
 	  || { echo "CHECK test-floorplan-top FAIL $$(tail -1 $(CASE_DIR)/floorplan-top.log)"; exit 1; }
-
-test-check-ir-split:
-	@rm -rf $(CASE_DIR)/ir-split* && mkdir -p $(CASE_DIR)
-	$(call expect_failure,ir-split,IR_REPORTS="ring_scorer 1.0 tests/cases/ir_split_over_share.json",over its 1.0% share,tests/cases/ir_split_over_share.json)

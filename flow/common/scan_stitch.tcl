@@ -26,8 +26,8 @@ proc remove_dead_driver {net} {
 
 # ORDER
 # The flops of each clock are taken in serpentine order over bands of the core, from the north
-# edge, where the scan pins sit, to the south, and cut into equal chains. The flops of a later
-# clock in scan_clocks follow those of the earlier one, behind a lockup latch on the earlier clock.
+# edge to the south, and cut into equal chains. The flops of a later clock in scan_clocks follow
+# those of the earlier one, behind a lockup latch on the earlier clock.
 set band [expr {round($scan_band_height * [$block getDbUnitsPerMicron])}]
 
 set ordered {}

@@ -71,7 +71,7 @@ set gcell_pitch 6.9
 set gcell_top_offset 0.8
 
 # Centre column: capture and select strip, then the 2 x 2 cluster of partitions. Each placement
-# turns the abstract's north-east corner, where its pins sit, to the cluster centre.
+# turns the abstract's east edge, which carries all its signal pins, to the vertical cluster channel.
 set capture_strip 200.0
 set cluster_channel 40.0
 set cluster_east_strip 140.0            ;# boundary veto, result writes and the ring node
