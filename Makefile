@@ -248,14 +248,16 @@ include flow/handoff.mk
 # SIGN-OFF
 # Every level from its sources to GDS, the partition first, then the sign-off command at each level
 # and the project's own checks on the final netlists. Each level's run has its own folder.
+# SIGNOFF_FLAGS passes options to the command, such as --record or --release.
 SIGNOFF_DIR ?= build/signoff
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) LEVEL=ring_scorer gds abstract picture
 	$(MAKE) LEVEL=ring_finder gds picture
-	signoff run signoff/ring_scorer.toml --out $(SIGNOFF_DIR)/ring_scorer -j $(NUM_THREADS) > build/signoff_ring_scorer.log 2>&1; \
+	signoff run signoff/ring_scorer.toml --out $(SIGNOFF_DIR)/ring_scorer -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > build/signoff_ring_scorer.log 2>&1; \
 	  status=$$?; tail -3 build/signoff_ring_scorer.log; \
-	signoff run signoff/ring_finder.toml --out $(SIGNOFF_DIR)/ring_finder -j $(NUM_THREADS) > build/signoff_ring_finder.log 2>&1; \
+	signoff run signoff/ring_finder.toml --out $(SIGNOFF_DIR)/ring_finder -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > build/signoff_ring_finder.log 2>&1; \
 	  status=$$((status | $$?)); tail -3 build/signoff_ring_finder.log; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	exit $$status
