@@ -243,7 +243,6 @@ ci-flow: check-flow check-floorplan test-check-floorplan equivalence
 clean-level:
 	rm -rf $(B)/*.odb $(B)/*.def $(B)/*.v $(B)/*.gds $(B)/*.spef $(B)/*.stamp $(B)/reports $(B)/logs $(B)/abstract $(B)/equivalence $(B)/synth_stages
 include scripts/checks.mk
-include flow/handoff.mk
 
 # SIGN-OFF
 # Every level from its sources to GDS, the partition first, then the sign-off command at each level
