@@ -243,10 +243,12 @@ ci-flow: check-flow check-floorplan test-check-floorplan equivalence
 clean-level:
 	rm -rf $(B)/*.odb $(B)/*.def $(B)/*.v $(B)/*.gds $(B)/*.spef $(B)/*.stamp $(B)/reports $(B)/logs $(B)/abstract $(B)/equivalence $(B)/synth_stages
 include scripts/checks.mk
+include flow/handoff.mk
 
 # SIGN-OFF
-# Every level from its sources to GDS, the partition first, then the sign-off command at each level
-# and the project's own checks on the final netlists. Each level's run has its own folder.
+# Every level from its sources to GDS, the partition first, and the hand-off views, then the
+# sign-off command at each level and the project's own checks on the final netlists. Each level's
+# run has its own folder.
 # SIGNOFF_FLAGS passes options to the command, such as --record or --release.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_FLAGS ?=
@@ -254,6 +256,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) LEVEL=ring_scorer gds abstract picture
 	$(MAKE) LEVEL=ring_finder gds picture
+	$(MAKE) handoff-views
 	signoff run signoff/ring_scorer.toml --out $(SIGNOFF_DIR)/ring_scorer -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > build/signoff_ring_scorer.log 2>&1; \
 	  status=$$?; tail -3 build/signoff_ring_scorer.log; \
 	signoff run signoff/ring_finder.toml --out $(SIGNOFF_DIR)/ring_finder -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > build/signoff_ring_finder.log 2>&1; \

@@ -4,7 +4,7 @@ include tools/checks.mk
 
 CHECK_STAGE ?= 5_2_place
 CHECK_DIR ?= build/checks
-CHECKS := reset-x scan-shift sram-slack test-bypass flat-timing bist-netlist floorplans
+CHECKS := reset-x scan-shift sram-slack test-bypass flat-timing bist-netlist floorplans handoff
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks test-checks $(addprefix check-,$(CHECKS)) $(addprefix test-check-,$(CHECKS))

@@ -1,0 +1,152 @@
+# HAND-OFF
+# Views of the top for chip integration, with the netlists, parasitics and constraints of both levels.
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_TOP_MODES := func scan_shift scan_capture mbist
+HANDOFF_PARTITION_MODES := func scan_shift scan_capture
+corner_name.tt := tt_025C_1v80
+corner_role.tt := typical
+
+HANDOFF_FILES := $(HANDOFF_DIR)/ring_finder.gds $(HANDOFF_DIR)/ring_finder.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ring_finder_$(corner).lib) \
+  $(HANDOFF_DIR)/ring_finder.v $(HANDOFF_DIR)/ring_scorer.v \
+  $(foreach level,ring_finder ring_scorer,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef)) \
+  $(foreach mode,$(HANDOFF_TOP_MODES),$(HANDOFF_DIR)/ring_finder_$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_PARTITION_MODES),$(HANDOFF_DIR)/ring_scorer_$(mode).sdc)
+
+.PHONY: handoff handoff-views check-handoff test-check-handoff
+
+# Both layouts are brought up to date first, the partition's before the top's, which merges it. The
+# views are made by a make for the partition, where no file of the top has a rule and the partition's
+# netlist and parasitics have none either, so handoff-views alone takes the layouts as they stand.
+handoff:
+	$(MAKE) LEVEL=ring_scorer gds abstract
+	$(MAKE) LEVEL=ring_finder gds
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	@$(MAKE) --no-print-directory LEVEL=ring_scorer $(HANDOFF_FILES)
+
+# LAYOUT AND ABSTRACT
+$(HANDOFF_DIR)/ring_finder.gds: build/ring_finder/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/ring_finder.lef: build/ring_finder/final.odb flow/handoff/lef.tcl
+	@mkdir -p $(HANDOFF_DIR)/work
+	export LEVEL=ring_finder RESULTS_DIR=build/ring_finder HANDOFF_ABSTRACT=$(HANDOFF_DIR)/work/ring_finder_abstract.lef \
+	  HANDOFF_LEF=$@; $(call run_pnr,flow/handoff/lef.tcl,$(HANDOFF_DIR)/logs/lef.log)
+
+# TIMING VIEWS
+# One session for each corner, from the constraints without driving cells, with the corner's own
+# SRAM derates.
+HANDOFF_VIEW_INPUTS := flow/handoff/liberty.tcl flow/common/stage.tcl flow/ring_finder/settings.tcl \
+  $(wildcard constraints/ring_finder/*.sdc)
+
+$(HANDOFF_DIR)/ring_finder_%.lib: build/ring_finder/final.odb build/ring_finder/final_%.spef $(HANDOFF_VIEW_INPUTS)
+	@mkdir -p $(@D)
+	export LEVEL=ring_finder RESULTS_DIR=build/ring_finder TOP=ring_finder SDC_FILE=constraints/ring_finder/views.sdc \
+	  CORNER=$* SIGNOFF_ROLE=$(corner_role.$*) HANDOFF_LIBERTY=$@; \
+	  $(call run_pnr,flow/handoff/liberty.tcl,$(HANDOFF_DIR)/logs/liberty_$*.log)
+
+# NETLISTS AND PARASITICS
+$(HANDOFF_DIR)/ring_finder.v: build/ring_finder/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/ring_scorer.v: build/ring_scorer/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/ring_finder_%.spef: build/ring_finder/final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/ring_scorer_%.spef: build/ring_scorer/final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# CONSTRAINTS
+# Each mode's constraints are read on the final netlist with its parasitics at the setup corner and
+# written out, so that the port budgets' reference registers are resolved. A written file that
+# names a path fails and is deleted.
+$(HANDOFF_DIR)/ring_finder_%.sdc: build/ring_finder/final.v build/ring_finder/final_$(SETUP_CORNER).spef \
+  constraints/ring_finder/%.sdc $(wildcard constraints/ring_finder/*.sdc) flow/handoff/sdc.tcl flow/handoff/sdc_paths.tcl
+	@mkdir -p $(@D)
+	export LEVEL=ring_finder RESULTS_DIR=build/ring_finder MODE=$* HANDOFF_SDC=$@; \
+	  $(call run_pnr,flow/handoff/sdc.tcl,$(HANDOFF_DIR)/logs/sdc_ring_finder_$*.log)
+	tclsh flow/handoff/sdc_paths.tcl $@
+
+$(HANDOFF_DIR)/ring_scorer_%.sdc: build/ring_scorer/final.v build/ring_scorer/final_$(SETUP_CORNER).spef \
+  constraints/ring_scorer/%.sdc $(wildcard constraints/ring_scorer/*.sdc) flow/handoff/sdc.tcl flow/handoff/sdc_paths.tcl
+	@mkdir -p $(@D)
+	export LEVEL=ring_scorer RESULTS_DIR=build/ring_scorer MODE=$* HANDOFF_SDC=$@; \
+	  $(call run_pnr,flow/handoff/sdc.tcl,$(HANDOFF_DIR)/logs/sdc_ring_scorer_$*.log)
+	tclsh flow/handoff/sdc_paths.tcl $@
+
+# READ-BACK CHECK
+# The hand-off files in sessions of their own, beside the kit's views and the SRAMs'. The SDC of
+# each mode is held to the final netlists with their parasitics, the LEF to the floorplan targets,
+# and the view's port timing at each corner to flat timing of both netlists.
+HANDOFF_CHECK_DIR = $(CHECK_DIR)/handoff
+HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
+handoff_sdc_files = $(foreach mode,$(HANDOFF_TOP_MODES),$(HANDOFF_SDC_DIR)/ring_finder_$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_PARTITION_MODES),$(HANDOFF_SDC_DIR)/ring_scorer_$(mode).sdc)
+handoff_kit_liberty = $(LIB_DIR)/sky130_fd_sc_hd__$(corner_name.$(1)).lib
+handoff_spef = $(HANDOFF_DIR)/ring_finder_$(1).spef $(HANDOFF_DIR)/ring_scorer_$(1).spef
+handoff_check_logs = current $(foreach mode,$(HANDOFF_TOP_MODES),sdc_ring_finder_$(mode)) \
+  $(foreach mode,$(HANDOFF_PARTITION_MODES),sdc_ring_scorer_$(mode)) sdc_paths lef \
+  $(foreach corner,$(HANDOFF_CORNERS),flat_$(corner) view_$(corner))
+
+# The copies must still equal the final files of both levels, or the check would pass the views of
+# an earlier layout.
+HANDOFF_COPIES ?= build/ring_finder/final.gds:$(HANDOFF_DIR)/ring_finder.gds \
+  $(foreach level,ring_finder ring_scorer,build/$(level)/final.v:$(HANDOFF_DIR)/$(level).v \
+  $(foreach corner,$(HANDOFF_CORNERS),build/$(level)/final_$(corner).spef:$(HANDOFF_DIR)/$(level)_$(corner).spef))
+
+check-handoff:
+	@rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; for pair in $(HANDOFF_COPIES); do \
+	  if ! cmp -s $${pair%%:*} $${pair#*:}; then echo "RESULT FAIL current: $${pair#*:} is not a copy of $${pair%%:*}"; status=1; fi; \
+	done > $(HANDOFF_CHECK_DIR)/current.log; \
+	if [ $$status -eq 0 ]; then echo "RESULT PASS current: $(words $(HANDOFF_COPIES)) copies equal the final files"; fi >> $(HANDOFF_CHECK_DIR)/current.log; \
+	echo "exit $$status" >> $(HANDOFF_CHECK_DIR)/current.log
+	@export CHECK_NETLISTS="$(HANDOFF_DIR)/ring_finder.v $(HANDOFF_DIR)/ring_scorer.v" CHECK_MACRO_LEFS="$(SRAM_LEFS)" \
+	  CHECK_SPEF="$(call handoff_spef,$(SETUP_CORNER))" CHECK_LIBERTY="$(call handoff_kit_liberty,$(SETUP_CORNER)) $(SRAM_LIBERTY)"; \
+	$(foreach mode,$(HANDOFF_TOP_MODES), \
+	  CHECK_LEVEL=ring_finder CHECK_MODE=$(mode) CHECK_SDC=$(HANDOFF_SDC_DIR)/ring_finder_$(mode).sdc \
+	  $(call check_pnr,scripts/check_handoff_sdc.tcl,$(HANDOFF_CHECK_DIR)/sdc_ring_finder_$(mode).log);)
+	@export CHECK_NETLISTS=$(HANDOFF_DIR)/ring_scorer.v CHECK_MACRO_LEFS= CHECK_SPEF=$(HANDOFF_DIR)/ring_scorer_$(SETUP_CORNER).spef \
+	  CHECK_LIBERTY=$(call handoff_kit_liberty,$(SETUP_CORNER)); \
+	$(foreach mode,$(HANDOFF_PARTITION_MODES), \
+	  CHECK_LEVEL=ring_scorer CHECK_MODE=$(mode) CHECK_SDC=$(HANDOFF_SDC_DIR)/ring_scorer_$(mode).sdc \
+	  $(call check_pnr,scripts/check_handoff_sdc.tcl,$(HANDOFF_CHECK_DIR)/sdc_ring_scorer_$(mode).log);)
+	@tclsh flow/handoff/sdc_paths.tcl $(handoff_sdc_files) > $(HANDOFF_CHECK_DIR)/sdc_paths.log 2>&1; \
+	  echo "exit $$?" >> $(HANDOFF_CHECK_DIR)/sdc_paths.log
+	@CHECK_LEF=$(HANDOFF_DIR)/ring_finder.lef $(call check_pnr,scripts/check_handoff_lef.tcl,$(HANDOFF_CHECK_DIR)/lef.log)
+	@export CHECK_SDC=$(HANDOFF_SDC_DIR)/ring_finder_func.sdc CHECK_WORK=$(HANDOFF_CHECK_DIR) CHECK_LEF=$(HANDOFF_DIR)/ring_finder.lef \
+	  CHECK_NETLISTS="$(HANDOFF_DIR)/ring_finder.v $(HANDOFF_DIR)/ring_scorer.v" CHECK_MACRO_LEFS="$(SRAM_LEFS)"; \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  CHECK_CORNER=$(corner) CHECK_FIGURES=$(HANDOFF_CHECK_DIR)/flat_$(corner).figures \
+	  CHECK_SIDE=flat CHECK_SPEF="$(call handoff_spef,$(corner))" CHECK_LIBERTY="$(call handoff_kit_liberty,$(corner)) $(SRAM_LIBERTY)" \
+	  $(call check_pnr,scripts/check_handoff_timing.tcl,$(HANDOFF_CHECK_DIR)/flat_$(corner).log); \
+	  CHECK_CORNER=$(corner) CHECK_FIGURES=$(HANDOFF_CHECK_DIR)/flat_$(corner).figures \
+	  CHECK_SIDE=view CHECK_LIBERTY=$(call handoff_kit_liberty,$(corner)) CHECK_VIEW_LIBERTY=$(HANDOFF_DIR)/ring_finder_$(corner).lib \
+	  $(call check_pnr,scripts/check_handoff_timing.tcl,$(HANDOFF_CHECK_DIR)/view_$(corner).log);)
+	@tclsh scripts/check_result.tcl handoff $(foreach log,$(handoff_check_logs),$(HANDOFF_CHECK_DIR)/$(log).log)
+
+# The check must fail on the top's func SDC with one port that the design lacks, and for that port,
+# and on a partition netlist that differs from its hand-off copy. The path check must fail on the
+# project's own budget constraints, which source a file.
+test-check-handoff:
+	@rm -rf $(CASE_DIR)/handoff* && mkdir -p $(CASE_DIR)/handoff-sdc
+	@cp $(handoff_sdc_files) $(CASE_DIR)/handoff-sdc
+	@cat tests/cases/handoff_unknown_port.sdc >> $(CASE_DIR)/handoff-sdc/ring_finder_func.sdc
+	$(call expect_failure,handoff,HANDOFF_SDC_DIR=$(CASE_DIR)/handoff-sdc,not matched.*port hit4_valid not found,tests/cases/handoff_unknown_port.sdc appended to the func SDC)
+	@{ echo '// changed after the hand-off'; cat build/ring_scorer/final.v; } > $(CASE_DIR)/handoff-final.v
+	$(call expect_failure,handoff,HANDOFF_COPIES=$(CASE_DIR)/handoff-final.v:$(HANDOFF_DIR)/ring_scorer.v,ring_scorer.v is not a copy of,a partition netlist changed after the hand-off)
+	@if tclsh flow/handoff/sdc_paths.tcl constraints/ring_finder/interfaces.sdc > $(CASE_DIR)/handoff-paths.log 2>&1; then \
+	  echo "CHECK test-handoff-paths FAIL passed constraints/ring_finder/interfaces.sdc"; exit 1; fi
+	@grep -q '^RESULT FAIL .*names /opt/signoff/sdc.tcl' $(CASE_DIR)/handoff-paths.log || { cat $(CASE_DIR)/handoff-paths.log; \
+	  echo "CHECK test-handoff-paths FAIL failed on constraints/ring_finder/interfaces.sdc, but not for its path"; exit 1; }
+	@echo "CHECK test-handoff-paths PASS fails on constraints/ring_finder/interfaces.sdc: $$(grep '^RESULT FAIL' $(CASE_DIR)/handoff-paths.log | cut -d' ' -f3-)"
