@@ -103,7 +103,7 @@ Bench runs are named by their ``+test=`` argument in ``design.json``.
        at tt and ff but reached 0.048 ns at ss, since the macros state it from
        10 to 90% and the timer counts the inverter's 0.036 ns from 20 to 80%
        as 0.048 ns. The ``clkinv_16`` has the stronger pull-up, and with a
-       sharp input gives at most 0.039 ns at ss (run 13).
+       sharp input gives at most 0.0386 ns at ss (run 13).
    * - DR11
      - The ring-buffer macros' ``addr1`` and ``csb1`` pins faced the die edge,
        and the lower macro's port 0 data faced the south boundary.

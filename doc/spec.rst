@@ -30,7 +30,7 @@ Levels
    * - top
      - ``ring_finder``
      - 1
-     - 13,100 of its own
+     - 13,300 of its own
      - 14,000
      - 28,000
    * - partition
@@ -48,9 +48,9 @@ radii and 11,338 at 10, both short of the estimate of 15,000, so ``RADII`` is
 set to 10, the top of its range. The counts are recorded in the runs table.
 
 The planned sizes are those of synthesis with ``RADII`` = 10, about 11,400
-cells for the partition and 13,100 for the top (11,360 and 13,107 in the last
-sign-off run). The statement of work's 15,000 and 14,000 were estimates made before
-any synthesis. No logic was added to reach them, and none was removed. The
+cells for the partition and 13,300 for the top (11,360 and 13,287 in run 13).
+The statement of work's 15,000 and 14,000 were estimates made before any
+synthesis. No logic was added to reach them, and none was removed. The
 ``cells`` setting of each level's limits file is a ceiling, not the plan. It
 is 23,000 for the partition and 28,000 for the top, each about twice the
 planned size, and the sign-off command's size check allows a synthesized
@@ -64,11 +64,11 @@ except taps, decap and fill cells. It includes what the flow adds to the
 synthesized netlist: the clock trees, the buffers of port, design, setup, hold
 and antenna repair, the gates that timing repair maps afresh, tie cells,
 antenna diodes, scan lockup latches and, at the top, the buffers ahead of the
-SRAM address inverters. The split below was counted with
-``scripts/cell_kinds.tcl`` on the routed databases of runs 9 and 10
+SRAM address drivers. The split below was counted by ``make cell-kinds``
+(``scripts/cell_kinds.tcl``) on the routed databases of run 13
 (``build/ring_scorer/final.odb`` and ``build/ring_finder/final.odb``), each
 against its level's synthesized netlist, and its totals are the placed counts
-of those runs.
+of that run.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +79,8 @@ of those runs.
      - Core (top and four partitions)
    * - logic from synthesis, with its own buffers and inverters
      - 7,093
-     - 9,234
-     - 37,606
+     - 9,285
+     - 37,657
    * - flops, every one a scan flop
      - 4,127
      - 3,378
@@ -92,20 +92,20 @@ of those runs.
    * - SRAM address drivers (inverters from synthesis, buffers from the
        floorplan)
      - 0
-     - 200
-     - 200
+     - 400
+     - 400
    * - clock-tree buffers and inverters
      - 450
-     - 454
-     - 2,254
+     - 321
+     - 2,121
    * - repair buffers and inverters
      - 1,016
-     - 3,734
-     - 7,798
+     - 3,736
+     - 7,800
    * - gates mapped by timing repair
      - 14
-     - 365
-     - 421
+     - 289
+     - 345
    * - scan lockup latches
      - 1
      - 1
@@ -116,30 +116,30 @@ of those runs.
      - 34
    * - antenna diodes
      - 6
-     - 107
-     - 131
+     - 97
+     - 121
    * - placed count
      - 12,821
-     - 17,507
-     - 68,791
+     - 17,541
+     - 68,825
    * - taps, not in the placed count
      - 4,437
      - 23,901
      - 41,649
    * - decap cells, not in the placed count
      - 13,952
-     - 127,564
-     - 183,372
+     - 127,260
+     - 183,068
    * - fill cells, not in the placed count
      - 5,423
-     - 9,866
-     - 31,558
+     - 10,001
+     - 31,693
 
 The statement of work's estimate of 74,000 placed cells is 14,000 + 4 x 15,000,
 with each partition counted four times. The same sum of the synthesized counts
-is 58,547 (13,107 + 4 x 11,360). Repair removes 497 of those cells, 26 in each
-partition and 393 at the top, and the flow adds 10,741, 1,487 in each partition
-and 4,793 at the top, which gives the placed count of 68,791.
+is 58,727 (13,287 + 4 x 11,360). Repair removes 426 of those cells, 26 in each
+partition and 322 at the top, and the flow adds 10,524, 1,487 in each partition
+and 4,576 at the top, which gives the placed count of 68,825.
 
 Data flow
 ---------

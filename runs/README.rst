@@ -153,3 +153,16 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - as runs 9 and 10
      - :doc:`07_both_levels_signoff`
+   * - 13
+     - both
+     - ``17e8666``
+     - ``make signoff`` from a clean checkout, PASS at both levels, project
+       checks pass
+     - +2.284 and +1.172
+     - 0
+     - +0.069 and +0.105
+     - partition as run 9, top 1,386 over adjusted capacity at the first
+       global route, none short of tracks
+     - 0
+     - 182,405 and 193,084
+     - :doc:`08_address_drivers_closure`

@@ -1,19 +1,19 @@
 name,figure,value
 ring_finder,bench_bist_cycles,5125
 ring_finder,bench_cycles_per_event,256
-ring_finder,cell_area_um2,188190
+ring_finder,cell_area_um2,193084
 ring_finder,core_area_um2,4.85967e+06
 ring_finder,die_area_um2,4.9582e+06
-ring_finder,excepted_endpoints,3560
+ring_finder,excepted_endpoints,3564
 ring_finder,exceptions,14
-ring_finder,hold_slack_ns,0.120919
+ring_finder,hold_slack_ns,0.10524
 ring_finder,max_delays_ns,52.5
 ring_finder,period_ns,12.5
-ring_finder,power_mw,114.424
-ring_finder,setup_slack_ns,1.04381
-ring_finder,synth_cells,13107
-ring_finder,timed_endpoints,32744
-ring_finder,wire_length_um,1.54448e+06
+ring_finder,power_mw,114.132
+ring_finder,setup_slack_ns,1.17172
+ring_finder,synth_cells,13287
+ring_finder,timed_endpoints,32746
+ring_finder,wire_length_um,1.54147e+06
 ring_scorer,bench_bist_cycles,5125
 ring_scorer,bench_cycles_per_event,256
 ring_scorer,cell_area_um2,182405
