@@ -258,6 +258,9 @@ cycle n leaves in cycle n + 6. Frames may follow each other in every cycle.
 
 The host sends frames with done and error clear. A frame for another node
 passes unchanged, so a frame for node 5, 6 or 7 returns with both bits clear.
+A node answers a frame for its own number whatever done and error already
+hold, so two cores must not be chained on one ring. The second would post
+again every request that the first had answered.
 At its own node a frame is answered in one of three ways:
 
 .. list-table::
