@@ -11,8 +11,8 @@ HANDOFF_FILES := $(HANDOFF_DIR)/ring_finder.gds $(HANDOFF_DIR)/ring_finder.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ring_finder_$(corner).lib) \
   $(HANDOFF_DIR)/ring_finder.v $(HANDOFF_DIR)/ring_scorer.v \
   $(foreach level,ring_finder ring_scorer,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef)) \
-  $(foreach mode,$(HANDOFF_TOP_MODES),$(HANDOFF_DIR)/ring_finder_$(mode).sdc) \
-  $(foreach mode,$(HANDOFF_PARTITION_MODES),$(HANDOFF_DIR)/ring_scorer_$(mode).sdc)
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_TOP_MODES),$(HANDOFF_DIR)/ring_finder_$(mode)_$(corner).sdc) \
+  $(foreach mode,$(HANDOFF_PARTITION_MODES),$(HANDOFF_DIR)/ring_scorer_$(mode)_$(corner).sdc))
 
 .PHONY: handoff handoff-views check-handoff test-check-handoff
 
@@ -67,35 +67,37 @@ $(HANDOFF_DIR)/ring_scorer_%.spef: build/ring_scorer/final_%.spef
 	cp $< $@
 
 # CONSTRAINTS
-# Each mode's constraints are read on the final netlist with its parasitics at the setup corner and
-# written out, so that the port budgets' reference registers are resolved. A written file that
-# names a path fails and is deleted.
-$(HANDOFF_DIR)/ring_finder_%.sdc: build/ring_finder/final.v build/ring_finder/final_$(SETUP_CORNER).spef \
-  constraints/ring_finder/%.sdc $(wildcard constraints/ring_finder/*.sdc) flow/handoff/sdc.tcl flow/handoff/sdc_paths.tcl
-	@mkdir -p $(@D)
-	export LEVEL=ring_finder RESULTS_DIR=build/ring_finder MODE=$* HANDOFF_SDC=$@; \
-	  $(call run_pnr,flow/handoff/sdc.tcl,$(HANDOFF_DIR)/logs/sdc_ring_finder_$*.log)
-	tclsh flow/handoff/sdc_paths.tcl $@
+# Each mode's constraints are read on the final netlist at each corner, with that corner's libraries,
+# parasitics and SRAM derates, and written out with the port budgets' reference registers resolved
+# to the corner's clock arrival. A written file that names a path fails and is deleted.
+# $(1) level, $(2) mode, $(3) corner
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc: build/$(1)/final.v build/$(1)/final_$(3).spef \
+  constraints/$(1)/$(2).sdc $(wildcard constraints/$(1)/*.sdc) flow/handoff/sdc.tcl flow/handoff/sdc_paths.tcl
+	@mkdir -p $$(@D)
+	export LEVEL=$(1) RESULTS_DIR=build/$(1) MODE=$(2) CORNER=$(3) SIGNOFF_ROLE=$$(corner_role.$(3)) HANDOFF_SDC=$$@; \
+	  $$(call run_pnr,flow/handoff/sdc.tcl,$(HANDOFF_DIR)/logs/sdc_$(1)_$(2)_$(3).log)
+	tclsh flow/handoff/sdc_paths.tcl $$@
+endef
 
-$(HANDOFF_DIR)/ring_scorer_%.sdc: build/ring_scorer/final.v build/ring_scorer/final_$(SETUP_CORNER).spef \
-  constraints/ring_scorer/%.sdc $(wildcard constraints/ring_scorer/*.sdc) flow/handoff/sdc.tcl flow/handoff/sdc_paths.tcl
-	@mkdir -p $(@D)
-	export LEVEL=ring_scorer RESULTS_DIR=build/ring_scorer MODE=$* HANDOFF_SDC=$@; \
-	  $(call run_pnr,flow/handoff/sdc.tcl,$(HANDOFF_DIR)/logs/sdc_ring_scorer_$*.log)
-	tclsh flow/handoff/sdc_paths.tcl $@
+$(foreach corner,$(HANDOFF_CORNERS), \
+  $(foreach mode,$(HANDOFF_TOP_MODES),$(eval $(call handoff_sdc_rule,ring_finder,$(mode),$(corner)))) \
+  $(foreach mode,$(HANDOFF_PARTITION_MODES),$(eval $(call handoff_sdc_rule,ring_scorer,$(mode),$(corner)))))
 
 # READ-BACK CHECK
 # The hand-off files in sessions of their own, beside the kit's views and the SRAMs'. The SDC of
-# each mode is held to the final netlists with their parasitics, the LEF to the floorplan targets,
-# and the view's port timing at each corner to flat timing of both netlists.
+# each mode and corner is held to the final netlists with that corner's parasitics, the LEF to the
+# floorplan targets, and the view's port timing at each corner to flat timing of both netlists,
+# both under the corner's func SDC.
 HANDOFF_CHECK_DIR = $(CHECK_DIR)/handoff
 HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
-handoff_sdc_files = $(foreach mode,$(HANDOFF_TOP_MODES),$(HANDOFF_SDC_DIR)/ring_finder_$(mode).sdc) \
-  $(foreach mode,$(HANDOFF_PARTITION_MODES),$(HANDOFF_SDC_DIR)/ring_scorer_$(mode).sdc)
+handoff_top_sdc = $(foreach mode,$(HANDOFF_TOP_MODES),ring_finder_$(mode)_$(1))
+handoff_partition_sdc = $(foreach mode,$(HANDOFF_PARTITION_MODES),ring_scorer_$(mode)_$(1))
+handoff_sdc_names = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_top_sdc,$(corner)) $(call handoff_partition_sdc,$(corner)))
+handoff_sdc_files = $(foreach name,$(handoff_sdc_names),$(HANDOFF_SDC_DIR)/$(name).sdc)
 handoff_kit_liberty = $(LIB_DIR)/sky130_fd_sc_hd__$(corner_name.$(1)).lib
 handoff_spef = $(HANDOFF_DIR)/ring_finder_$(1).spef $(HANDOFF_DIR)/ring_scorer_$(1).spef
-handoff_check_logs = current $(foreach mode,$(HANDOFF_TOP_MODES),sdc_ring_finder_$(mode)) \
-  $(foreach mode,$(HANDOFF_PARTITION_MODES),sdc_ring_scorer_$(mode)) sdc_paths lef \
+handoff_check_logs = current $(addprefix sdc_,$(handoff_sdc_names)) sdc_paths lef \
   $(foreach corner,$(HANDOFF_CORNERS),flat_$(corner) view_$(corner))
 
 # The copies must still equal the final files of both levels, or the check would pass the views of
@@ -111,22 +113,27 @@ check-handoff:
 	done > $(HANDOFF_CHECK_DIR)/current.log; \
 	if [ $$status -eq 0 ]; then echo "RESULT PASS current: $(words $(HANDOFF_COPIES)) copies equal the final files"; fi >> $(HANDOFF_CHECK_DIR)/current.log; \
 	echo "exit $$status" >> $(HANDOFF_CHECK_DIR)/current.log
-	@export CHECK_NETLISTS="$(HANDOFF_DIR)/ring_finder.v $(HANDOFF_DIR)/ring_scorer.v" CHECK_MACRO_LEFS="$(SRAM_LEFS)" \
-	  CHECK_SPEF="$(call handoff_spef,$(SETUP_CORNER))" CHECK_LIBERTY="$(call handoff_kit_liberty,$(SETUP_CORNER)) $(SRAM_LIBERTY)"; \
-	$(foreach mode,$(HANDOFF_TOP_MODES), \
-	  CHECK_LEVEL=ring_finder CHECK_MODE=$(mode) CHECK_SDC=$(HANDOFF_SDC_DIR)/ring_finder_$(mode).sdc \
-	  $(call check_pnr,scripts/check_handoff_sdc.tcl,$(HANDOFF_CHECK_DIR)/sdc_ring_finder_$(mode).log);)
-	@export CHECK_NETLISTS=$(HANDOFF_DIR)/ring_scorer.v CHECK_MACRO_LEFS= CHECK_SPEF=$(HANDOFF_DIR)/ring_scorer_$(SETUP_CORNER).spef \
-	  CHECK_LIBERTY=$(call handoff_kit_liberty,$(SETUP_CORNER)); \
-	$(foreach mode,$(HANDOFF_PARTITION_MODES), \
-	  CHECK_LEVEL=ring_scorer CHECK_MODE=$(mode) CHECK_SDC=$(HANDOFF_SDC_DIR)/ring_scorer_$(mode).sdc \
-	  $(call check_pnr,scripts/check_handoff_sdc.tcl,$(HANDOFF_CHECK_DIR)/sdc_ring_scorer_$(mode).log);)
+	@export CHECK_NETLISTS="$(HANDOFF_DIR)/ring_finder.v $(HANDOFF_DIR)/ring_scorer.v" CHECK_MACRO_LEFS="$(SRAM_LEFS)"; \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  export CHECK_CORNER=$(corner) CHECK_SPEF="$(call handoff_spef,$(corner))" \
+	    CHECK_LIBERTY="$(call handoff_kit_liberty,$(corner)) $(SRAM_LIBERTY)"; \
+	  $(foreach mode,$(HANDOFF_TOP_MODES), \
+	    CHECK_LEVEL=ring_finder CHECK_MODE=$(mode) CHECK_SDC=$(HANDOFF_SDC_DIR)/ring_finder_$(mode)_$(corner).sdc \
+	    $(call check_pnr,scripts/check_handoff_sdc.tcl,$(HANDOFF_CHECK_DIR)/sdc_ring_finder_$(mode)_$(corner).log);))
+	@export CHECK_NETLISTS=$(HANDOFF_DIR)/ring_scorer.v CHECK_MACRO_LEFS=; \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  export CHECK_CORNER=$(corner) CHECK_SPEF=$(HANDOFF_DIR)/ring_scorer_$(corner).spef \
+	    CHECK_LIBERTY=$(call handoff_kit_liberty,$(corner)); \
+	  $(foreach mode,$(HANDOFF_PARTITION_MODES), \
+	    CHECK_LEVEL=ring_scorer CHECK_MODE=$(mode) CHECK_SDC=$(HANDOFF_SDC_DIR)/ring_scorer_$(mode)_$(corner).sdc \
+	    $(call check_pnr,scripts/check_handoff_sdc.tcl,$(HANDOFF_CHECK_DIR)/sdc_ring_scorer_$(mode)_$(corner).log);))
 	@tclsh flow/handoff/sdc_paths.tcl $(handoff_sdc_files) > $(HANDOFF_CHECK_DIR)/sdc_paths.log 2>&1; \
 	  echo "exit $$?" >> $(HANDOFF_CHECK_DIR)/sdc_paths.log
 	@CHECK_LEF=$(HANDOFF_DIR)/ring_finder.lef $(call check_pnr,scripts/check_handoff_lef.tcl,$(HANDOFF_CHECK_DIR)/lef.log)
-	@export CHECK_SDC=$(HANDOFF_SDC_DIR)/ring_finder_func.sdc CHECK_WORK=$(HANDOFF_CHECK_DIR) CHECK_LEF=$(HANDOFF_DIR)/ring_finder.lef \
+	@export CHECK_WORK=$(HANDOFF_CHECK_DIR) CHECK_LEF=$(HANDOFF_DIR)/ring_finder.lef \
 	  CHECK_NETLISTS="$(HANDOFF_DIR)/ring_finder.v $(HANDOFF_DIR)/ring_scorer.v" CHECK_MACRO_LEFS="$(SRAM_LEFS)"; \
 	$(foreach corner,$(HANDOFF_CORNERS), \
+	  export CHECK_SDC=$(HANDOFF_SDC_DIR)/ring_finder_func_$(corner).sdc; \
 	  CHECK_CORNER=$(corner) CHECK_FIGURES=$(HANDOFF_CHECK_DIR)/flat_$(corner).figures \
 	  CHECK_SIDE=flat CHECK_SPEF="$(call handoff_spef,$(corner))" CHECK_LIBERTY="$(call handoff_kit_liberty,$(corner)) $(SRAM_LIBERTY)" \
 	  $(call check_pnr,scripts/check_handoff_timing.tcl,$(HANDOFF_CHECK_DIR)/flat_$(corner).log); \
@@ -135,14 +142,14 @@ check-handoff:
 	  $(call check_pnr,scripts/check_handoff_timing.tcl,$(HANDOFF_CHECK_DIR)/view_$(corner).log);)
 	@tclsh scripts/check_result.tcl handoff $(foreach log,$(handoff_check_logs),$(HANDOFF_CHECK_DIR)/$(log).log)
 
-# The check must fail on the top's func SDC with one port that the design lacks, and for that port,
-# and on a partition netlist that differs from its hand-off copy. The path check must fail on the
-# project's own budget constraints, which source a file.
+# The check must fail on the top's func SDC at ss with one port that the design lacks, and for that
+# port, and on a partition netlist that differs from its hand-off copy. The path check must fail on
+# the project's own budget constraints, which source a file.
 test-check-handoff:
 	@rm -rf $(CASE_DIR)/handoff* && mkdir -p $(CASE_DIR)/handoff-sdc
 	@cp $(handoff_sdc_files) $(CASE_DIR)/handoff-sdc
-	@cat tests/cases/handoff_unknown_port.sdc >> $(CASE_DIR)/handoff-sdc/ring_finder_func.sdc
-	$(call expect_failure,handoff,HANDOFF_SDC_DIR=$(CASE_DIR)/handoff-sdc,not matched.*port hit4_valid not found,tests/cases/handoff_unknown_port.sdc appended to the func SDC)
+	@cat tests/cases/handoff_unknown_port.sdc >> $(CASE_DIR)/handoff-sdc/ring_finder_func_ss.sdc
+	$(call expect_failure,handoff,HANDOFF_SDC_DIR=$(CASE_DIR)/handoff-sdc,not matched.*port hit4_valid not found,tests/cases/handoff_unknown_port.sdc appended to the func SDC at ss)
 	@{ echo '// changed after the hand-off'; cat build/ring_scorer/final.v; } > $(CASE_DIR)/handoff-final.v
 	$(call expect_failure,handoff,HANDOFF_COPIES=$(CASE_DIR)/handoff-final.v:$(HANDOFF_DIR)/ring_scorer.v,ring_scorer.v is not a copy of,a partition netlist changed after the hand-off)
 	@if tclsh flow/handoff/sdc_paths.tcl constraints/ring_finder/interfaces.sdc > $(CASE_DIR)/handoff-paths.log 2>&1; then \

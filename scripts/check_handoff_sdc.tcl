@@ -1,5 +1,6 @@
 set level $::env(CHECK_LEVEL)
 set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
 set sdc $::env(CHECK_SDC)
 set partitions {u_scorer0 u_scorer1 u_scorer2 u_scorer3}
 
@@ -8,7 +9,7 @@ set partitions {u_scorer0 u_scorer1 u_scorer2 u_scorer3}
 set expected_warnings {STA-0469}
 
 proc finish {status detail} {
-  puts "RESULT $status sdc $::level $::mode: $detail"
+  puts "RESULT $status sdc $::level $::mode $::corner: $detail"
   exit [expr {$status eq "PASS" ? 0 : 1}]
 }
 
@@ -66,6 +67,17 @@ if {[llength $found]} {
 }
 
 # CONSTRAINTS
+# Port budgets must be plain numbers, since chip integration has no reference register.
+set source [open $sdc]
+set number 0
+while {[gets $source line] >= 0} {
+  incr number
+  if {[string first -reference_pin $line] >= 0} {
+    finish FAIL "line $number names a reference pin"
+  }
+}
+close $source
+
 with_output_to_variable messages {
   read_sdc $sdc
 }
@@ -123,6 +135,6 @@ set hold [sta::worst_slack -min]
 if {$setup > 1e29 || $hold > 1e29} {
   finish FAIL "no timed path"
 }
-puts [format "handoff sdc: %s %s: setup %.3f ns, hold %.3f ns at the setup corner" $level $mode $setup $hold]
+puts [format "handoff sdc: %s %s %s: setup %.3f ns, hold %.3f ns" $level $mode $corner $setup $hold]
 set bounded_text [expr {[llength $bounded] ? " ([llength $bounded] by path delays alone)" : ""}]
 finish PASS "all objects matched, all endpoints and registers timed$bounded_text"

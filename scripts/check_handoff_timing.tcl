@@ -61,12 +61,10 @@ proc require {files} {
 }
 
 # CONSTRAINTS
-# The hand-off SDC counts each port budget from the clock arrival at a reference register
-# (-reference_pin), which the view has no counterpart for. Both sides therefore take that arrival
-# from flat timing, midway between early and late, and add it to the input delays and take it from
-# the output delays as plain numbers. The view reads only the commands on ports and clocks. It keeps
-# the derates, because its clock-to-output arcs are written without them, while its setup and hold
-# arcs already hold them and are not derated again.
+# The corner's hand-off SDC gives every port budget as a plain number, so both sides read the same
+# file and a reference pin fails. The view reads only the commands on ports and clocks. It keeps the
+# derates, because its clock-to-output arcs are written without them, while its setup and hold arcs
+# already hold them and are not derated again.
 set known_commands {
   current_design create_clock create_generated_clock set_clock_uncertainty set_clock_latency
   set_clock_transition set_propagated_clock set_clock_groups set_input_delay set_output_delay
@@ -74,7 +72,6 @@ set known_commands {
   set_false_path set_multicycle_path set_max_transition set_max_capacitance set_max_fanout
   set_timing_derate set_disable_timing
 }
-set reference_pattern {\s+-reference_pin\s+\[get_pins\s+\{([^\}]*)\}\]}
 
 proc sdc_commands {sdc} {
   set source [open $sdc]
@@ -91,6 +88,9 @@ proc sdc_commands {sdc} {
       if {$name ni $::known_commands} {
         finish FAIL "$sdc: command not read: [string range $command 0 79]"
       }
+      if {[string first -reference_pin $command] >= 0} {
+        finish FAIL "$sdc: port delay with a reference pin: [string range $command 0 79]"
+      }
       lappend commands $command
       set buffer ""
     }
@@ -101,56 +101,7 @@ proc sdc_commands {sdc} {
   return $commands
 }
 
-proc is_port_delay {command} {
-  regexp {^set_(input|output)_delay\s} $command
-}
-
-# Clocks, exceptions and the environment, in the view only those on ports and clocks
-proc clock_part {commands view} {
-  set kept {}
-  foreach command $commands {
-    if {[is_port_delay $command]} continue
-    if {$view && ([regexp {^current_design\s} $command] || [regexp {get_(cells|pins|nets|lib_cells)} $command])} continue
-    lappend kept $command
-  }
-  return $kept
-}
-
-proc reference_pins {commands} {
-  set pins {}
-  foreach command $commands {
-    if {[is_port_delay $command] && [regexp $::reference_pattern $command -> pin] && $pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# Port delays as plain numbers, each moved by its reference register's clock arrival
-proc delay_part {commands arrivals} {
-  set kept {}
-  foreach command $commands {
-    if {![is_port_delay $command]} continue
-    if {![regexp {^(set_(input|output)_delay)\s+(-?[0-9.]+)\s+(.*)$} $command -> name direction value rest]} {
-      finish FAIL "port delay not read: [string range $command 0 79]"
-    }
-    if {[regexp $::reference_pattern $rest -> pin]} {
-      if {![dict exists $arrivals $pin]} {
-        finish FAIL "no clock arrival for the reference pin $pin"
-      }
-      set arrival [dict get $arrivals $pin]
-      set value [expr {$direction eq "input" ? $value + $arrival : $value - $arrival}]
-      regsub $::reference_pattern $rest {} rest
-    }
-    lappend kept [format "%s %.4f %s" $name $value $rest]
-  }
-  return $kept
-}
-
-proc read_part {commands file} {
-  set sink [open $file w]
-  puts $sink [join $commands \n]
-  close $sink
+proc read_constraints {file} {
   with_output_to_variable messages {
     read_sdc $file
   }
@@ -254,25 +205,12 @@ if {$side eq "flat"} {
     finish FAIL "parasitics do not match the netlist, first: [lindex $found 0]"
   }
 
-  set commands [sdc_commands $sdc]
-  read_part [clock_part $commands 0] $work/flat_${corner}_clocks.sdc
-  set arrivals [dict create]
-  foreach pin [reference_pins $commands] {
-    set early [get_property [get_pins $pin] arrival_min_rise]
-    set late [get_property [get_pins $pin] arrival_max_rise]
-    if {$early eq "" || $late eq "" || abs($late) > 1e6} {
-      finish FAIL "reference pin $pin has no clock arrival"
-    }
-    dict set arrivals $pin [expr {($early + $late) / 2}]
-    puts [format "handoff timing: flat %s: reference %s, clock arrival %.3f to %.3f ns" $corner $pin $early $late]
-  }
-  read_part [delay_part $commands $arrivals] $work/flat_${corner}_delays.sdc
+  # Commands known and port delays plain
+  sdc_commands $sdc
+  read_constraints $sdc
 
   set slacks [group_slacks]
   set sink [open $figures w]
-  dict for {pin arrival} $arrivals {
-    puts $sink "reference $pin $arrival"
-  }
   dict for {group values} $slacks {
     puts $sink "group $group $values"
   }
@@ -351,15 +289,12 @@ foreach pin [get_pins u_core/*] {
   }
 }
 
-# Flat timing's figures: the reference arrivals, then each group's setup and hold slack
-set arrivals [dict create]
+# Flat timing's figures, each group's setup and hold slack
 set flat [dict create]
 set source [open $figures]
 foreach line [split [string trim [read $source]] \n] {
   set number {-?[0-9.]+(?:e-?[0-9]+)?}
-  if {[regexp "^reference (\\S+) ($number)$" $line -> pin arrival]} {
-    dict set arrivals $pin $arrival
-  } elseif {[regexp "^group (\\S+) ($number) ($number|none)$" $line -> group setup hold]} {
+  if {[regexp "^group (\\S+) ($number) ($number|none)$" $line -> group setup hold]} {
     dict set flat $group [list $setup $hold]
   } else {
     finish FAIL "$figures: line not read: $line"
@@ -367,9 +302,17 @@ foreach line [split [string trim [read $source]] \n] {
 }
 close $source
 
-set commands [sdc_commands $sdc]
-read_part [clock_part $commands 1] $work/view_${corner}_clocks.sdc
-read_part [delay_part $commands $arrivals] $work/view_${corner}_delays.sdc
+# The commands on ports and clocks alone
+set view_commands {}
+foreach command [sdc_commands $sdc] {
+  if {[regexp {^current_design\s} $command] || [regexp {get_(cells|pins|nets|lib_cells)} $command]} continue
+  lappend view_commands $command
+}
+set view_sdc $work/view_$corner.sdc
+set sink [open $view_sdc w]
+puts $sink [join $view_commands \n]
+close $sink
+read_constraints $view_sdc
 set slacks [group_slacks]
 
 # COMPARISON
