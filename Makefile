@@ -190,6 +190,26 @@ PICTURE_STAGE ?= final
 $(B)/$(LEVEL).png: $(B)/$(PICTURE_STAGE).odb flow/common/picture.tcl
 	export PICTURE_DEF=$(B)/$(PICTURE_STAGE).def PICTURE_PNG=$@; $(call run_picture,flow/common/picture.tcl,$(B)/logs/picture.log)
 
+# DOCUMENT TABLES
+# The placed cells of each level by kind, and the pin, supply, chain and BIST tables of the
+# integration notes, from the final databases.
+.PHONY: cell-kinds integration-tables
+cell-kinds:
+	@mkdir -p build/tables
+	@for level in ring_scorer ring_finder; do \
+	  CHECK_DESIGN=build/$$level/final.odb CHECK_NETLIST=build/$$level/1_synth.v CHECK_LIBERTY=$(SETUP_LIB) \
+	    $(PNR) scripts/cell_kinds.tcl > build/tables/cell_kinds_$$level.log 2>&1 || { tail -5 build/tables/cell_kinds_$$level.log; exit 1; }; \
+	  grep cell-kinds build/tables/cell_kinds_$$level.log; \
+	done
+
+integration-tables:
+	@mkdir -p build/tables
+	@for level in ring_finder ring_scorer; do \
+	  TABLE_DESIGN=build/$$level/final.odb $(PNR) scripts/integration_tables.tcl > build/tables/integration_$$level.rst 2> build/tables/integration_$$level.log \
+	    || { tail -5 build/tables/integration_$$level.log; exit 1; }; \
+	  echo "build/tables/integration_$$level.rst"; \
+	done
+
 # EQUIVALENCE
 # The netlist of the last stage against the RTL, guided by the stages that synthesis kept.
 $(B)/equivalence.stamp: $(B)/$(LAST_STAGE).odb FORCE
