@@ -166,3 +166,16 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - 182,405 and 193,084
      - :doc:`08_address_drivers_closure`
+   * - 14
+     - both
+     - ``761cffc``
+     - release: ``make signoff`` with the release bars from a clean
+       checkout, PASS at both levels, project checks, hand-off views and their
+       read-back pass
+     - +2.284 and +1.172
+     - 0
+     - +0.069 and +0.105
+     - as run 13
+     - 0
+     - as run 13
+     - :doc:`09_release`
