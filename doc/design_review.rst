@@ -151,3 +151,143 @@ Bench runs are named by their ``+test=`` argument in ``design.json``.
      - bench ``core_reset`` and ``ring_reset`` with writes in flight and
        readback, and ``core_reset_sweep`` with short core resets at every
        clk offset around posted reads and writes
+
+Release 1.1
+-----------
+
+The change that lets two cores share one register ring (:doc:`spec`, section
+"Release 1.1: two cores on one register ring") was reviewed in the same way,
+on the requirements and the plan alone, before its patch was written. Rows
+E1 to E4 are the findings of a first review, on the outline of the change, and
+E5 to E12 those of a second one, on the specification as written here. Two
+cores are A (first after the host) and B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Frames for B back to back through A, and A's ring reset asserted
+       0.1 ns before an edge. A's output register took the reset
+       asynchronously, so its 33 outputs fell at different times inside B's
+       setup window, and B could capture a partly cleared frame as a write,
+       or execute again a request that A had answered.
+     - serious
+     - The output register is cleared from a new ``reg_ring_clk`` flop behind
+       the ring reset synchronizer, so its outputs change only just after an
+       edge, and the frame on the output at the assertion reaches B whole.
+       Test mode bypasses the flop.
+     - sign-off of ``ring_finder_eco1`` (recovery and removal at the output
+       register's clear pins) and the flat timing check's clear-arc path to
+       ``reg_ring_out_*``; bench ``chain_reset``: A's ring reset at several
+       offsets within one period during back-to-back frames for B
+   * - E2
+     - A may take 29.6 ns from ``reg_ring_clk`` to ``reg_ring_out_data`` and
+       B 29.6 ns from ``reg_ring_in_data`` to its first register, each within
+       the 20 ns budgets, so the hop needed about 59 ns plus the wire in a
+       50 ns period. Hold across the hop was checked nowhere.
+     - moderate
+     - :doc:`integration` gives the hop's budget: A's clock to output, the
+       wire and B's input to register within 49.6 ns at ss, hold at ff from
+       A's earliest clock to output.
+     - project check ``ring-hop``: two chained instances of the top's
+       Liberty view with a stated wire allowance, setup at ss and hold at
+       ss and ff
+   * - E3
+     - On two cores a frame sent with ``core`` = 2 left A with 1 and returned
+       from B with 0, answered by neither. The plan said every frame is
+       answered by exactly one core.
+     - moderate
+     - At most one core answers, exactly one when ``core`` is less than the
+       number of cores. Any other frame returns unanswered with ``core`` =
+       (k - n) mod 4.
+     - bench ``chain`` (two cores) and ``registers`` (one core): frames with
+       ``core`` past the last core
+   * - E4
+     - The side register adds at least 15 scan flops to one top chain, which
+       grows and changes order, so a shift from the released chain map is 15
+       cycles short.
+     - moderate
+     - The chain and BIST map and the scan shift run are regenerated from
+       the ECO netlist, with the new chain length against 1,500.
+     - project check ``scan-shift`` on the ECO netlist, and the chain table
+       of :doc:`integration`
+   * - E5
+     - Same as E2, seen from the budgets in force: both cores pass their own
+       20 ns budgets and the hop still misses, and hold leaves no allowance
+       for skew between the two cores' clocks.
+     - serious
+     - As E2. The budgets stay the specification's, and the notes state the
+       skew that the hop's hold slack allows.
+     - as E2
+   * - E6
+     - The side register was cleared at once by the ring reset, the output
+       register only after the next edge. A reset just before an edge that
+       the new flop missed let a cleared last stage reach the output register
+       through the restoring multiplexer, and B took a frame with its node
+       field zeroed, such as a mask write turned into a ``CONTROL`` write.
+     - moderate
+     - The side register's later four stages are cleared with the output
+       register. Only the first stage takes the ring reset, and it reaches
+       the output register four edges later.
+     - bench ``chain_reset`` (ring-reset offsets, every frame reaching B whole
+       or absent); sign-off ``crossings`` of ``ring_finder_eco1``
+   * - E7
+     - A returned frame carries its new ``core``, so a host that sends a
+       refused request again as it came back misaddresses it: on one core it
+       is hidden and never answered, on three cores it writes the second.
+     - moderate
+     - :doc:`interface` states that the host sets ``core`` on every frame and
+       sends a refused request again with its original ``core``, and lists
+       this among what a release 1.0 host sees.
+     - bench ``chain``: refused requests sent again with their original
+       ``core``, each write checked in the addressed core only
+   * - E8
+     - A write for B dropped inside A by A's ring reset left B's ``RESULT``
+       with an earlier request's outcome, which the host took for this one.
+     - moderate
+     - :doc:`interface`: a frame that does not return within 6n cycles has an
+       unknown outcome, and the host reads the register back or writes it
+       again.
+     - bench ``chain_reset``: ring resets of A with frames for B inside A and
+       of B with answered frames for A inside B, registers read back
+   * - E9
+     - ECO room: the top's free area is filled with decap and fill cells, so
+       no free sites lay beside the pins while every released cell was locked.
+     - moderate
+     - Decap and fill cells within a window round each new cell are removed
+       and placed again after the ECO, and the ``[frozen]`` table excepts
+       them with that reason.
+     - ECO run record: distance of each new cell from its target, placement
+       check, and sign-off ``frozen``
+   * - E10
+     - No release 1.1 runs were planned, and the first access after a reset
+       depends on the core's place on the ring.
+     - moderate
+     - :doc:`spec` lists the release 1.1 runs, and :doc:`interface` gives the
+       cycle in which a frame reaches core j and the first access after each
+       core's ring reset.
+     - bench ``chain``, ``chain_reset`` and ``chain_bist``
+   * - E11
+     - The output register is no longer cleared by the reset itself, so
+       ``reg_ring_out_valid`` is unknown until the first ``reg_ring_clk`` edge
+       under reset. A release 1.0 host also receives the frame that is on the
+       output when the ring reset falls.
+     - minor
+     - The four-state reset check runs on the ECO's RTL and netlist with the
+       ring clock running during reset, and :doc:`interface` lists the
+       delivered frame among what a release 1.0 host sees.
+     - project check ``reset-x`` on release 1.1
+   * - E12
+     - The plan did not name the checks on the new flop's path to the output
+       register's clear pins, and the timer does not follow clear arcs to
+       outputs by default.
+     - minor
+     - :doc:`spec` names them: recovery and removal at ss and ff in sign-off,
+       and the clear-arc path to ``reg_ring_out_*`` in the flat timing check.
+     - as E1

@@ -250,17 +250,19 @@ cycle n leaves in cycle n + 6. Frames may follow each other in every cycle.
    * - 19:4
      - data
    * - 3:2
-     - 0
+     - 0 in release 1.0, ``core`` in release 1.1
    * - 1
      - done
    * - 0
      - error
 
 The host sends frames with done and error clear. A frame for another node
-passes unchanged, so a frame for node 5, 6 or 7 returns with both bits clear.
+passes unchanged (in release 1.1 apart from ``core``), so a frame for node 5,
+6 or 7 returns with both bits clear.
 A node answers a frame for its own number whatever done and error already
-hold, so two cores must not be chained on one ring. The second would post
-again every request that the first had answered.
+hold, so in release 1.0 two cores must not be chained on one ring. The second
+would post again every request that the first had answered. Release 1.1 adds
+the ``core`` field for that case (see below).
 At its own node a frame is answered in one of three ways:
 
 .. list-table::
@@ -315,6 +317,85 @@ Around the resets the nodes answer as follows.
   reads done if its acknowledge had been raised before the reset, and refused
   otherwise. A raised acknowledge is kept through the reset until the request
   drops. Either way the reset clears what the request wrote.
+
+Release 1.1: cores on one ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 several cores can share one ring, with each core's
+``reg_ring_out_*`` driving the next core's ``reg_ring_in_*`` and the last
+core's outputs returning to the host. All cores of a ring run on the same
+``reg_ring_clk``. A ring holds at most four cores. Frame bits 3:2 become
+``core``. The host sets ``core`` to k, the number of cores that the frame
+passes before the core it addresses, so 0 addresses the first core after the
+host.
+
+.. list-table:: What a core does with ``core``
+   :header-rows: 1
+
+   * - ``core`` on arrival
+     - Inside the core
+     - On leaving
+   * - 0
+     - The nodes see the frame as in release 1.0, and the node that it names
+       answers it.
+     - ``core`` becomes 3.
+   * - 1, 2 or 3
+     - The frame is hidden. Its five nodes see node 7 and pass it unchanged,
+       and the original node field is restored before the frame leaves.
+     - ``core`` is decremented by one.
+
+So a frame is answered only in the core that it reaches with ``core`` = 0. On
+a ring of n cores a frame sent with ``core`` = k is answered by exactly one
+core when k < n, and by none when k >= n. Either way it returns to the host
+with ``core`` = (k - n) mod 4, and an unanswered frame returns otherwise as it
+was sent. On two cores, for example, ``core`` = 0 reaches the first core and
+returns as 2, ``core`` = 1 reaches the second and returns as 3, and
+``core`` = 2 or 3 is answered by neither and returns as 0 or 1. A frame for
+node 5, 6 or 7 is answered by no core whatever its ``core``.
+
+A frame takes six ``reg_ring_clk`` cycles through each core. One sent in cycle
+n reaches core j (j = 0 for the first) in cycle n + 6j and returns in cycle
+n + 6 from one core and n + 12 from two. Frames may still follow each other in
+every cycle. The output register rewrites the node and ``core`` fields in every
+cycle, also while ``reg_ring_out_valid`` is low, and its other bits follow the
+frame as in release 1.0.
+
+The host sets ``core`` on every frame that it sends. A returned frame carries
+the ``core`` value that it left with, so a refused request is sent again with
+its original ``core``, never as it came back. A frame that does not return
+within 6n cycles of a ring of n cores was dropped by a ring reset on its way,
+before or after it was answered, and its outcome is unknown. ``RESULT`` of its
+node may still hold an earlier request's outcome, so the host reads the
+register back or writes it again.
+
+A single core answers every frame that it is sent, as in release 1.0, and
+returns it with ``core`` = 3. A release 1.0 host that sends bits 3:2 clear sees
+two changes. Bits 3:2 of every returned frame are both set, where they were
+clear, so a request that it sends again as it came back is hidden and never
+answered. And a frame on the output when ``reg_ring_rst_n`` falls is still
+delivered, whole, at the next edge, where release 1.0 cleared it at once.
+
+Each reset of one core acts on that core alone:
+
+* A ring reset of one core drops every frame in flight in that core, whatever
+  core the frame addresses, and frames offered to that core while its ring is
+  in reset, or in the two cycles of its reset synchronizer after release, are
+  not taken. The other core's frames are lost only where they pass through
+  the core in reset. The core's output register changes only just after a
+  ``reg_ring_clk`` edge, also when the ring reset is asserted: the frame on
+  its output when the reset falls still reaches the next core whole, at the
+  next edge, and the output is invalid from then until frames arrive again.
+  After the release the nodes refuse frames for themselves for two cycles as
+  above, but a frame hidden from them passes unchanged from the first cycle.
+  So the first frame sent after the release of the first core's ring reset is
+  refused at nodes 0 and 1 of that core, and a frame sent to the second core
+  in the first cycle after the release of its own ring reset reaches it six
+  cycles later and is answered.
+* A core reset of one core refuses, as above, the frames that address that
+  core. Frames for other cores pass it unchanged.
+
+In test mode the output register's reset comes straight from
+``reg_ring_rst_n``, as the other ring flops' does.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~

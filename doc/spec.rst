@@ -517,3 +517,110 @@ were the ring nodes' answers around resets, the sizing to ten radii, and the
 removal of a lockstep assertion that fired in gate-level runs from a random
 start. After the freeze, an RTL change needs a reason from a sign-off report,
 a review finding or a failing test, named in its commit.
+
+Release 1.1: two cores on one register ring
+--------------------------------------------
+
+The chip has one register-ring host port for its two cores, so release 1.1
+lets cores share a ring (:doc:`interface`, section "Release 1.1: cores on one
+ring"). Only the top's own logic changes. The partitions keep their release
+1.0 sources, netlist, abstract and GDS, since a frame for node 7 already
+passes them unchanged.
+
+The change sits at the two ends of the top's part of the ring:
+
+* At the ring input, a frame whose ``core`` field (bits 3:2) is not zero has
+  its node field (bits 30:28) forced to 7 before the top node sees it. An OR of
+  the two ``core`` bits drives the three forcing gates.
+* A side register of five 3-bit stages on ``reg_ring_clk`` carries the
+  original node field beside the frame, one stage per node hop. Its first
+  stage is cleared by the released ring reset, as the top node is. The other
+  four are cleared with the output register, so nothing that the output
+  register reads changes between edges when the reset is asserted (a clear
+  of the last stage just before an edge would otherwise reach the output
+  register while its own reset waits for the edge). The first stage feeds the
+  second only at the next edge, and the first frame after the release is
+  taken by the top node and the first stage at the same edge.
+* At the ring output register, the node field is taken from the last side
+  stage when the arriving ``core`` field is not zero, and ``core`` is
+  decremented by one, in every cycle.
+* The output register's reset comes from a new ``reg_ring_clk`` flop that
+  samples the released ring reset, so its assertion follows a clock edge and
+  the outputs change only just after an edge. The flop is a third stage
+  behind the ring reset synchronizer, so it sees the reset's assertion as the
+  top node's synchronous reset does, and its release reaches the output
+  register and the later side stages one cycle after the top node's, in time
+  for the first frame, which reaches the second side stage one cycle after
+  the top node takes it. Release 1.0 cleared this
+  register with the released reset itself, at any point of the cycle, so the
+  next core could capture a frame with some of its 33 bits cleared. In test
+  mode a multiplexer takes the reset from the synchronizer's output, which is
+  then the pin, as the synchronizers' bypass does, so a shift never toggles a
+  reset.
+
+That is 16 flops and about a dozen gates, with no new port. The 16 flops are
+scan flops on top chain 15, among its ``reg_ring_clk`` flops at the scan-out
+end, so the chain needs no new lockup latch and grows from 845 to 861 flops,
+against the limit of 1,500.
+
+The new paths are short: the forcing gates add two gate levels on the ring
+input at 50 ns with a 20 ns budget, the output multiplexers one gate ahead of
+the output register, and the side register runs from stage to stage beside the
+nodes. The new flop's path to the output register's clear pins is held by the
+recovery and removal checks of sign-off at ss and ff. The timer does not
+follow clear arcs to outputs by default, so the project's flat timing check
+times the path on from the clear pins through the output register to
+``reg_ring_out_*`` with those arcs enabled, against the 20 ns output budget.
+The hop between two cores is a chip-level path, and :doc:`integration` gives
+its budget.
+
+ECO
+~~~
+
+Release 1.1 is a functional ECO on release 1.0's routed top. The released
+RTL and flow scripts stay as they are, so ``make`` still builds release 1.0.
+The RTL and testbench changes are a patch in ``eco/`` that ``make`` applies to
+a copy of the released sources, and the patched RTL is synthesized on its own
+as the reference for equivalence. A script on the released final database
+then:
+
+#. finds the ring input, the top node's inputs, the last partition's ring
+   outputs, the output register, the released ring reset, the ``reg_ring_clk``
+   leaf nets and chain 15 by query,
+#. adds the new flops and gates with their register names from the patched
+   RTL, and rewires the changed pins,
+#. places the new cells in free sites beside their pins, with every
+   released cell locked. The top's free area is filled with decap and fill
+   cells, so those within a small window round each new cell are removed and
+   filled again at the end,
+#. hooks the new flops to the nearest leaf nets of the ``reg_ring_clk`` tree
+   and links them into chain 15,
+#. repairs setup, hold, slew and capacitance on the new nets only, with every
+   released cell and net marked dont-touch,
+#. routes only the nets whose pins changed, inserts fill again, and writes
+   the final database, netlist and GDS.
+
+The ECO has its own sign-off configuration, ``signoff/ring_finder_eco1.toml``.
+It includes the locked limits of ``ring_finder`` unchanged, takes the
+patched RTL and its synthesis, and adds a ``[frozen]`` table against release
+1.0's final top layout, which keeps ports, pins, pin order, outline and
+placement, with goals on the cells added and the nets rerouted. Equivalence,
+the chain and BIST map, flat timing across both levels, the scan shift check
+and the BIST netlist check run on the ECO's netlist, and so does the
+four-state reset check, since the output register is now cleared only at the
+first ``reg_ring_clk`` edge under reset.
+
+Release 1.1 runs
+~~~~~~~~~~~~~~~~
+
+The patch adds runs to the testbench with two cores chained on one ring, both
+from the same RTL or netlist, checked frame by frame against the model with
+``core``: every node of both cores written and read, ``RESULT`` and refusals
+on each, refused requests sent again with their original ``core``, frames
+for nodes 5 to 7 and with ``core`` past the last core, frames back to back in
+every cycle, BIST on one core while the other scores, each reset of each core
+alone in mid-traffic with an access to either core in the first cycle after
+it ends, and one core's ring reset asserted at several offsets within one
+``reg_ring_clk`` period during back-to-back traffic to the other. Every frame
+that reaches the second core must be whole or absent. A single-core run keeps
+release 1.0's checks with ``core`` = 3 on return.
