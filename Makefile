@@ -192,20 +192,21 @@ $(B)/$(LEVEL).png: $(B)/$(PICTURE_STAGE).odb flow/common/picture.tcl
 
 # DOCUMENT TABLES
 # The placed cells of each level by kind, and the pin, supply, chain and BIST tables of the
-# integration notes, from the final databases.
+# integration notes, from the final databases of release 1.1 (TABLE_BUILDS names each level's).
+TABLE_BUILDS ?= ring_scorer:build/ring_scorer ring_finder:$(ECO_BUILD)
 .PHONY: cell-kinds integration-tables
 cell-kinds:
 	@mkdir -p build/tables
-	@for level in ring_scorer ring_finder; do \
-	  CHECK_DESIGN=build/$$level/final.odb CHECK_NETLIST=build/$$level/1_synth.v CHECK_LIBERTY=$(SETUP_LIB) \
+	@for pair in $(TABLE_BUILDS); do level=$${pair%%:*}; folder=$${pair#*:}; \
+	  CHECK_DESIGN=$$folder/final.odb CHECK_NETLIST=$$folder/1_synth.v CHECK_LIBERTY=$(SETUP_LIB) \
 	    $(PNR) scripts/cell_kinds.tcl > build/tables/cell_kinds_$$level.log 2>&1 || { tail -5 build/tables/cell_kinds_$$level.log; exit 1; }; \
 	  grep cell-kinds build/tables/cell_kinds_$$level.log; \
 	done
 
 integration-tables:
 	@mkdir -p build/tables
-	@for level in ring_finder ring_scorer; do \
-	  TABLE_DESIGN=build/$$level/final.odb $(PNR) scripts/integration_tables.tcl > build/tables/integration_$$level.rst 2> build/tables/integration_$$level.log \
+	@for pair in $(TABLE_BUILDS); do level=$${pair%%:*}; folder=$${pair#*:}; \
+	  TABLE_DESIGN=$$folder/final.odb $(PNR) scripts/integration_tables.tcl > build/tables/integration_$$level.rst 2> build/tables/integration_$$level.log \
 	    || { tail -5 build/tables/integration_$$level.log; exit 1; }; \
 	  echo "build/tables/integration_$$level.rst"; \
 	done
@@ -263,23 +264,29 @@ ci-flow: check-flow check-floorplan test-check-floorplan equivalence
 clean-level:
 	rm -rf $(B)/*.odb $(B)/*.def $(B)/*.v $(B)/*.gds $(B)/*.spef $(B)/*.stamp $(B)/reports $(B)/logs $(B)/abstract $(B)/equivalence $(B)/synth_stages
 include scripts/checks.mk
+include flow/eco1.mk
 include flow/handoff.mk
 
 # SIGN-OFF
-# Every level from its sources to GDS, the partition first, and the hand-off views, then the
-# sign-off command at each level and the project's own checks on the final netlists. Each level's
-# run has its own folder.
+# Every level from its sources to GDS, the partition first, then release 1.1's ECO on the top and
+# the hand-off views, then the sign-off command on the partition and on both releases of the top,
+# and the project's own checks on release 1.1's netlists. Each configuration's run has its own
+# folder.
 # SIGNOFF_FLAGS passes options to the command, such as --record or --release.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS := ring_scorer ring_finder ring_finder_eco1
+RELEASE_CHECKS = CHECK_STAGE=final TOP_BUILD=$(ECO_BUILD) TOP_DESIGN=$(ECO_DESIGN) CHECK_TB=$(ECO_SOURCES)/tb
 .PHONY: signoff
 signoff:
 	$(MAKE) LEVEL=ring_scorer gds abstract picture
 	$(MAKE) LEVEL=ring_finder gds picture
+	$(MAKE) eco1
 	$(MAKE) handoff-views
-	signoff run signoff/ring_scorer.toml --out $(SIGNOFF_DIR)/ring_scorer -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > build/signoff_ring_scorer.log 2>&1; \
-	  status=$$?; tail -3 build/signoff_ring_scorer.log; \
-	signoff run signoff/ring_finder.toml --out $(SIGNOFF_DIR)/ring_finder -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > build/signoff_ring_finder.log 2>&1; \
-	  status=$$((status | $$?)); tail -3 build/signoff_ring_finder.log; \
-	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --out $(SIGNOFF_DIR)/$$config -j $(NUM_THREADS) $(SIGNOFF_FLAGS) \
+	    > build/signoff_$$config.log 2>&1 || status=1; \
+	  tail -3 build/signoff_$$config.log; \
+	done; \
+	$(MAKE) checks $(RELEASE_CHECKS) || status=1; \
 	exit $$status

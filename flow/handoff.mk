@@ -1,6 +1,11 @@
 # HAND-OFF
 # Views of the top for chip integration, with the netlists, parasitics and constraints of both levels.
-HANDOFF_DIR := build/handoff
+# They are release 1.1's, whose top is release 1.0's after the ECO. HANDOFF_TOP_BUILD=build/ring_finder
+# with another HANDOFF_DIR gives release 1.0's.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_TOP_BUILD ?= $(ECO_BUILD)
+handoff_build.ring_finder = $(HANDOFF_TOP_BUILD)
+handoff_build.ring_scorer = build/ring_scorer
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_TOP_MODES := func scan_shift scan_capture mbist
 HANDOFF_PARTITION_MODES := func scan_shift scan_capture
@@ -20,21 +25,20 @@ HANDOFF_FILES := $(HANDOFF_DIR)/ring_finder.gds $(HANDOFF_DIR)/ring_finder.lef \
 # views are made by a make for the partition, where no file of the top has a rule and the partition's
 # netlist and parasitics have none either, so handoff-views alone takes the layouts as they stand.
 handoff:
-	$(MAKE) LEVEL=ring_scorer gds abstract
-	$(MAKE) LEVEL=ring_finder gds
+	$(MAKE) eco1
 	@$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
 	@$(MAKE) --no-print-directory LEVEL=ring_scorer $(HANDOFF_FILES)
 
 # LAYOUT AND ABSTRACT
-$(HANDOFF_DIR)/ring_finder.gds: build/ring_finder/final.gds
+$(HANDOFF_DIR)/ring_finder.gds: $(HANDOFF_TOP_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/ring_finder.lef: build/ring_finder/final.odb flow/handoff/lef.tcl
+$(HANDOFF_DIR)/ring_finder.lef: $(HANDOFF_TOP_BUILD)/final.odb flow/handoff/lef.tcl
 	@mkdir -p $(HANDOFF_DIR)/work
-	export LEVEL=ring_finder RESULTS_DIR=build/ring_finder HANDOFF_ABSTRACT=$(HANDOFF_DIR)/work/ring_finder_abstract.lef \
+	export LEVEL=ring_finder RESULTS_DIR=$(HANDOFF_TOP_BUILD) HANDOFF_ABSTRACT=$(HANDOFF_DIR)/work/ring_finder_abstract.lef \
 	  HANDOFF_LEF=$@; $(call run_pnr,flow/handoff/lef.tcl,$(HANDOFF_DIR)/logs/lef.log)
 
 # TIMING VIEWS
@@ -43,14 +47,14 @@ $(HANDOFF_DIR)/ring_finder.lef: build/ring_finder/final.odb flow/handoff/lef.tcl
 HANDOFF_VIEW_INPUTS := flow/handoff/liberty.tcl flow/common/stage.tcl flow/ring_finder/settings.tcl \
   $(wildcard constraints/ring_finder/*.sdc)
 
-$(HANDOFF_DIR)/ring_finder_%.lib: build/ring_finder/final.odb build/ring_finder/final_%.spef $(HANDOFF_VIEW_INPUTS)
+$(HANDOFF_DIR)/ring_finder_%.lib: $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final_%.spef $(HANDOFF_VIEW_INPUTS)
 	@mkdir -p $(@D)
-	export LEVEL=ring_finder RESULTS_DIR=build/ring_finder TOP=ring_finder SDC_FILE=constraints/ring_finder/views.sdc \
+	export LEVEL=ring_finder RESULTS_DIR=$(HANDOFF_TOP_BUILD) TOP=ring_finder SDC_FILE=constraints/ring_finder/views.sdc \
 	  CORNER=$* SIGNOFF_ROLE=$(corner_role.$*) HANDOFF_LIBERTY=$@; \
 	  $(call run_pnr,flow/handoff/liberty.tcl,$(HANDOFF_DIR)/logs/liberty_$*.log)
 
 # NETLISTS AND PARASITICS
-$(HANDOFF_DIR)/ring_finder.v: build/ring_finder/final.v
+$(HANDOFF_DIR)/ring_finder.v: $(HANDOFF_TOP_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -58,7 +62,7 @@ $(HANDOFF_DIR)/ring_scorer.v: build/ring_scorer/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/ring_finder_%.spef: build/ring_finder/final_%.spef
+$(HANDOFF_DIR)/ring_finder_%.spef: $(HANDOFF_TOP_BUILD)/final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -72,10 +76,10 @@ $(HANDOFF_DIR)/ring_scorer_%.spef: build/ring_scorer/final_%.spef
 # to the corner's clock arrival. A written file that names a path fails and is deleted.
 # $(1) level, $(2) mode, $(3) corner
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc: build/$(1)/final.v build/$(1)/final_$(3).spef \
+$(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc: $(handoff_build.$(1))/final.v $(handoff_build.$(1))/final_$(3).spef \
   constraints/$(1)/$(2).sdc $(wildcard constraints/$(1)/*.sdc) flow/handoff/sdc.tcl flow/handoff/sdc_paths.tcl
 	@mkdir -p $$(@D)
-	export LEVEL=$(1) RESULTS_DIR=build/$(1) MODE=$(2) CORNER=$(3) SIGNOFF_ROLE=$$(corner_role.$(3)) HANDOFF_SDC=$$@; \
+	export LEVEL=$(1) RESULTS_DIR=$(handoff_build.$(1)) MODE=$(2) CORNER=$(3) SIGNOFF_ROLE=$$(corner_role.$(3)) HANDOFF_SDC=$$@; \
 	  $$(call run_pnr,flow/handoff/sdc.tcl,$(HANDOFF_DIR)/logs/sdc_$(1)_$(2)_$(3).log)
 	tclsh flow/handoff/sdc_paths.tcl $$@
 endef
@@ -102,9 +106,9 @@ handoff_check_logs = current $(addprefix sdc_,$(handoff_sdc_names)) sdc_paths le
 
 # The copies must still equal the final files of both levels, or the check would pass the views of
 # an earlier layout.
-HANDOFF_COPIES ?= build/ring_finder/final.gds:$(HANDOFF_DIR)/ring_finder.gds \
-  $(foreach level,ring_finder ring_scorer,build/$(level)/final.v:$(HANDOFF_DIR)/$(level).v \
-  $(foreach corner,$(HANDOFF_CORNERS),build/$(level)/final_$(corner).spef:$(HANDOFF_DIR)/$(level)_$(corner).spef))
+HANDOFF_COPIES ?= $(HANDOFF_TOP_BUILD)/final.gds:$(HANDOFF_DIR)/ring_finder.gds \
+  $(foreach level,ring_finder ring_scorer,$(handoff_build.$(level))/final.v:$(HANDOFF_DIR)/$(level).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(handoff_build.$(level))/final_$(corner).spef:$(HANDOFF_DIR)/$(level)_$(corner).spef))
 
 check-handoff:
 	@rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
