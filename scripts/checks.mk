@@ -4,7 +4,7 @@ include tools/checks.mk
 
 CHECK_STAGE ?= 5_2_place
 CHECK_DIR ?= build/checks
-CHECKS := reset-x scan-shift sram-slack test-bypass flat-timing bist-netlist floorplans handoff
+CHECKS := reset-x scan-shift sram-slack test-bypass flat-timing bist-netlist floorplans handoff ring-hop
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks test-checks $(addprefix check-,$(CHECKS)) $(addprefix test-check-,$(CHECKS))
@@ -15,10 +15,15 @@ checks:
 	if [ $$failed -ne 0 ]; then echo "checks: $$failed of $(words $(CHECKS)) checks failed"; exit 1; fi
 
 # INPUTS
+# TOP_BUILD, TOP_DESIGN and CHECK_TB name the top's layout, design description and benches, those
+# of release 1.0 unless a make for a later release sets them.
+TOP_BUILD ?= build/ring_finder
+TOP_DESIGN ?= design.json
+CHECK_TB ?= tb
 PARTITION_NETLIST = build/ring_scorer/$(CHECK_STAGE).v
-TOP_NETLIST = build/ring_finder/$(CHECK_STAGE).v
+TOP_NETLIST = $(TOP_BUILD)/$(CHECK_STAGE).v
 CHECK_NETLISTS = $(PARTITION_NETLIST) $(TOP_NETLIST)
-TOP_RTL := $(shell tclsh scripts/design.tcl design.json files)
+TOP_RTL := $(if $(wildcard $(TOP_DESIGN)),$(shell tclsh scripts/design.tcl $(TOP_DESIGN) files))
 PARTITION_LIBERTY ?= build/ring_scorer/abstract
 SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),build/ring_finder/macros/$(master).lef)
@@ -45,8 +50,8 @@ RESET_X_DIR = $(CHECK_DIR)/reset_x
 
 check-reset-x:
 	@rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
-	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(RESET_X_RTL) tb/checks/reset_x_tb.sv,$(RESET_X_DIR)/rtl.f)
-	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(CHECK_NETLISTS) tb/checks/reset_x_tb.sv,$(RESET_X_DIR)/netlist.f)
+	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(RESET_X_RTL) $(CHECK_TB)/checks/reset_x_tb.sv,$(RESET_X_DIR)/rtl.f)
+	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(CHECK_NETLISTS) $(CHECK_TB)/checks/reset_x_tb.sv,$(RESET_X_DIR)/netlist.f)
 	@$(call check_sim,$(RESET_X_DIR)/rtl.f,reset_x_tb,$(RESET_X_DIR)/rtl.log)
 	@$(call check_sim,$(RESET_X_DIR)/netlist.f,reset_x_tb,$(RESET_X_DIR)/netlist.log)
 	@tclsh scripts/check_result.tcl reset-x rtl=$(RESET_X_DIR)/rtl.log $(CHECK_STAGE)=$(RESET_X_DIR)/netlist.log
@@ -60,16 +65,16 @@ check-scan-shift:
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR) && touch $(SCAN_DIR)/chains.f
 	@export CHECK_NETLISTS="$(SCAN_NETLISTS)" CHECK_MACRO_LEFS="$(SRAM_LEFS)" CHECK_CHAINS=$(SCAN_DIR)/chains.f; \
 	  $(call check_pnr,scripts/scan_chains.tcl,$(SCAN_DIR)/chains.log)
-	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(SCAN_NETLISTS) tb/checks/scan_shift_tb.sv,$(SCAN_DIR)/shift.f)
+	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(SCAN_NETLISTS) $(CHECK_TB)/checks/scan_shift_tb.sv,$(SCAN_DIR)/shift.f)
 	@$(call check_sim,$(SCAN_DIR)/shift.f -f $(SCAN_DIR)/chains.f,scan_shift_tb,$(SCAN_DIR)/shift.log)
 	@tclsh scripts/check_result.tcl scan-shift connections=$(SCAN_DIR)/chains.log shift=$(SCAN_DIR)/shift.log
 
 # SRAM SLACK
 # Functional setup slack at every SRAM pin of the top, at the slow corner. Parasitics are the
 # stage's SPEF where it has one, else placement estimates.
-SRAM_SLACK_DESIGN ?= build/ring_finder/$(CHECK_STAGE).odb
+SRAM_SLACK_DESIGN ?= $(TOP_BUILD)/$(CHECK_STAGE).odb
 SRAM_SLACK_SDC ?= constraints/ring_finder/func.sdc
-SRAM_SLACK_SPEF ?= $(firstword $(wildcard build/ring_finder/$(CHECK_STAGE).spef build/ring_finder/$(CHECK_STAGE)_ss.spef))
+SRAM_SLACK_SPEF ?= $(firstword $(wildcard $(TOP_BUILD)/$(CHECK_STAGE).spef $(TOP_BUILD)/$(CHECK_STAGE)_ss.spef))
 SRAM_SLACK_DIR = $(CHECK_DIR)/sram_slack
 
 check-sram-slack:
@@ -87,7 +92,7 @@ BYPASS_DIR = $(CHECK_DIR)/test_bypass
 
 check-test-bypass:
 	@rm -rf $(BYPASS_DIR) && mkdir -p $(BYPASS_DIR)
-	@export CHECK_DESIGN=build/ring_finder/$(CHECK_STAGE).odb CHECK_SDC=$(BYPASS_SDC) \
+	@export CHECK_DESIGN=$(TOP_BUILD)/$(CHECK_STAGE).odb CHECK_SDC=$(BYPASS_SDC) \
 	  CHECK_LIBERTY="$(LIB_DIR)/sky130_fd_sc_hd__$(corner_name.ss).lib $(SRAM_LIBERTY) $(PARTITION_LIBERTY)/ring_scorer_ss.lib" \
 	  SIGNOFF_MODE=scan_capture SIGNOFF_CORNER=$(corner_name.ss) SIGNOFF_ROLE=$(corner_role.ss); \
 	  $(call check_pnr,scripts/test_bypass.tcl,$(BYPASS_DIR)/test_bypass.log)
@@ -98,10 +103,10 @@ check-test-bypass:
 FLAT_NETLISTS ?= $(CHECK_NETLISTS)
 FLAT_MODES := func scan_shift scan_capture mbist
 FLAT_CORNERS := ss ff
-spef_of = $(firstword $(wildcard build/$(1)/$(CHECK_STAGE).spef) \
-  $(if $(wildcard build/$(1)/$(CHECK_STAGE)_ss.spef),build/$(1)/$(CHECK_STAGE)_@CORNER@.spef))
-FLAT_SPEF_TOP ?= $(call spef_of,ring_finder)
-FLAT_SPEF_PARTITION ?= $(call spef_of,ring_scorer)
+spef_of = $(firstword $(wildcard $(1)/$(CHECK_STAGE).spef) \
+  $(if $(wildcard $(1)/$(CHECK_STAGE)_ss.spef),$(1)/$(CHECK_STAGE)_@CORNER@.spef))
+FLAT_SPEF_TOP ?= $(call spef_of,$(TOP_BUILD))
+FLAT_SPEF_PARTITION ?= $(call spef_of,build/ring_scorer)
 FLAT_DIR = $(CHECK_DIR)/flat_timing
 flat_runs = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
@@ -111,7 +116,7 @@ check-flat-timing:
 	  CHECK_SPEF_TOP="$(FLAT_SPEF_TOP)" CHECK_SPEF_PARTITION="$(FLAT_SPEF_PARTITION)"; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	  SIGNOFF_MODE=$(mode) SIGNOFF_CORNER=$(corner_name.$(corner)) SIGNOFF_ROLE=$(corner_role.$(corner)) \
-	  CHECK_CORNER=$(corner) CHECK_SDC=constraints/ring_finder/$(mode).sdc \
+	  CHECK_CORNER=$(corner) CHECK_SDC=$(or $(FLAT_SDC_$(mode)),constraints/ring_finder/$(mode).sdc) \
 	  CHECK_LIBERTY="$(LIB_DIR)/sky130_fd_sc_hd__$(corner_name.$(corner)).lib $(SRAM_LIBERTY)" \
 	  $(call check_pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/$(mode)_$(corner).log);))
 	@tclsh scripts/check_result.tcl flat-timing $(foreach run,$(flat_runs),$(FLAT_DIR)/$(run).log)
@@ -122,7 +127,7 @@ BIST_DIR = $(CHECK_DIR)/bist_netlist
 
 check-bist-netlist:
 	@rm -rf $(BIST_DIR) && mkdir -p $(BIST_DIR)
-	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(CHECK_NETLISTS) tb/checks/bist_tb.sv,$(BIST_DIR)/bist.f)
+	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(CHECK_NETLISTS) $(CHECK_TB)/checks/bist_tb.sv,$(BIST_DIR)/bist.f)
 	@$(call check_sim,$(BIST_DIR)/bist.f +inject_macro=2,bist_tb,$(BIST_DIR)/bist.log)
 	@tclsh scripts/check_result.tcl bist-netlist $(BIST_DIR)/bist.log
 
@@ -144,6 +149,32 @@ check-floorplans:
 	tclsh scripts/check_result.tcl floorplan $(FLOORPLAN_DIR)/ring_scorer.log || status=1; \
 	tclsh scripts/check_result.tcl floorplan-top $(FLOORPLAN_DIR)/ring_finder.log || status=1; \
 	exit $$status
+
+# REGISTER RING HOP
+# Core A's ring output to core B's ring input, as two instances of the top's Liberty view on one
+# reg_ring_clk, with setup and hold at both corners. The views are make variables, so that those of
+# a later release can be checked in their own folder.
+RING_HOP_SS_LIBERTY ?= build/handoff/ring_finder_ss.lib
+RING_HOP_FF_LIBERTY ?= build/handoff/ring_finder_ff.lib
+RING_HOP_LEF ?= build/handoff/ring_finder.lef
+RING_HOP_DIR = $(CHECK_DIR)/ring_hop
+
+# The hop wire is allowed 5.0 ns and 0.02 pF on late paths, and nothing on early ones. Both ring
+# pin groups lie near the middle of the 2.61 mm south edge, so two cores placed side by side need
+# a route of at most about 3 mm, and 3 mm of met3 repeated by a buf_4 every 0.5 mm takes 4.1 ns
+# at ss. The load is 100 um of met3 up to the first repeater beside core A's pins.
+RING_HOP_WIRE_DELAY ?= 5.0
+RING_HOP_WIRE_LOAD ?= 0.02
+
+check-ring-hop:
+	@rm -rf $(RING_HOP_DIR) && mkdir -p $(RING_HOP_DIR)
+	@export CHECK_WORK=$(RING_HOP_DIR) CHECK_LEF=$(RING_HOP_LEF) \
+	  CHECK_WIRE_DELAY=$(RING_HOP_WIRE_DELAY) CHECK_WIRE_LOAD=$(RING_HOP_WIRE_LOAD); \
+	CHECK_CORNER=ss CHECK_VIEW_LIBERTY=$(RING_HOP_SS_LIBERTY) CHECK_LIBERTY=$(LIB_DIR)/sky130_fd_sc_hd__$(corner_name.ss).lib \
+	  $(call check_pnr,scripts/check_ring_hop.tcl,$(RING_HOP_DIR)/ss.log); \
+	CHECK_CORNER=ff CHECK_VIEW_LIBERTY=$(RING_HOP_FF_LIBERTY) CHECK_LIBERTY=$(LIB_DIR)/sky130_fd_sc_hd__$(corner_name.ff).lib \
+	  $(call check_pnr,scripts/check_ring_hop.tcl,$(RING_HOP_DIR)/ff.log)
+	@tclsh scripts/check_result.tcl ring-hop $(RING_HOP_DIR)/ss.log $(RING_HOP_DIR)/ff.log
 
 # BAD INPUTS
 # Each check runs once more on its bad input and must fail with the reason given. The bad netlists
@@ -185,10 +216,17 @@ test-check-test-bypass:
 	@rm -rf $(CASE_DIR)/test-bypass* && mkdir -p $(CASE_DIR)
 	$(call expect_failure,test-bypass,BYPASS_SDC=constraints/ring_finder/func.sdc,timed paths leave the SRAM outputs,constraints/ring_finder/func.sdc)
 
-test-check-flat-timing:
-	@rm -rf $(CASE_DIR)/flat-timing* && mkdir -p $(CASE_DIR)/flat-timing
+test-check-flat-timing: test-check-flat-timing-clear
+	@rm -rf $(CASE_DIR)/flat-timing && mkdir -p $(CASE_DIR)/flat-timing
 	@tclsh scripts/netlist_fault.tcl open-pin $(TOP_NETLIST) $(CASE_DIR)/flat-timing/ring_finder.v u_scorer1 row_valid > /dev/null
 	$(call expect_failure,flat-timing,FLAT_NETLISTS="$(PARTITION_NETLIST) $(CASE_DIR)/flat-timing/ring_finder.v",without a driver,a top netlist with u_scorer1/row_valid open (scripts/netlist_fault.tcl open-pin))
+
+# The ring output clear of release 1.1 must be found untimed under functional constraints that set
+# test mode, which takes the output register's reset round its flop.
+test-check-flat-timing-clear:
+	@rm -rf $(CASE_DIR)/flat-timing-clear* && mkdir -p $(CASE_DIR)
+	$(call expect_failure,flat-timing,CHECK_STAGE=final TOP_BUILD=$(ECO_BUILD) FLAT_MODES=func FLAT_CORNERS=ss \
+	  FLAT_SDC_func=tests/cases/flat_timing_test_mode.sdc,ring output clear reaches 0 of 33,release 1.1 timed under tests/cases/flat_timing_test_mode.sdc)
 
 test-check-bist-netlist:
 	@rm -rf $(CASE_DIR)/bist-netlist* && mkdir -p $(CASE_DIR)/bist-netlist/models
@@ -204,3 +242,14 @@ test-check-floorplans:
 	@$(CHECK_MAKE) LEVEL=ring_finder test-check-floorplan-top > $(CASE_DIR)/floorplan-top.log 2>&1 \
 	  && echo "CHECK test-floorplan-top PASS $$(tail -1 $(CASE_DIR)/floorplan-top.log)" \
 	  || { echo "CHECK test-floorplan-top FAIL $$(tail -1 $(CASE_DIR)/floorplan-top.log)"; exit 1; }
+
+# The hop must fail with a wire allowance of a whole ring period, and on a fast view whose last data
+# input is checked against clk, which leaves that endpoint unconstrained.
+test-check-ring-hop:
+	@rm -rf $(CASE_DIR)/ring-hop* && mkdir -p $(CASE_DIR)/ring-hop-view
+	$(call expect_failure,ring-hop,RING_HOP_WIRE_DELAY=50,ss: negative setup slack,a hop wire allowance of 50 ns)
+	@sed '/pin("reg_ring_in_data\[31\]")/,/^    }/s/related_pin : "reg_ring_clk"/related_pin : "clk"/' \
+	  $(RING_HOP_FF_LIBERTY) > $(CASE_DIR)/ring-hop-view/ring_finder_ff.lib
+	@if cmp -s $(RING_HOP_FF_LIBERTY) $(CASE_DIR)/ring-hop-view/ring_finder_ff.lib; then \
+	  echo "CHECK test-ring-hop FAIL reg_ring_in_data[31] not found in $(RING_HOP_FF_LIBERTY)"; exit 1; fi
+	$(call expect_failure,ring-hop,RING_HOP_FF_LIBERTY=$(CASE_DIR)/ring-hop-view/ring_finder_ff.lib,ff: 32 of 33 hop endpoints timed,a fast view with reg_ring_in_data[31] checked against clk)

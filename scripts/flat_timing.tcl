@@ -179,8 +179,50 @@ if {[llength $unclocked]} {
   finish FAIL "[llength $unclocked] register clock pins without a clock arrival, first [lindex $unclocked 0]"
 }
 
+# RING OUTPUT CLEAR
+# Where a flop of its own clears the ring output register, the path from it through the clear pins
+# to reg_ring_out_* is timed with the timer's clear arcs, which it leaves out by default. Test
+# modes take the reset round that flop.
+set clear_summary ""
+set release [get_cells -quiet ring_out_release*]
+if {[llength $release] && $mode in {func mbist}} {
+  set ::sta_preset_clear_arcs_enabled 1
+  set clear_pins [get_pins -quiet -of_objects [get_cells reg_ring_out_*] -filter "direction == input && lib_pin_name == RESET_B"]
+  set clear_slack [dict create]
+  foreach delay {max min} {
+    set ports {}
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -from $release -through $clear_pins \
+      -to [get_ports reg_ring_out_*] -group_path_count 100 -endpoint_path_count 1] {
+      lappend ports [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    set ports [lsort -unique $ports]
+    puts "flat-timing: $mode $corner: ring output clear, [llength $ports] outputs timed, worst $delay slack $worst ns"
+    if {[llength $ports] != 33} {
+      finish FAIL "ring output clear reaches [llength $ports] of 33 ring outputs ($delay)"
+    }
+    dict set clear_slack $delay $worst
+  }
+  set ::sta_preset_clear_arcs_enabled 0
+  if {$corner eq "ss" && [dict get $clear_slack max] < 0} {
+    finish FAIL "ring output clear setup [format %.3f [dict get $clear_slack max]] ns"
+  }
+  if {[dict get $clear_slack min] < 0} {
+    finish FAIL "ring output clear hold [format %.3f [dict get $clear_slack min]] ns"
+  }
+  set clear_summary [format ", ring output clear setup %.3f ns, hold %.3f ns" [dict get $clear_slack max] [dict get $clear_slack min]]
+} elseif {[llength $release]} {
+  puts "NOTE $mode: the ring output register is cleared from the reset pin in test mode"
+} else {
+  puts "NOTE no flop of its own clears the ring output register in this netlist"
+}
+
 # Setup is judged at the slow corner only, hold at both.
-set summary "setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+set summary "setup [format %.3f $setup] ns, hold [format %.3f $hold] ns$clear_summary"
 if {$corner eq "ss" && $setup < 0} {
   finish FAIL "setup WNS [format %.3f $setup] ns"
 }
