@@ -470,10 +470,11 @@ The reference model is untimed SystemVerilog written from :doc:`interface`,
 and the self-checking testbench uses it as its scoreboard. Its runs are a
 sustained workload, random traffic with back-pressure, each reset alone in
 mid-traffic with an access in the first cycle after it ends, register-ring
-loads, readback and errors, BIST with and without an injected fault, and a
-directed case for each design-review finding (:doc:`design_review`). The
-workload prints ``FIGURE cycles_per_event``, which must not exceed 256, and the
-BIST run prints ``FIGURE bist_cycles``, which must not exceed 12,000.
+loads, readback and errors, BIST with and without an injected fault and with
+``test_mode`` set, and a directed case for each design-review finding
+(:doc:`design_review`). The workload prints ``FIGURE cycles_per_event``, which
+must not exceed 256, and the BIST run prints ``FIGURE bist_cycles``, which
+must not exceed 12,000.
 
 The run ``core_reset_sweep`` checks the answers to requests cut by a short
 core reset. Reads go to two partition nodes and writes to the other two, all
@@ -496,11 +497,11 @@ Mutants that survive the bench:
 * At the top, the boundary veto's input stage ignoring the soft reset at the
   end of BIST. BIST starts only with the core empty and idle, so no centre
   word is valid when the pulse comes, and no port shows the difference.
-* At the top, one bit of one bank's test-mode bypass. It shows only with
-  ``test_mode`` set, which the functional bench never drives. The scan shift
-  check shifts the chains but does not capture through the bypass, and the
-  test-bypass check shows only that no SRAM output is timed in capture, not
-  which data the capture flops load.
+* At the top, a bit of a test-mode bypass stuck at 0. None was drawn, but no
+  run would catch one. The bench checks the bypass only on the zero
+  background of the last March element, and no other path brings the bypass
+  data to a port in a cycle that the bench can predict (:doc:`test`, section
+  "Memory BIST").
 
 The core reset clearing a raised acknowledge in the ring node of
 ``u_scorer0``, where the design keeps it, survived the other runs. The mutant
@@ -508,6 +509,16 @@ drops the acknowledge before the node has taken the outcome into ``RESULT``,
 and the request is then acknowledged again as refused. A read or write whose
 acknowledge rose up to two ring cycles before a core reset therefore reads
 refused instead of done. The run ``core_reset_sweep`` kills it.
+
+Bit 7 of the port 0 test-mode bypass of ``u_bank3`` stuck at 1 survived the
+functional runs, which never set ``test_mode``. The run ``bist_fault`` now
+catches it. It runs BIST three more times, first with ``test_mode`` set
+throughout, where every macro must fail, and then twice with ``test_mode`` set
+in the last March element only, where every capture flop of the six macros
+must load the zero write data and the fail mask must equal ``BIST_INJECT``.
+The run fails with that bit forced to 1 in all four banks, and with bit 29 of
+the port 1 bypass forced to 1 in both ring-buffer banks. The sign-off
+command's mutant check reports the drawn mutant caught by ``bist_fault``.
 
 RTL freeze
 ----------

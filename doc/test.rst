@@ -41,8 +41,9 @@ held off, and every read-capture flop loads the registered write data of its
 own macro, so no SRAM output reaches a capture flop. The project's check
 ``test-bypass`` finds no timed path from any of the 384 SRAM output pins
 under the scan-capture constraints of the final top, and finds one from each
-under the functional ones. The clock gates of the partitions' mask registers
-take ``scan_en`` on their test enable.
+under the functional ones. Which data the capture flops load is checked by
+the testbench through BIST, as described under Memory BIST below. The clock
+gates of the partitions' mask registers take ``scan_en`` on their test enable.
 
 No control or observe test points were inserted, in the popcount trees or
 elsewhere. The DFT references put them on faults that pattern generation
@@ -110,3 +111,18 @@ by the testbench's ``bist`` run and on the final netlists of both levels by the
 project's BIST check (``make check-bist-netlist CHECK_STAGE=final``, as ``make
 signoff`` runs it), which also sets ``BIST_INJECT`` on macro 2 and reads back a
 mask with only that bit set.
+
+In test mode the flops that a read's compare looks at hold the write data of
+the operation after the read, because the bypass is one cycle shorter than the
+path through the macro. In elements 1 to 4 that operation writes the inverse
+background, so a run with ``test_mode`` set throughout fails on every macro.
+The testbench's ``bist_fault`` run checks this first, which shows that
+``test_mode`` reaches all six wrappers. The reads of the last element (up r0)
+follow one another on the zero background, and the run then raises
+``test_mode`` only in that element, about 256 cycles before the run ends, in
+two runs with ``BIST_INJECT`` at ``101010`` and then ``010101``. Every capture
+flop of both ports of the six macros must load zero, except bit 0 of the
+injected macros, and the fail mask must equal ``BIST_INJECT``. A bypass bit
+stuck at 1 or inverted thus fails its macro. A bypass bit stuck at 0 is not
+caught, since no element compares a one in test mode, and no other path brings
+the bypass data to a port in a cycle that the bench can predict.

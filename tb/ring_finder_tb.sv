@@ -31,6 +31,7 @@ module ring_finder_tb;
   wire                reg_ring_out_valid;
   wire  [31:0]        reg_ring_out_data;
   wire  [15:0]        scan_out;
+  logic               test_mode = 1'b0;
 
   ring_finder dut (
     .clk                (clk),
@@ -56,7 +57,7 @@ module ring_finder_tb;
     .reg_ring_in_data   (reg_ring_in_data),
     .reg_ring_out_valid (reg_ring_out_valid),
     .reg_ring_out_data  (reg_ring_out_data),
-    .test_mode          (1'b0),
+    .test_mode          (test_mode),
     .scan_en            (1'b0),
     .scan_in            (16'h0000),
     .scan_out           (scan_out)
@@ -1566,6 +1567,43 @@ module ring_finder_tb;
     finish_traffic(20000);
   endtask
 
+  // TEST-MODE BYPASS
+  // With test_mode set, the capture flops that a read's compare looks at hold the write data of the operation after
+  // that read. In elements 1 to 4 this is the inverse background of the write that follows, so a whole run in test
+  // mode fails on every macro. In the last element (up r0) a read follows a read of the same zero background, so
+  // test_mode is also raised there alone, half its 512 cycles before the run ends. Every capture flop must then
+  // load zero, and only an injected macro fails, from bit 0.
+  // Test mode holds the chip selects off, so it covers either every write of a run or none. A write of element 4
+  // skipped in test mode would leave ones in the bitmap.
+  localparam int BYPASS_LEAD_CYCLES = 256;
+
+  task automatic bypass_bist(bit [5:0] inject, bit whole_run);
+    ring_access access;
+    longint raise_cycle;
+    longint last_busy_cycle;
+    bit [15:0] status;
+    if (bist_cycles_seen <= BYPASS_LEAD_CYCLES) begin
+      fail("bench: no clean BIST run gave the run length before the test-mode run");
+      return;
+    end
+    write_register(0, BIST_INJECT, {10'h000, inject});
+
+    // Both resets were released long ago, so the synchronizer bypass that test_mode also selects changes nothing.
+    test_mode = whole_run;
+    start_bist(EXPECT_OK, access);
+    if (!whole_run) begin
+      raise_cycle = access.request.sent_cycle + bist_cycles_seen - BYPASS_LEAD_CYCLES;
+      while (clk_cycle < raise_cycle)
+        @(negedge clk);
+      test_mode = 1'b1;
+      read_register(0, STATUS, status);
+      if (!status[BIST_BUSY])
+        fail($sformatf("STATUS %04h: BIST had ended before test_mode rose", status));
+    end
+    wait_bist(whole_run ? 6'b111111 : inject, last_busy_cycle);
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_bist_fault();
     mask_set_t masks;
     threshold_set_t thresholds;
@@ -1587,6 +1625,11 @@ module ring_finder_tb;
     write_register(0, BIST_INJECT, {10'h000, inject});
     start_bist(EXPECT_OK, access);
     wait_bist(inject, last_busy_cycle);
+
+    // capture flops in test mode, over a whole run and over the last element alone
+    bypass_bist(6'b000000, 1'b1);
+    bypass_bist(6'b101010, 1'b0);
+    bypass_bist(6'b010101, 1'b0);
 
     // a failing run still leaves the bitmap zero for the traffic behind it
     for (int i = 0; i < 6; i++)
