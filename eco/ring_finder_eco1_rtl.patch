@@ -31,7 +31,7 @@
      .out_valid        (ring_hop_valid[0]),
      .out_data         (ring_hop_data[0]),
      .request_valid    (request_valid),
-@@ -612,15 +627,59 @@
+@@ -612,15 +627,60 @@
      .soft_reset       (soft_reset)
    );
  
@@ -52,26 +52,27 @@
 +  assign ring_out_rst_n = test_mode ? ring_rst_n : ring_out_release;
 +
 +  // SIDE REGISTER
-+  // Node fields of the frames in the top node and the four partition nodes. The first stage is
++  // Node fields of the frames in the top node and in the four partition nodes. The first stage is
 +  // reset with the top node. The others are cleared with the output register, which reads the
 +  // last, so that nothing it reads changes between edges.
-+  logic [14:0] hidden_node;
++  logic [2:0]  entry_node;
++  logic [11:0] passing_node;
 +
    always_ff @(posedge reg_ring_clk or negedge ring_rst_n) begin
      if (!ring_rst_n) begin
-+      hidden_node[2:0] <= '0;
++      entry_node <= '0;
 +    end
 +    else begin
-+      hidden_node[2:0] <= reg_ring_in_data[30:28];
++      entry_node <= reg_ring_in_data[30:28];
 +    end
 +  end
 +
 +  always_ff @(posedge reg_ring_clk or negedge ring_out_rst_n) begin
 +    if (!ring_out_rst_n) begin
-+      hidden_node[14:3] <= '0;
++      passing_node <= '0;
 +    end
 +    else begin
-+      hidden_node[14:3] <= hidden_node[11:0];
++      passing_node <= {passing_node[8:0], entry_node};
 +    end
 +  end
 +
@@ -86,7 +87,7 @@
        reg_ring_out_valid <= ring_hop_valid[4];
        reg_ring_out_data <= ring_hop_data[4];
 +      if (ring_hop_data[4][3:2] != 2'd0) begin
-+        reg_ring_out_data[30:28] <= hidden_node[14:12];
++        reg_ring_out_data[30:28] <= passing_node[11:9];
 +      end
 +      reg_ring_out_data[3:2] <= ring_hop_data[4][3:2] - 2'd1;
      end

@@ -167,6 +167,14 @@ set node_bits {28 29 30}
 set core_bits {2 3}
 set stages 5
 
+# The first stage of the side register is entry_node, the others passing_node.
+proc side_register {stage bit} {
+  if {$stage == 0} {
+    return [register_name entry_node [expr {$bit - 28}]]
+  }
+  return [register_name passing_node [expr {3 * ($stage - 1) + $bit - 28}]]
+}
+
 # RING INPUT
 # A frame with a core count is hidden from the top node: its node field is forced to 7 where
 # the input ports' buffers first fan out into the node's logic.
@@ -257,8 +265,8 @@ for {set stage 0} {$stage < $stages} {incr stage} {
     } else {
       set target [location [lindex $output_register_bits $bit]]
     }
-    set inst [add_cell sky130_fd_sc_hd__sdfrtp_1 [register_name hidden_node $index] $target]
-    set q [add_net eco_hidden_node_$index]
+    set inst [add_cell sky130_fd_sc_hd__sdfrtp_1 [side_register $stage $bit] $target]
+    set q [add_net eco_side_node_$index]
     connect $inst Q $q
     if {$stage == 0} {
       connect $inst RESET_B [nearest_net $target $ring_reset_nets]
@@ -397,7 +405,7 @@ lassign $link chain_from chain_to
 set chain_order [list $release_flop]
 for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
   foreach bit $node_bits {
-    lappend chain_order [flop [register_name hidden_node [expr {3 * $stage + $bit - 28}]]]
+    lappend chain_order [flop [side_register $stage $bit]]
   }
 }
 set scan_net [pin_net $chain_from Q]
