@@ -4,7 +4,7 @@ include tools/checks.mk
 
 CHECK_STAGE ?= 5_2_place
 CHECK_DIR ?= build/checks
-CHECKS := reset-x scan-shift sram-slack test-bypass flat-timing bist-netlist floorplans handoff ring-hop
+CHECKS := reset-x scan-shift sram-slack test-bypass flat-timing bist-netlist floorplans handoff ring-hop ring-chain
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks test-checks $(addprefix check-,$(CHECKS)) $(addprefix test-check-,$(CHECKS))
@@ -176,6 +176,21 @@ check-ring-hop:
 	  $(call check_pnr,scripts/check_ring_hop.tcl,$(RING_HOP_DIR)/ff.log)
 	@tclsh scripts/check_result.tcl ring-hop $(RING_HOP_DIR)/ss.log $(RING_HOP_DIR)/ff.log
 
+# TWO CORES ON ONE RING
+# Two instances of the top chained on one register ring, both from the RTL and both from the
+# netlists, with every frame checked against the bench's model of the ring. The bench comes with
+# release 1.1's sources.
+RING_CHAIN_RTL ?= $(TOP_RTL)
+RING_CHAIN_DIR = $(CHECK_DIR)/ring_chain
+
+check-ring-chain:
+	@rm -rf $(RING_CHAIN_DIR) && mkdir -p $(RING_CHAIN_DIR)
+	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(RING_CHAIN_RTL) $(CHECK_TB)/checks/ring_chain_tb.sv,$(RING_CHAIN_DIR)/rtl.f)
+	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(CHECK_NETLISTS) $(CHECK_TB)/checks/ring_chain_tb.sv,$(RING_CHAIN_DIR)/netlist.f)
+	@$(call check_sim,$(RING_CHAIN_DIR)/rtl.f,ring_chain_tb,$(RING_CHAIN_DIR)/rtl.log)
+	@$(call check_sim,$(RING_CHAIN_DIR)/netlist.f,ring_chain_tb,$(RING_CHAIN_DIR)/netlist.log)
+	@tclsh scripts/check_result.tcl ring-chain rtl=$(RING_CHAIN_DIR)/rtl.log $(CHECK_STAGE)=$(RING_CHAIN_DIR)/netlist.log
+
 # BAD INPUTS
 # Each check runs once more on its bad input and must fail with the reason given. The bad netlists
 # and copies are made under CASE_DIR from the stage's netlists.
@@ -242,6 +257,13 @@ test-check-floorplans:
 	@$(CHECK_MAKE) LEVEL=ring_finder test-check-floorplan-top > $(CASE_DIR)/floorplan-top.log 2>&1 \
 	  && echo "CHECK test-floorplan-top PASS $$(tail -1 $(CASE_DIR)/floorplan-top.log)" \
 	  || { echo "CHECK test-floorplan-top FAIL $$(tail -1 $(CASE_DIR)/floorplan-top.log)"; exit 1; }
+
+# Release 1.0's top answers a frame for its node whatever the core field, so a second core answers
+# again every frame that the first one answered.
+test-check-ring-chain:
+	@rm -rf $(CASE_DIR)/ring-chain* && mkdir -p $(CASE_DIR)
+	$(call expect_failure,ring-chain,CHECK_STAGE=final TOP_BUILD=$(ECO_BUILD) CHECK_TB=$(ECO_SOURCES)/tb \
+	  RING_CHAIN_RTL="$$(tclsh scripts/design.tcl design.json files)",so core B answers it again,release 1.0's RTL (design.json))
 
 # The hop must fail with a wire allowance of a whole ring period, and on a fast view whose last data
 # input is checked against clk, which leaves that endpoint unconstrained.
