@@ -160,7 +160,10 @@ The change that lets two cores share one register ring (:doc:`spec`, section
 on the requirements and the plan alone, before its patch was written. Rows
 E1 to E4 are the findings of a first review, on the outline of the change, and
 E5 to E12 those of a second one, on the specification as written here. Two
-cores are A (first after the host) and B.
+cores are A (first after the host) and B. The bench runs named here are those
+of release 1.1's testbench, whose second core is modelled, and the project
+check ``ring-chain`` runs two real cores (:doc:`spec`, section "Release 1.1
+runs").
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +187,10 @@ cores are A (first after the host) and B.
        Test mode bypasses the flop.
      - sign-off of ``ring_finder_eco1`` (recovery and removal at the output
        register's clear pins) and the flat timing check's clear-arc path to
-       ``reg_ring_out_*``; bench ``chain_reset``: A's ring reset at several
-       offsets within one period during back-to-back frames for B
+       ``reg_ring_out_*``; bench ``chain_reset``: A's ring reset at six
+       offsets within one period during back-to-back frames for B, and
+       ``ring_reset``: the frame on the output delivered whole; check
+       ``ring-chain``
    * - E2
      - A may take 29.6 ns from ``reg_ring_clk`` to ``reg_ring_out_data`` and
        B 29.6 ns from ``reg_ring_in_data`` to its first register, each within
@@ -206,8 +211,8 @@ cores are A (first after the host) and B.
      - At most one core answers, exactly one when ``core`` is less than the
        number of cores. Any other frame returns unanswered with ``core`` =
        (k - n) mod 4.
-     - bench ``chain`` (two cores) and ``registers`` (one core): frames with
-       ``core`` past the last core
+     - bench ``chain`` (two cores) and ``registers`` (one core), and check
+       ``ring-chain``: frames with ``core`` past the last core
    * - E4
      - The side register adds at least 15 scan flops to one top chain, which
        grows and changes order, so a shift from the released chain map is 15
@@ -235,8 +240,9 @@ cores are A (first after the host) and B.
      - The side register's later four stages are cleared with the output
        register. Only the first stage takes the ring reset, and it reaches
        the output register four edges later.
-     - bench ``chain_reset`` (ring-reset offsets, every frame reaching B whole
-       or absent); sign-off ``crossings`` of ``ring_finder_eco1``
+     - the structure alone. Zero-delay simulation cannot show the hazard,
+       and the sign-off command does not judge reset-domain crossings, so no
+       check would catch its return (a listed weakness)
    * - E7
      - A returned frame carries its new ``core``, so a host that sends a
        refused request again as it came back misaddresses it: on one core it
@@ -254,8 +260,9 @@ cores are A (first after the host) and B.
      - :doc:`interface`: a frame that does not return within 6n cycles has an
        unknown outcome, and the host reads the register back or writes it
        again.
-     - bench ``chain_reset``: ring resets of A with frames for B inside A and
-       of B with answered frames for A inside B, registers read back
+     - bench ``chain_reset`` and check ``ring-chain``: ring resets of A with
+       frames for B inside A and of B with answered frames for A inside B,
+       registers read back
    * - E9
      - ECO room: the top's free area is filled with decap and fill cells, so
        no free sites lay beside the pins while every released cell was locked.
@@ -272,7 +279,8 @@ cores are A (first after the host) and B.
      - :doc:`spec` lists the release 1.1 runs, and :doc:`interface` gives the
        cycle in which a frame reaches core j and the first access after each
        core's ring reset.
-     - bench ``chain``, ``chain_reset`` and ``chain_bist``
+     - bench ``chain``, ``chain_reset`` and ``chain_bist``, and check
+       ``ring-chain``
    * - E11
      - The output register is no longer cleared by the reset itself, so
        ``reg_ring_out_valid`` is unknown until the first ``reg_ring_clk`` edge
@@ -282,7 +290,7 @@ cores are A (first after the host) and B.
      - The four-state reset check runs on the ECO's RTL and netlist with the
        ring clock running during reset, and :doc:`interface` lists the
        delivered frame among what a release 1.0 host sees.
-     - project check ``reset-x`` on release 1.1
+     - project check ``reset-x`` on release 1.1, and bench ``ring_reset``
    * - E12
      - The plan did not name the checks on the new flop's path to the output
        register's clear pins, and the timer does not follow clear arcs to

@@ -624,14 +624,32 @@ first ``reg_ring_clk`` edge under reset.
 Release 1.1 runs
 ~~~~~~~~~~~~~~~~
 
-The patch adds runs to the testbench with two cores chained on one ring, both
-from the same RTL or netlist, checked frame by frame against the model with
-``core``: every node of both cores written and read, ``RESULT`` and refusals
-on each, refused requests sent again with their original ``core``, frames
-for nodes 5 to 7 and with ``core`` past the last core, frames back to back in
-every cycle, BIST on one core while the other scores, each reset of each core
-alone in mid-traffic with an access to either core in the first cycle after
-it ends, and one core's ring reset asserted at several offsets within one
-``reg_ring_clk`` period during back-to-back traffic to the other. Every frame
-that reaches the second core must be whole or absent. A single-core run keeps
-release 1.0's checks with ``core`` = 3 on return.
+The sign-off command's testbench takes the design once, so its release 1.1
+runs chain the core under test, first and then second, to a second core that
+the testbench models from :doc:`interface`, and check every frame at the hop
+between the cores and at the host. ``chain`` writes and reads every node of
+both cores, with ``RESULT`` and refusals on each, refused requests sent again
+with their original ``core``, frames for nodes 5 to 7 and with ``core`` past
+the last core, and frames back to back in every cycle. ``chain_reset``
+asserts the first core's ring reset at six offsets within one
+``reg_ring_clk`` period during back-to-back writes for the second, where every
+frame that reaches the second core must be whole or absent, and then resets
+each domain of each core alone in mid-traffic with an access to either core
+in the first cycle after the reset ends. ``chain_bist`` runs BIST on one core
+while the other scores, and reads both results back over the ring. A monitor
+fails any change of ``reg_ring_out_*`` away from a ``reg_ring_clk`` edge
+outside test mode. Release 1.0's runs expect ``core`` = 3 on return, and
+three pairs of them share a run (``bist+bist_fault``, ``rings+last_word``,
+``backpressure+mask_change``) to stay within the command's twelve.
+
+The project check ``ring-chain`` runs two real cores on one ring, both from
+the patched RTL and then both from the ECO's netlists, against a model of the
+ring written from :doc:`interface`, with the same kinds of frames, resets and
+BIST. It fails on release 1.0's RTL, where the second core answers again the
+frames that the first has answered.
+
+Zero-delay simulation cannot show the hazard of finding E6 (a side stage
+cleared between edges), since the corrupted value is cleared at the edge that
+captures it. A clear of the later side stages straight from the ring reset
+passed every run of the sign-off command's testbench. The design avoids it by structure, and no
+check would catch its return.

@@ -27,14 +27,17 @@ arrivals at the flops agree.
    * - 4q + 3 (q = 0 to 3)
      - ``scan_in[4q+3]``, ``scan_out[4q+3]``
      - top
-     - 844 or 845 each
+     - 844 or 845 each, 861 on chain 15 in release 1.1
      - 1 on chain 15
 
 The counts are those of the final netlists (``RADII`` = 10) as traced by the
 project's scan check (``make check-scan-shift``), which also shifts a random
 pattern through all sixteen chains in simulation and finds each chain's length
-equal to the traced one. All 19,886 scan flops are on a chain, and the longest
-chain holds 1,376 flops against the limit of 1,500.
+equal to the traced one. All 19,886 scan flops of release 1.0 are on a chain,
+and the longest chain holds 1,376 flops against the limit of 1,500. Release
+1.1's ECO links its 16 new flops into chain 15 among its ``reg_ring_clk``
+flops, so 19,902 flops are on the chains, and the chain map and the scan shift
+run come from the ECO's netlist.
 
 In test mode the reset synchronizers are bypassed, the SRAMs' chip selects are
 held off, and every read-capture flop loads the registered write data of its
