@@ -14,6 +14,21 @@ ring_finder,setup_slack_ns,1.17172
 ring_finder,synth_cells,13287
 ring_finder,timed_endpoints,32746
 ring_finder,wire_length_um,1.54147e+06
+ring_finder_eco1,bench_bist_cycles,5125
+ring_finder_eco1,bench_cycles_per_event,256
+ring_finder_eco1,cell_area_um2,193706
+ring_finder_eco1,core_area_um2,4.85967e+06
+ring_finder_eco1,die_area_um2,4.9582e+06
+ring_finder_eco1,excepted_endpoints,3628
+ring_finder_eco1,exceptions,14
+ring_finder_eco1,hold_slack_ns,0.10524
+ring_finder_eco1,max_delays_ns,52.5
+ring_finder_eco1,period_ns,12.5
+ring_finder_eco1,power_mw,114.146
+ring_finder_eco1,setup_slack_ns,1.17298
+ring_finder_eco1,synth_cells,13315
+ring_finder_eco1,timed_endpoints,32934
+ring_finder_eco1,wire_length_um,1.54527e+06
 ring_scorer,bench_bist_cycles,5125
 ring_scorer,bench_cycles_per_event,256
 ring_scorer,cell_area_um2,182405
