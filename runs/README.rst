@@ -179,3 +179,41 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - as run 13
      - :doc:`09_release`
+   * - 15
+     - ``ring_finder_eco1``
+     - ``f7fa737`` to ``c5c220b``
+     - release 1.1 ECO on run 13's final top, five versions of the script,
+       then one sign-off trial of each group
+     - +1.173 (sign-off trial)
+     - 0
+     - +0.105 (sign-off trial)
+     - 47 nets routed again, overflow 8
+     - 0
+     - 193,706
+     - :doc:`10_release_1_1_eco`
+   * - 16
+     - all three
+     - ``edc0d0d``
+     - ``make signoff`` with ``--record`` from a clean checkout, PASS at
+       ``ring_scorer``, ``ring_finder`` and ``ring_finder_eco1``, project
+       checks on release 1.1 and their bad inputs pass
+     - +2.284, +1.172 and +1.173
+     - 0
+     - +0.069, +0.105 and +0.105
+     - as run 13 and run 15
+     - 0
+     - 182,405, 193,084 and 193,706
+     - :doc:`11_release_1_1`
+   * - 17
+     - all three
+     - ``dc6e55d``
+     - release 1.1: ``make signoff`` with the release bars from a clean
+       checkout, PASS at all three, project checks, hand-off views and their
+       read-back pass
+     - as run 16
+     - 0
+     - as run 16
+     - as run 16
+     - 0
+     - as run 16
+     - :doc:`11_release_1_1`
