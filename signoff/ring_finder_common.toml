@@ -53,7 +53,8 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
 # MACROS
-# The SRAM LEFs are the flow's run-time copies, which give each input pin an antenna gate area.
+# The partition's views are named by each release's configuration. The SRAM LEFs are the flow's
+# run-time copies, which give each input pin an antenna gate area.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/ring_finder/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
@@ -63,16 +64,6 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/ring_finder/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[macro]]
-name = "ring_scorer"
-lef = "build/ring_scorer/abstract/ring_scorer.lef"
-gds = "build/ring_scorer/final.gds"
-
-[macro.lib]
-slow = "build/ring_scorer/abstract/ring_scorer_ss.lib"
-typical = "build/ring_scorer/abstract/ring_scorer_tt.lib"
-fast = "build/ring_scorer/abstract/ring_scorer_ff.lib"
 
 # CROSSINGS
 # Test mode bypasses the reset synchronizers, so the resets have an entry of their own there.

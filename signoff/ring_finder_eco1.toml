@@ -20,3 +20,15 @@ max = 40
 [[goal]]
 figure = "nets_rerouted"
 max = 400
+
+# PARTITION
+# Release 1.0's partition.
+[[macro]]
+name = "ring_scorer"
+lef = "build/ring_scorer/abstract/ring_scorer.lef"
+gds = "build/ring_scorer/final.gds"
+
+[macro.lib]
+slow = "build/ring_scorer/abstract/ring_scorer_ss.lib"
+typical = "build/ring_scorer/abstract/ring_scorer_tt.lib"
+fast = "build/ring_scorer/abstract/ring_scorer_ff.lib"
