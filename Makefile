@@ -265,6 +265,7 @@ clean-level:
 	rm -rf $(B)/*.odb $(B)/*.def $(B)/*.v $(B)/*.gds $(B)/*.spef $(B)/*.stamp $(B)/reports $(B)/logs $(B)/abstract $(B)/equivalence $(B)/synth_stages
 include scripts/checks.mk
 include flow/eco1.mk
+include flow/eco2.mk
 include flow/handoff.mk
 
 # SIGN-OFF
