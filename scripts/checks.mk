@@ -4,7 +4,8 @@ include tools/checks.mk
 
 CHECK_STAGE ?= 5_2_place
 CHECK_DIR ?= build/checks
-CHECKS := reset-x scan-shift sram-slack test-bypass flat-timing bist-netlist floorplans handoff ring-hop ring-chain
+CHECKS := reset-x scan-shift sram-slack test-bypass flat-timing bist-netlist floorplans handoff ring-hop ring-chain \
+  spare-map
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks test-checks $(addprefix check-,$(CHECKS)) $(addprefix test-check-,$(CHECKS))
@@ -15,16 +16,17 @@ checks:
 	if [ $$failed -ne 0 ]; then echo "checks: $$failed of $(words $(CHECKS)) checks failed"; exit 1; fi
 
 # INPUTS
-# TOP_BUILD, TOP_DESIGN and CHECK_TB name the top's layout, design description and benches, those
-# of release 1.0 unless a make for a later release sets them.
+# TOP_BUILD, PARTITION_BUILD, TOP_DESIGN and CHECK_TB name the layouts of both levels and the top's
+# design description and benches, those of release 1.0 unless a make for a later release sets them.
 TOP_BUILD ?= build/ring_finder
+PARTITION_BUILD ?= build/ring_scorer
 TOP_DESIGN ?= design.json
 CHECK_TB ?= tb
-PARTITION_NETLIST = build/ring_scorer/$(CHECK_STAGE).v
+PARTITION_NETLIST = $(PARTITION_BUILD)/$(CHECK_STAGE).v
 TOP_NETLIST = $(TOP_BUILD)/$(CHECK_STAGE).v
 CHECK_NETLISTS = $(PARTITION_NETLIST) $(TOP_NETLIST)
 TOP_RTL := $(if $(wildcard $(TOP_DESIGN)),$(shell tclsh scripts/design.tcl $(TOP_DESIGN) files))
-PARTITION_LIBERTY ?= build/ring_scorer/abstract
+PARTITION_LIBERTY ?= $(PARTITION_BUILD)/abstract
 SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),build/ring_finder/macros/$(master).lef)
 SRAM_LIBERTY = $(foreach master,$(SRAM_MASTERS),build/ring_finder/macros/$(master)_TT_1p8V_25C.lib)
@@ -106,7 +108,7 @@ FLAT_CORNERS := ss ff
 spef_of = $(firstword $(wildcard $(1)/$(CHECK_STAGE).spef) \
   $(if $(wildcard $(1)/$(CHECK_STAGE)_ss.spef),$(1)/$(CHECK_STAGE)_@CORNER@.spef))
 FLAT_SPEF_TOP ?= $(call spef_of,$(TOP_BUILD))
-FLAT_SPEF_PARTITION ?= $(call spef_of,build/ring_scorer)
+FLAT_SPEF_PARTITION ?= $(call spef_of,$(PARTITION_BUILD))
 FLAT_DIR = $(CHECK_DIR)/flat_timing
 flat_runs = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
@@ -190,6 +192,22 @@ check-ring-chain:
 	@$(call check_sim,$(RING_CHAIN_DIR)/rtl.f,ring_chain_tb,$(RING_CHAIN_DIR)/rtl.log)
 	@$(call check_sim,$(RING_CHAIN_DIR)/netlist.f,ring_chain_tb,$(RING_CHAIN_DIR)/netlist.log)
 	@tclsh scripts/check_result.tcl ring-chain rtl=$(RING_CHAIN_DIR)/rtl.log $(CHECK_STAGE)=$(RING_CHAIN_DIR)/netlist.log
+
+# SPARE CELLS
+# Each level's map of spare-cell clusters, from release 1.2's final layouts.
+SPARE_MAP_PARTITION_DESIGN ?= build/ring_scorer_eco2/final.odb
+SPARE_MAP_TOP_DESIGN ?= build/ring_finder_eco2/final.odb
+SPARE_MAP_LEVELS ?= ring_scorer ring_finder
+spare_map_design.ring_scorer = $(SPARE_MAP_PARTITION_DESIGN)
+spare_map_design.ring_finder = $(SPARE_MAP_TOP_DESIGN)
+SPARE_MAP_DIR = $(CHECK_DIR)/spare_map
+
+check-spare-map:
+	@rm -rf $(SPARE_MAP_DIR) && mkdir -p $(SPARE_MAP_DIR)
+	@$(foreach level,$(SPARE_MAP_LEVELS), \
+	  CHECK_DESIGN=$(spare_map_design.$(level)) CHECK_LEVEL=$(level) SPARE_MAP=$(SPARE_MAP_DIR)/$(level).rst \
+	  CHECK_LIBERTY=$(SETUP_LIB) $(call check_pnr,scripts/spare_map.tcl,$(SPARE_MAP_DIR)/$(level).log);)
+	@tclsh scripts/check_result.tcl spare-map $(foreach level,$(SPARE_MAP_LEVELS),$(level)=$(SPARE_MAP_DIR)/$(level).log)
 
 # BAD INPUTS
 # Each check runs once more on its bad input and must fail with the reason given. The bad netlists
@@ -275,3 +293,11 @@ test-check-ring-hop:
 	@if cmp -s $(RING_HOP_FF_LIBERTY) $(CASE_DIR)/ring-hop-view/ring_finder_ff.lib; then \
 	  echo "CHECK test-ring-hop FAIL reg_ring_in_data[31] not found in $(RING_HOP_FF_LIBERTY)"; exit 1; fi
 	$(call expect_failure,ring-hop,RING_HOP_FF_LIBERTY=$(CASE_DIR)/ring-hop-view/ring_finder_ff.lib,ff: 32 of 33 hop endpoints timed,a fast view with reg_ring_in_data[31] checked against clk)
+
+# One spare flop of the partition is clocked from the leaf net of a register behind a clock gate.
+test-check-spare-map:
+	@rm -rf $(CASE_DIR)/spare-map* && mkdir -p $(CASE_DIR)/spare-map
+	@CASE_DESIGN=$(SPARE_MAP_PARTITION_DESIGN) CASE_OUTPUT=$(CASE_DIR)/spare-map/ring_scorer.odb CHECK_LIBERTY=$(SETUP_LIB) \
+	  $(PNR) tests/cases/spare_gated_clock.tcl > $(CASE_DIR)/spare-map/gated_clock.log 2>&1 \
+	  || { tail -5 $(CASE_DIR)/spare-map/gated_clock.log; echo "CHECK test-spare-map FAIL no bad input made"; exit 1; }
+	$(call expect_failure,spare-map,SPARE_MAP_LEVELS=ring_scorer SPARE_MAP_PARTITION_DESIGN=$(CASE_DIR)/spare-map/ring_scorer.odb,is gated from clk by,a partition database with a spare flop behind a clock gate (tests/cases/spare_gated_clock.tcl))

@@ -46,8 +46,14 @@ foreach partition $partitions {
     finish FAIL "$partition is not linked as a module of ring_scorer"
   }
 }
+# Antenna diodes have an input pin that nothing drives, and the spare ones are left open.
 set open_pins {}
+set open_diodes 0
 foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]} {
+    incr open_diodes [llength [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" ? 1 : [continue]} }]]
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
       lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -72,6 +78,9 @@ foreach net [$block getNets] {
 }
 if {[llength $open_pins]} {
   finish FAIL "[llength $open_pins] unconnected input pins, first [lindex $open_pins 0]"
+}
+if {$open_diodes > 0} {
+  puts "NOTE $open_diodes antenna diode pins are open"
 }
 if {[llength $undriven]} {
   finish FAIL "[llength $undriven] nets without a driver, first [lindex $undriven 0]"

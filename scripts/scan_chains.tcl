@@ -180,20 +180,34 @@ foreach in_port $ports {
 close $output
 
 # FLOPS OFF THE CHAINS
+# Spare flops are left off the chains, with scan enable and scan data tied low, so they are listed
+# apart. A partition's spares are found once in each instance of the partition.
 set scan_flops 0
 set off_chain {}
+set spares {}
 foreach inst [$block getInsts] {
   if {[cell_role [$inst getMaster]] ne "scan_flop"} continue
+  set name [$inst getName]
+  if {[string match spare_* [lindex [split [plain_name $name] /] end]]} {
+    if {[dict exists $on_chain $name]} {
+      lappend errors "spare flop [plain_name $name] is on chain [dict get $on_chain $name]"
+    } else {
+      lappend spares [plain_name $name]
+    }
+    continue
+  }
   incr scan_flops
-  if {![dict exists $on_chain [$inst getName]]} {
-    lappend off_chain [plain_name [$inst getName]]
+  if {![dict exists $on_chain $name]} {
+    lappend off_chain [plain_name $name]
   }
 }
 if {[llength $off_chain]} {
   lappend errors "[llength $off_chain] scan flops on no chain, first [lindex $off_chain 0]"
 }
+set spares [lsort -dictionary $spares]
+puts "scan chains: [llength $spares] spare flops not shifted[expr {[llength $spares] ? ": [join $spares {, }]" : ""}]"
 
-set summary "[llength $lengths] of [llength $ports] chains traced, [::tcl::mathop::+ {*}$lengths] of $scan_flops scan flops on them, longest [tcl::mathfunc::max 0 {*}$lengths]"
+set summary "[llength $lengths] of [llength $ports] chains traced, [::tcl::mathop::+ {*}$lengths] of $scan_flops scan flops on them, longest [tcl::mathfunc::max 0 {*}$lengths], [llength $spares] spare flops not shifted"
 if {[llength $errors]} {
   foreach error $errors {
     puts "scan chains: $error"
