@@ -266,6 +266,7 @@ clean-level:
 include scripts/checks.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/trial.mk
 include flow/handoff.mk
 
 # SIGN-OFF
