@@ -270,25 +270,37 @@ include flow/trial.mk
 include flow/handoff.mk
 
 # SIGN-OFF
-# Every level from its sources to GDS, the partition first, then release 1.1's ECO on the top and
-# the hand-off views, then the sign-off command on the partition and on both releases of the top,
-# and the project's own checks on release 1.1's netlists. Each configuration's run has its own
-# folder.
+# Every level from its sources to GDS, the partition first, then the ECOs of releases 1.1 and 1.2,
+# the trial fix on release 1.2's partition and the hand-off views, then the sign-off command on the
+# partition and the top of every release, and the project's own checks on release 1.2's netlists.
+# Each configuration's run has its own folder. The trial is judged only by the checks that a
+# metal-only fix must pass.
 # SIGNOFF_FLAGS passes options to the command, such as --record or --release.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := ring_scorer ring_finder ring_finder_eco1
-RELEASE_CHECKS = CHECK_STAGE=final TOP_BUILD=$(ECO_BUILD) TOP_DESIGN=$(ECO_DESIGN) CHECK_TB=$(ECO_SOURCES)/tb
-.PHONY: signoff
+SIGNOFF_CONFIGS := ring_scorer ring_finder ring_finder_eco1 ring_scorer_eco2 ring_finder_eco2
+TRIAL_CHECKS := frozen,antenna,routing,drc
+RELEASE_CHECKS = CHECK_STAGE=final TOP_BUILD=$(ECO2_TOP) PARTITION_BUILD=$(ECO2_PARTITION) TOP_DESIGN=$(ECO_DESIGN) \
+  CHECK_TB=$(ECO_SOURCES)/tb
+.PHONY: signoff signoff-trial
 signoff:
 	$(MAKE) LEVEL=ring_scorer gds abstract picture
 	$(MAKE) LEVEL=ring_finder gds picture
-	$(MAKE) eco1
+	$(MAKE) eco2
+	$(MAKE) LEVEL=ring_scorer eco2-trial
 	$(MAKE) handoff-views
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml --out $(SIGNOFF_DIR)/$$config -j $(NUM_THREADS) $(SIGNOFF_FLAGS) \
 	    > build/signoff_$$config.log 2>&1 || status=1; \
 	  tail -3 build/signoff_$$config.log; \
 	done; \
+	$(MAKE) --no-print-directory signoff-trial || status=1; \
 	$(MAKE) checks $(RELEASE_CHECKS) || status=1; \
 	exit $$status
+
+signoff-trial:
+	@signoff run signoff/ring_scorer_trial.toml --only $(TRIAL_CHECKS) --out $(SIGNOFF_DIR)/ring_scorer_trial -j $(NUM_THREADS) \
+	  > build/signoff_ring_scorer_trial.log 2>&1; \
+	tail -3 build/signoff_ring_scorer_trial.log; \
+	grep -q '^SIGNOFF PARTIAL' build/signoff_ring_scorer_trial.log && \
+	  test $$(grep -c -E '^PASS +($(subst $(comma),|,$(TRIAL_CHECKS))) ' build/signoff_ring_scorer_trial.log) -eq $(words $(subst $(comma), ,$(TRIAL_CHECKS)))

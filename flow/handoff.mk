@@ -1,11 +1,14 @@
 # HAND-OFF
 # Views of the top for chip integration, with the netlists, parasitics and constraints of both levels.
-# They are release 1.1's, whose top is release 1.0's after the ECO. HANDOFF_TOP_BUILD=build/ring_finder
-# with another HANDOFF_DIR gives release 1.0's.
+# They are release 1.2's, both levels with their spare cells. HANDOFF_TOP_BUILD and
+# HANDOFF_PARTITION_BUILD with another HANDOFF_DIR give an earlier release's: build/ring_finder_eco1
+# and build/ring_scorer for release 1.1, build/ring_finder and build/ring_scorer for release 1.0.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_TOP_BUILD ?= $(ECO_BUILD)
+HANDOFF_TOP_BUILD ?= $(ECO2_TOP)
+HANDOFF_PARTITION_BUILD ?= $(ECO2_PARTITION)
+HANDOFF_PARTITION_VIEWS = $(HANDOFF_PARTITION_BUILD)/abstract
 handoff_build.ring_finder = $(HANDOFF_TOP_BUILD)
-handoff_build.ring_scorer = build/ring_scorer
+handoff_build.ring_scorer = $(HANDOFF_PARTITION_BUILD)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_TOP_MODES := func scan_shift scan_capture mbist
 HANDOFF_PARTITION_MODES := func scan_shift scan_capture
@@ -19,13 +22,18 @@ HANDOFF_FILES := $(HANDOFF_DIR)/ring_finder.gds $(HANDOFF_DIR)/ring_finder.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_TOP_MODES),$(HANDOFF_DIR)/ring_finder_$(mode)_$(corner).sdc) \
   $(foreach mode,$(HANDOFF_PARTITION_MODES),$(HANDOFF_DIR)/ring_scorer_$(mode)_$(corner).sdc))
 
-.PHONY: handoff handoff-views check-handoff test-check-handoff
+# Release 1.2's layouts carry spare cells, whose maps go with the views. HANDOFF_MAPS= leaves them out
+# for an earlier release.
+HANDOFF_MAPS ?= $(HANDOFF_DIR)/ring_scorer_spares.rst $(HANDOFF_DIR)/ring_finder_spares.rst
+HANDOFF_FILES += $(HANDOFF_MAPS)
+
+.PHONY: handoff handoff-views check-handoff test-check-handoff spare-map-docs
 
 # Both layouts are brought up to date first, the partition's before the top's, which merges it. The
 # views are made by a make for the partition, where no file of the top has a rule and the partition's
 # netlist and parasitics have none either, so handoff-views alone takes the layouts as they stand.
 handoff:
-	$(MAKE) eco1
+	$(MAKE) eco2
 	@$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
@@ -38,7 +46,7 @@ $(HANDOFF_DIR)/ring_finder.gds: $(HANDOFF_TOP_BUILD)/final.gds
 
 $(HANDOFF_DIR)/ring_finder.lef: $(HANDOFF_TOP_BUILD)/final.odb flow/handoff/lef.tcl
 	@mkdir -p $(HANDOFF_DIR)/work
-	export LEVEL=ring_finder RESULTS_DIR=$(HANDOFF_TOP_BUILD) HANDOFF_ABSTRACT=$(HANDOFF_DIR)/work/ring_finder_abstract.lef \
+	export LEVEL=ring_finder RESULTS_DIR=$(HANDOFF_TOP_BUILD) PARTITION_VIEWS=$(HANDOFF_PARTITION_VIEWS) HANDOFF_ABSTRACT=$(HANDOFF_DIR)/work/ring_finder_abstract.lef \
 	  HANDOFF_LEF=$@; $(call run_pnr,flow/handoff/lef.tcl,$(HANDOFF_DIR)/logs/lef.log)
 
 # TIMING VIEWS
@@ -47,18 +55,34 @@ $(HANDOFF_DIR)/ring_finder.lef: $(HANDOFF_TOP_BUILD)/final.odb flow/handoff/lef.
 HANDOFF_VIEW_INPUTS := flow/handoff/liberty.tcl flow/common/stage.tcl flow/ring_finder/settings.tcl \
   $(wildcard constraints/ring_finder/*.sdc)
 
-$(HANDOFF_DIR)/ring_finder_%.lib: $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final_%.spef $(HANDOFF_VIEW_INPUTS)
+$(HANDOFF_DIR)/ring_finder_%.lib: $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final_%.spef \
+  $(HANDOFF_PARTITION_VIEWS)/ring_scorer_%.lib $(HANDOFF_VIEW_INPUTS)
 	@mkdir -p $(@D)
-	export LEVEL=ring_finder RESULTS_DIR=$(HANDOFF_TOP_BUILD) TOP=ring_finder SDC_FILE=constraints/ring_finder/views.sdc \
+	export LEVEL=ring_finder RESULTS_DIR=$(HANDOFF_TOP_BUILD) PARTITION_VIEWS=$(HANDOFF_PARTITION_VIEWS) TOP=ring_finder SDC_FILE=constraints/ring_finder/views.sdc \
 	  CORNER=$* SIGNOFF_ROLE=$(corner_role.$*) HANDOFF_LIBERTY=$@; \
 	  $(call run_pnr,flow/handoff/liberty.tcl,$(HANDOFF_DIR)/logs/liberty_$*.log)
+
+# SPARE-CELL MAPS
+# The map's script fails on a spare flop behind a clock gate or on no clock, so no map is written then.
+define handoff_map_rule
+$(HANDOFF_DIR)/$(1)_spares.rst: $(handoff_build.$(1))/final.odb scripts/spare_map.tcl
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+	export CHECK_DESIGN=$$< CHECK_LEVEL=$(1) SPARE_MAP=$$@ CHECK_LIBERTY=$(SETUP_LIB); \
+	  $$(call run_pnr,scripts/spare_map.tcl,$(HANDOFF_DIR)/logs/spares_$(1).log)
+endef
+$(foreach level,ring_finder ring_scorer,$(eval $(call handoff_map_rule,$(level))))
+
+# The integration notes include the maps of the release, copied from the hand-off folder.
+spare-map-docs: $(HANDOFF_MAPS)
+	mkdir -p doc/spares
+	cp $^ doc/spares/
 
 # NETLISTS AND PARASITICS
 $(HANDOFF_DIR)/ring_finder.v: $(HANDOFF_TOP_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/ring_scorer.v: build/ring_scorer/final.v
+$(HANDOFF_DIR)/ring_scorer.v: $(HANDOFF_PARTITION_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -66,7 +90,7 @@ $(HANDOFF_DIR)/ring_finder_%.spef: $(HANDOFF_TOP_BUILD)/final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/ring_scorer_%.spef: build/ring_scorer/final_%.spef
+$(HANDOFF_DIR)/ring_scorer_%.spef: $(HANDOFF_PARTITION_BUILD)/final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -79,7 +103,7 @@ define handoff_sdc_rule
 $(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc: $(handoff_build.$(1))/final.v $(handoff_build.$(1))/final_$(3).spef \
   constraints/$(1)/$(2).sdc $(wildcard constraints/$(1)/*.sdc) flow/handoff/sdc.tcl flow/handoff/sdc_paths.tcl
 	@mkdir -p $$(@D)
-	export LEVEL=$(1) RESULTS_DIR=$(handoff_build.$(1)) MODE=$(2) CORNER=$(3) SIGNOFF_ROLE=$$(corner_role.$(3)) HANDOFF_SDC=$$@; \
+	export LEVEL=$(1) RESULTS_DIR=$(handoff_build.$(1)) PARTITION_VIEWS=$(HANDOFF_PARTITION_VIEWS) MODE=$(2) CORNER=$(3) SIGNOFF_ROLE=$$(corner_role.$(3)) HANDOFF_SDC=$$@; \
 	  $$(call run_pnr,flow/handoff/sdc.tcl,$(HANDOFF_DIR)/logs/sdc_$(1)_$(2)_$(3).log)
 	tclsh flow/handoff/sdc_paths.tcl $$@
 endef
@@ -154,7 +178,7 @@ test-check-handoff:
 	@cp $(handoff_sdc_files) $(CASE_DIR)/handoff-sdc
 	@cat tests/cases/handoff_unknown_port.sdc >> $(CASE_DIR)/handoff-sdc/ring_finder_func_ss.sdc
 	$(call expect_failure,handoff,HANDOFF_SDC_DIR=$(CASE_DIR)/handoff-sdc,not matched.*port hit4_valid not found,tests/cases/handoff_unknown_port.sdc appended to the func SDC at ss)
-	@{ echo '// changed after the hand-off'; cat build/ring_scorer/final.v; } > $(CASE_DIR)/handoff-final.v
+	@{ echo '// changed after the hand-off'; cat $(HANDOFF_PARTITION_BUILD)/final.v; } > $(CASE_DIR)/handoff-final.v
 	$(call expect_failure,handoff,HANDOFF_COPIES=$(CASE_DIR)/handoff-final.v:$(HANDOFF_DIR)/ring_scorer.v,ring_scorer.v is not a copy of,a partition netlist changed after the hand-off)
 	@if tclsh flow/handoff/sdc_paths.tcl constraints/ring_finder/interfaces.sdc > $(CASE_DIR)/handoff-paths.log 2>&1; then \
 	  echo "CHECK test-handoff-paths FAIL passed constraints/ring_finder/interfaces.sdc"; exit 1; fi
