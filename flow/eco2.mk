@@ -40,7 +40,7 @@ endif
 E2_MODE_TIMING := $(foreach mode,$(mode_timing_modes.$(LEVEL)),$(foreach corner,$(MODE_TIMING_CORNERS),$(E2)/reports/mode_timing_$(mode)_$(corner).txt)) \
   $(E2)/reports/mode_timing_func_tt.txt
 
-eco2-layout: $(E2)/final.gds $(E2)/$(LEVEL).png $(if $(filter ring_scorer,$(LEVEL)),$(E2)/abstract/lef.same \
+eco2-layout: $(E2)/final.gds $(E2)/$(LEVEL).png $(E2)/$(LEVEL)_spares.png $(if $(filter ring_scorer,$(LEVEL)),$(E2)/abstract/lef.same \
   $(foreach corner,$(ABSTRACT_CORNERS),$(E2)/abstract/$(LEVEL)_$(corner).lib))
 
 # ECO
@@ -86,6 +86,12 @@ $(E2)/final.gds: $(E2)/gds.stamp
 
 $(E2)/$(LEVEL).png: $(E2)/final.odb flow/common/picture.tcl
 	export PICTURE_DEF=$(E2)/final.def PICTURE_PNG=$@; $(call run_picture,flow/common/picture.tcl,$(E2)/logs/picture.log)
+
+# The spare cells marked on a picture of the whole die.
+$(E2)/$(LEVEL)_spares.png: $(E2)/final.odb flow/common/picture.tcl flow/common/spare_picture.py
+	export PICTURE_DEF=$(E2)/final.def PICTURE_PNG=$(E2)/$(LEVEL)_die.png PICTURE_WHOLE_DIE=1; \
+	  $(call run_picture,flow/common/picture.tcl,$(E2)/logs/picture_die.log)
+	python3 flow/common/spare_picture.py $(E2)/final.def $(E2)/$(LEVEL)_die.png $@ $(SC_LEF)
 
 # PARTITION VIEWS
 # Each corner's timing view in a session of its own. Pins, outline and obstructions are those of
