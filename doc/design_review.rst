@@ -299,3 +299,112 @@ runs").
      - :doc:`spec` names them: recovery and removal at ss and ff in sign-off,
        and the clear-arc path to ``reg_ring_out_*`` in the flat timing check.
      - as E1
+
+Release 1.2
+-----------
+
+The spare-cell release (:doc:`spec`, section "Release 1.2: spare cells in the
+base layers") was reviewed in the same way, on the requirements and the plan
+alone, with cases worked through the spare clusters against the released
+layouts, the kit's views and the sign-off checks. Its findings were fixed in
+the plan before the ECO was written. Run 18 is the ECO's first whole run on
+both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Fill and decap have met1 only in their rails, so the released router
+       ran signal met1 across the sites that the ECO frees. ``sdfrtp_1`` has
+       met1 bars on the tracks at y = 1.19 and 1.87 um, and ``xnor2_2`` one
+       at 2.21 um. A released wire crossing a freed gap would short to the
+       spare, and only a move of a released net could clear it. A
+       ``conb_1`` beside some cells breaks npc.2.
+     - serious
+     - Spares go only on fill and decap sites where no released signal met1
+       comes within the met1 spacing of the cell's met1 shapes, found by
+       query, with the rejected places counted in the ECO's log. The plan
+       asked for a whole track of clearance, which left most partition flops
+       with no site within 150 um, so :doc:`spec` keeps the spacing rule and
+       lets a released wire pass on the next track. The tie cell keeps one
+       free site each side.
+     - sign-off ``routing`` and ``drc`` of ``ring_scorer_eco2`` and
+       ``ring_finder_eco2``, and the rejected places in the run 18 record
+   * - B2
+     - The nearest released flop is often a mask or threshold register
+       (1,520 in a partition), whose clock gate opens only for ring writes. A
+       spare flop on that leaf never clocks during scoring, so a fix that
+       used it on the score path would fail, and moving its ``CLK`` is a
+       clock-net change.
+     - serious
+     - Spare flops join only ungated leaves of ``clk`` or ``reg_ring_clk``.
+       The spare-cell map records each flop's clock and leaf, and its script
+       fails on a gated or unclocked spare flop. With one spare flop a leaf,
+       as the plan had it, some flops on both levels found no leaf within
+       120 um, since many near leaves are gated or too slow, so a leaf may
+       take up to three where needed (:doc:`spec`).
+     - project check ``spare-map`` on both levels, seen to fail on a spare
+       flop moved behind a clock gate (``test-check-spare-map``); sign-off
+       ``power`` on the workload, where every spare flop draws the internal
+       power of its clock's rate (run 18 record)
+   * - B3
+     - No cluster had an antenna diode, and a metal-only release cannot add
+       one. With met2's ratio of 400, a spare flop's ``D`` takes about 82 um
+       of met2 reached only through met3, and a 100 um leg gives 486.
+       Antenna repair inserts diodes, which ``base_layers`` rejects.
+     - serious
+     - Two ``diode_2`` with open pins in each cluster, and a trial fix on a
+       copy of the release 1.2 database, from the farthest register to a
+       spare flop's ``D``, before release.
+     - trial fix through sign-off ``frozen`` (``base_layers``) and
+       ``antenna``, in the run 18 record
+   * - B4
+     - The cluster list held 14 cells, not 15 (151 um2, not 160), so a
+       ``cells_added`` goal from 270 a partition would fail, and refilled
+       fill may count as added.
+     - moderate
+     - The list is 16 cells with the diodes, 156 um2. Goals come from the
+       spare count of the built map as the frozen check counts it, which
+       leaves out fill and diodes (252 in the partition, 980 at the top).
+     - sign-off ``goals`` of both eco2 configurations
+   * - B5
+     - The plan costed a detour at 0.2 ns. From the slow Liberty it is about
+       0.6 ns with OCV (the released driver's extra 150 um 0.2 ns, a spare
+       ``nand2_2`` 0.1 ns, a ``buf_4`` driving 150 um back 0.29 ns).
+     - moderate
+     - The plan states about 0.6 ns a detour, so only paths with that slack
+       above their floor can take one without other changes. The trial
+       measured 0.97 ns for the way out alone, so :doc:`spec` asks for about
+       1.5 ns of slack.
+     - timing of the trial fix in the run 18 record
+   * - B6
+     - The detailed router also rewires neighbours and clock trunks, whatever
+       dont-touch or fixed wires say, so a bound of 54 rerouted nets a
+       partition fails, and a moved trunk shifts leaves that the ECO did not
+       time, against +0.069 ns of partition hold.
+     - moderate
+     - Released nets may be rerouted but keep their pins, the bound on
+       ``nets_rerouted`` comes from a measured trial, and every register is
+       timed in every mode at ss and ff before the layout is written.
+     - sign-off ``frozen`` figures and ``slack`` of both eco2
+       configurations, and the ECO's own timing stage
+   * - B7
+     - The power sentence counted one partition's spare flops. At about
+       5 uW a flop, the four instances' 144 give 0.72 mW before the top's.
+     - minor
+     - Corrected in the plan.
+     - sign-off ``power`` on the workload of ``ring_finder_eco2`` against
+       ``ring_finder_eco1``
+
+The review found these sound: the partition grid (3 x 6 squares,
+18 clusters, 36 flops), the 150 um bound, clocking the spare flops rather than
+tying ``CLK``, tying ``RESET_B`` low, the tie load on ``conb_1``, utilization
+rising from 54.9% to about 55.7%, the few picoseconds one spare flop adds to a
+leaf, the unchanged partition LEF, and scan chains, BIST and resets, which the
+spares do not touch.

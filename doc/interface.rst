@@ -8,7 +8,8 @@ ring on its own clock loads the scoring masks and thresholds and runs memory
 BIST. This document gives what is seen at the ports and registers of the top
 (``ring_finder``) and of the scoring partition (``ring_scorer``), fully enough
 to write a testbench from. Sizes are those of the package ``ring_finder_pkg``
-with ``RADII`` = 10.
+with ``RADII`` = 10. Release 1.2 adds spare cells only, so everything here
+holds for it as for release 1.1.
 
 Clocks and resets
 -----------------

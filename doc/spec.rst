@@ -653,3 +653,219 @@ cleared between edges), since the corrupted value is cleared at the edge that
 captures it. A clear of the later side stages straight from the ring reset
 passed every run of the sign-off command's testbench. The design avoids it by structure, and no
 check would catch its return.
+
+Release 1.2: spare cells in the base layers
+-------------------------------------------
+
+Releases 1.0 and 1.1 have no spare cells, so any fix after the base masks are
+made would need a new full mask set. Release 1.2 revises the base layers of
+both levels to add clusters of spare cells, so that later fixes can be
+metal-only. Function, RTL, ports, pins and outlines stay as in release 1.1, and
+every released cell keeps its place, size and name. The partition's release
+1.2 starts from release 1.0's routed partition, and the top's from release
+1.1's routed top, which then takes release 1.2's partition.
+
+Clusters
+~~~~~~~~
+
+Each cluster holds 16 cells, about 58 um of row and 156 um2:
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use in a fix
+   * - ``flop``
+     - ``sdfrtp_1``
+     - 2
+     - a register with a clear, or with an enable through its scan input
+   * - ``mux``
+     - ``mux2_2``
+     - 1
+     - a select or an enable
+   * - ``nand``, ``nor``
+     - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - two-input gates
+   * - ``aoi``, ``oai``
+     - ``a21oi_2``, ``o21ai_2``
+     - 1 each
+     - AND-OR and OR-AND terms
+   * - ``xnor``
+     - ``xnor2_2``
+     - 1
+     - a compare bit
+   * - ``inv``
+     - ``inv_2``
+     - 2
+     - an inversion
+   * - ``buf``
+     - ``buf_4``
+     - 1
+     - one buffered longer net
+   * - ``diode``
+     - ``diode_2``
+     - 2
+     - antenna diodes for a fix's new wires, which a metal-only change
+       cannot add
+   * - ``tie``
+     - ``conb_1``
+     - 1
+     - the cluster's own tie
+
+A cell is named ``spare_<row>_<col>_<kind><n>`` from its cluster's place on
+the grid (row from the south, column from the west, both from 0) and its count
+within the kind, for example ``spare_3_1_nand1``, so that a later ECO finds it
+by query. Every spare input is tied low by the net ``spare_<row>_<col>_low``
+from the cluster's ``conb_1``, including each flop's ``D``, ``SCD``, ``SCE``
+and ``RESET_B``. A spare flop is therefore held in reset with ``Q`` at 0, and a
+four-state simulation sees no unknown. Outputs, the tie's ``HI`` and the
+diodes' pins are left open.
+
+Clock of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flop with a tied clock pin is an unclocked register to the timer. Each spare
+flop's ``CLK`` therefore joins a leaf net of an ungated tree of ``clk`` or
+``reg_ring_clk``, one reached from the clock port through clock buffers and
+inverters alone. A leaf behind a clock gate, such as those of the mask and
+threshold registers, is never used, since its clock stops during scoring and a
+fix that used the flop on the score path would fail. At the top, 21 spare
+flops in the centre channels, where the register ring passes between the
+partitions, take ``reg_ring_clk`` leaves because those are the nearest, and in
+the partition all 36 take ``clk``. The spare flops are on no scan chain. Their scan enable and scan data are tied low, and
+the scan shift check lists them by name as flops that it does not shift.
+
+A spare flop loads its leaf, and sign-off bounds the clock slew at register
+pins at 150 ps at the typical corner. In the first trial (run 18) a spare flop
+raised its leaf's slew at typical by 7 to 9 ps when it stood a few um from the
+leaf's registers, and by about 0.6 ps for each um farther behind a drive-4
+buffer, twice that behind a drive-2 one. A released leaf at 129 ps with a
+flop 54 um away reached 167 ps. The ECO therefore reads the released layout's
+typical parasitics, and a flop may join a leaf only where the released slew,
+10 ps and the distance at that rate stay under 140 ps.
+
+Flops are then matched to leaves so that the farthest one is as near as
+possible. A leaf takes one spare flop where every flop then finds a leaf within
+120 um of the leaf's registers. Where not, a leaf whose released slew is at
+most 110 ps may take up to three, and as few leaves as possible take more than
+one. One flop a leaf fails that bound on both levels, since the near leaves of
+many clusters are gated or too slow. In the partition (run 18) 34 leaves take one
+spare flop and one takes two, and no spare flop is more than 99 um from a
+register on its leaf. The top has only 175 ungated leaves for its 140 spare
+flops. There 89 leaves take one, 15 take two and 7 take three, and no spare
+flop is more than 116 um from a register on its leaf. With at most two a leaf,
+some top flops would have had to reach 430 um, and in a trial with one a leaf
+such a long extension on a ``reg_ring_clk`` leaf of the top node cost 0.117 ns
+of hold in scan shift at ff.
+
+Density and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+Clusters stand on a grid of squares of at most 150 um over each level's core,
+one in each square that holds registers. The partition's core of 414 x 827 um
+has 3 x 6 squares of 138 um, all holding registers, so 18 clusters (288 cells,
+2% of its placed cells) in each of the four instances. The top's core has 18 x
+13 squares of 144 um, of which 70 hold registers, so 70 clusters (1,120
+cells). No cluster lies over a macro, a partition or the keep-out, since their
+areas have no free sites.
+
+Each cluster is aimed at the point of least Manhattan distance to the
+farthest register in its square. The plan costed a fix that reaches the
+farthest register and comes back at about 0.6 ns at ss with OCV (0.2 ns for
+the released driver's extra 150 um, 0.1 ns for a spare gate, 0.29 ns for a
+``buf_4`` driving 150 um back). The trial fix below measured 0.97 ns for the
+way out alone, since the released ``sdfxtp_1`` driving 165 um reaches the
+spare gate with a slow edge, so only a path with about 1.5 ns of slack can
+take such a detour without other changes. Every released register must be
+within 150 um of the centre of a cluster's cells. The ECO fails otherwise, and the farthest is 146.8
+um in the partition and 135.6 um at the top (run 18). The bound is kept for the
+centre, not for each kind of cell. The spare flops need the widest free runs
+clear of released met1, and some stand up to 64 um from their cluster's
+centre in the partition and 68 um at the top, so a fix that needs a spare flop
+may reach farther than 150 um.
+
+.. figure:: figures/ring_scorer_eco2_spares.png
+   :width: 300
+   :alt: The partition's routed layout with its 18 spare clusters marked
+
+   The partition of release 1.2 with its spare cells in yellow (run 19). The
+   flops, the widest spares, stand up to 64 um from their cluster's centre,
+   where the released met1 left them room.
+
+A spare is placed only on sites that hold fill or decap, and never where a
+released signal wire or via on met1 comes within the met1 spacing rule of the
+cell's own met1 shapes. ``sdfrtp_1`` and ``xnor2_2`` have met1 inside, and a
+released wire on their tracks would short to them, while the other cells have
+met1 only in their rails. A released wire may still pass on the next track. A
+clearance of one whole track was tried first, but then most partition flops
+found no site within 150 um of their squares' centres. The ECO counts the
+candidate places that it rejects (558 in the partition, 3,239 at the top in
+run 18) and takes the next free site. The tie cell keeps one free site on
+each side (rule npc.2). The sites are chosen by the script itself, so no
+released cell is moved, and the legality check runs after the fill and decap
+under the spares are removed. Fill comes back round the spares before routing.
+
+Routing and timing
+~~~~~~~~~~~~~~~~~~
+
+The new tie nets are routed, and each leaf net that gained a spare flop keeps
+its released wires while the router adds the branch to the new pin, so the
+released clock routes stay in place. The router also rewires neighbouring nets
+where its first wires conflict, so released nets may be rerouted, but no
+released net changes its pins. The ECO adds no diode and runs no repair,
+since the goals allow no cell besides the spares, and it stops on any router or
+antenna violation. Before the layout is written, the final stage extracts it, and every
+register of the level is timed in every mode at ss and at ff, each in a session
+of its own with the mode's constraints, and the clock slew at register pins is
+held to 150 ps at typical. The GDS is written only when all pass.
+
+The partition's ECO gives a new partition netlist, SPEF, GDS and Liberty
+views. Its LEF is unchanged, since pins, outline and obstructions are, and the
+make target compares the new abstract with release 1.0's byte for byte.
+
+ECO and sign-off
+~~~~~~~~~~~~~~~~
+
+The ECO is ``flow/common/spares.tcl``, run by ``make eco2`` on each level's
+released final database (``flow/eco2.mk``). Both levels have their own
+sign-off configuration, ``signoff/ring_scorer_eco2.toml`` and
+``signoff/ring_finder_eco2.toml``, which include the locked limits of their
+level unchanged. The partition's takes release 1.0's RTL and synthesis, and
+the top's release 1.1's. Each ``[frozen]`` table starts from the level's
+released final layout and keeps ports, pins, pin order, outline, placement and
+logic, with the spare cells (``spare*``) excepted because they are the change.
+The goals hold ``cells_added`` to the spare count of the built map as the
+frozen check counts it. That check counts neither fill nor diodes as added
+cells, so the partition's 288 spares count as 252 and the top's 1,120 as 980.
+``nets_rerouted`` is bounded by a figure derived from the measured trial (run
+18).
+
+Equivalence holds against the released RTL, since the spares reach no
+compared point. Power rises only by the spare flops' clock pins, about 5 uW
+each at 80 MHz. On the workload in sign-off (run 18) it rose by 0.19 mW a
+partition, 0.77 mW for the four, and by 0.68 mW more for the top's 140.
+
+Trial fix
+~~~~~~~~~
+
+Before release 1.2 is released, a trial of a metal-only fix on a copy of the
+partition's database (``make LEVEL=ring_scorer eco2-trial``) takes the
+register farthest from its cluster through a spare ``nand2_2``, whose other
+input moves to the tie cell's ``HI``, and the spare ``buf_4`` to a spare
+flop's ``D``. Only pins are rewired and only the changed nets are routed. A
+net that breaks the antenna rule would take one of the cluster's diodes, and
+the script stops if any cell changes. The trial is judged by the sign-off
+command's ``frozen`` check with ``base_layers`` against release 1.2's
+partition, and by its ``antenna``, ``routing`` and ``drc`` checks, which
+``make signoff`` runs on it.
+
+In run 18 the register was ``u_mask_bank.g_radius[7].g_word[2].word[9]``,
+146.8 um from its cluster's centre. The fix added 202 um of wire on five nets,
+needed no diode, and passed all four checks with no cell added, removed,
+moved or resized. From the register's clock pin to the spare flop's ``D`` it
+took 1.815 ns at ss, of which 0.97 ns is the detour against the register's
+own clock to output. The register's released paths lost 0.54 ns of setup at
+ss, to 5.875 ns, and gained hold at ff.

@@ -37,7 +37,12 @@ equal to the traced one. All 19,886 scan flops of release 1.0 are on a chain,
 and the longest chain holds 1,376 flops against the limit of 1,500. Release
 1.1's ECO links its 16 new flops into chain 15 among its ``reg_ring_clk``
 flops, so 19,902 flops are on the chains, and the chain map and the scan shift
-run come from the ECO's netlist.
+run come from the ECO's netlist. Release 1.2 adds no flop to the chains. Its
+284 spare flops (36 in each partition instance and 140 at the top) are held in
+reset with scan enable and scan data tied low, and the scan check lists them
+by name as flops that it does not shift, and would fail on one found on a
+chain. Held in reset, they stay at 0 in every mode, so they add no shift
+cycle and no fault coverage.
 
 In test mode the reset synchronizers are bypassed, the SRAMs' chip selects are
 held off, and every read-capture flop loads the registered write data of its
