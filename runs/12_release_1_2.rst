@@ -122,9 +122,10 @@ Goals
 The frozen check counts neither fill nor diodes as added cells. The
 partition's first trial measured 252 cells added for its 288 spares, and the
 top 980 for 1,120, so both goals hold ``cells_added`` to exactly that. The
-router also rewires neighbours of the new nets. The measured trial rerouted
-116 nets in the partition (for 53 nets with new pins) and 585 at the top (for
-181). The bounds are 1.5 times these, rounded up to ten: 180 and 880.
+router also rewires neighbours of the new nets. Version 3's sign-off runs
+measured 116 rerouted nets in the partition (for 54 nets with new pins) and
+585 at the top (for 181), and the bounds are 1.5 times these, rounded up to
+ten: 180 and 880. Version 4 keeps the leaves' wires and rerouted 117 and 585.
 
 Trial fix
 ---------
@@ -230,6 +231,33 @@ passed on release 1.2's netlists once flat timing left open antenna diode
 pins out of its count of unconnected inputs: the scan check listed 284 spare
 flops not shifted, the hop check gave 29.690 ns of setup slack at ss and
 0.595 ns of hold at ff, and the spare-cell map check passed at both levels.
+
+Runs 19 and 20
+--------------
+
+Run 19 started from a clean clone of ``47bf2c6`` beside the locked limits:
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` (57 minutes). It rebuilt
+release 1.0 at both levels, release 1.1's ECO, release 1.2's ECO on both levels
+and the trial fix, and every final DEF equals, byte for byte, that of run 18's
+last version. The record wrote the rows of the two new configurations to
+``runs/signoff.csv``, and those of the three earlier ones came out as before.
+
+.. code-block:: text
+
+   run 19, --record
+   SIGNOFF PASS ring_scorer: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS ring_finder: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS ring_finder_eco1: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS ring_scorer_eco2: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+   SIGNOFF PASS ring_finder_eco2: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PARTIAL ring_scorer_trial (not signed off): 4 passed; not run: lock, design, bench, ...
+   CHECK spare-map PASS ring_scorer: 18 clusters, 288 spare cells, 36 spare flops on 35 leaf nets, ...
+   CHECK scan-shift PASS connections: 16 of 16 chains traced, 19902 of 19902 scan flops on them, longest 1376, 284 spare flops not shifted; ...
+
+``frozen`` measured, for ``ring_scorer_eco2`` and ``ring_finder_eco2``, 252
+and 980 cells added, none removed, resized or moved, and 117 and 585 nets
+rerouted, and for the trial no cell changed and 5 nets rerouted. Every
+project check passed on release 1.2's netlists.
 
 Not run or not checked
 ----------------------

@@ -217,3 +217,28 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - as run 16
      - :doc:`11_release_1_1`
+   * - 18
+     - ``ring_scorer_eco2``, ``ring_finder_eco2``
+     - working tree before ``b0e9fe2``
+     - release 1.2 ECO on release 1.0's partition and release 1.1's top,
+       four versions of the script, the trial fix, then whole sign-off runs
+       of both levels (all but ``record`` and the top's ``levels`` pass)
+     - +2.281 and +1.177
+     - 0
+     - +0.069 and +0.103
+     - 53 and 181 nets with new pins
+     - 0
+     - 185,220 and 204,654
+     - :doc:`12_release_1_2`
+   * - 19
+     - all five
+     - ``47bf2c6``
+     - ``make signoff`` with ``--record`` from a clean checkout, with the
+       trial fix and the project checks on release 1.2
+     - +2.284, +1.172, +1.173, +2.281 and +1.177
+     - 0
+     - +0.069, +0.105, +0.105, +0.069 and +0.103
+     - as run 18
+     - 0
+     - as run 18
+     - :doc:`12_release_1_2`

@@ -29,6 +29,21 @@ ring_finder_eco1,setup_slack_ns,1.17298
 ring_finder_eco1,synth_cells,13315
 ring_finder_eco1,timed_endpoints,32934
 ring_finder_eco1,wire_length_um,1.54527e+06
+ring_finder_eco2,bench_bist_cycles,5125
+ring_finder_eco2,bench_cycles_per_event,256
+ring_finder_eco2,cell_area_um2,204654
+ring_finder_eco2,core_area_um2,4.85967e+06
+ring_finder_eco2,die_area_um2,4.9582e+06
+ring_finder_eco2,excepted_endpoints,3628
+ring_finder_eco2,exceptions,14
+ring_finder_eco2,hold_slack_ns,0.102547
+ring_finder_eco2,max_delays_ns,52.5
+ring_finder_eco2,period_ns,12.5
+ring_finder_eco2,power_mw,115.596
+ring_finder_eco2,setup_slack_ns,1.1773
+ring_finder_eco2,synth_cells,13315
+ring_finder_eco2,timed_endpoints,32934
+ring_finder_eco2,wire_length_um,1.55451e+06
 ring_scorer,bench_bist_cycles,5125
 ring_scorer,bench_cycles_per_event,256
 ring_scorer,cell_area_um2,182405
@@ -44,3 +59,18 @@ ring_scorer,setup_slack_ns,2.28353
 ring_scorer,synth_cells,11360
 ring_scorer,timed_endpoints,25296
 ring_scorer,wire_length_um,698312
+ring_scorer_eco2,bench_bist_cycles,5125
+ring_scorer_eco2,bench_cycles_per_event,256
+ring_scorer_eco2,cell_area_um2,185220
+ring_scorer_eco2,core_area_um2,342328
+ring_scorer_eco2,die_area_um2,354540
+ring_scorer_eco2,excepted_endpoints,6692
+ring_scorer_eco2,exceptions,12
+ring_scorer_eco2,hold_slack_ns,0.069381
+ring_scorer_eco2,max_delays_ns,12.5
+ring_scorer_eco2,period_ns,12.5
+ring_scorer_eco2,power_mw,10.8754
+ring_scorer_eco2,setup_slack_ns,2.28074
+ring_scorer_eco2,synth_cells,11360
+ring_scorer_eco2,timed_endpoints,25296
+ring_scorer_eco2,wire_length_um,701367
