@@ -259,6 +259,32 @@ and 980 cells added, none removed, resized or moved, and 117 and 585 nets
 rerouted, and for the trial no cell changed and 5 nets rerouted. Every
 project check passed on release 1.2's netlists.
 
+Run 20 is the release run, from a clean clone of ``f265b3f``, which adds the
+record of run 19: ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` (67
+minutes), then ``make handoff``, ``make check-handoff`` and ``make test-checks
+CHECK_STAGE=final`` (9, 25 and 80 seconds). Its final DEF files equal run
+19's byte for byte, so ``make handoff`` found every view current, and with the
+release bars every configuration passed ``record`` against
+``runs/signoff.csv`` (17 of 17 items each). ``make test-checks`` saw each
+project check fail on its bad input, the spare-cell map on a spare flop moved
+behind a clock gate among them. CI (``.ci/run`` with an empty ``HOME``, in a
+clean clone of the same commit) passed 11 of 11 steps in 9 minutes beside
+run 20.
+
+.. code-block:: text
+
+   run 20, --release
+   SIGNOFF PASS ring_scorer: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS ring_finder: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ring_finder_eco1: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS ring_scorer_eco2: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS ring_finder_eco2: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PARTIAL ring_scorer_trial (not signed off): 4 passed; not run: lock, design, bench, ...
+
+The trial is judged by its four checks alone, which all passed. In run 20
+release 1.2's top drew 115.60 mW on the workload with an IR drop of 0.351%,
+against release 1.1's 114.15 mW and 0.346%.
+
 Not run or not checked
 ----------------------
 

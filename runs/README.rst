@@ -242,3 +242,15 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - as run 18
      - :doc:`12_release_1_2`
+   * - 20
+     - all five
+     - ``f265b3f``
+     - release 1.2: ``make signoff`` with the release bars from a clean
+       checkout, hand-off views and their read-back, bad inputs
+     - as run 19
+     - 0
+     - as run 19
+     - as run 18
+     - 0
+     - as run 18
+     - :doc:`12_release_1_2`
