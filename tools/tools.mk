@@ -4,6 +4,15 @@ SYNTH_SCRIPT := tools/synth.tcl
 run_synth = $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
 
 # Constraints that synthesis could not apply are only warnings (SDC-002) there, so the log is checked.
+# Register names. Synthesis names a register's instance after its RTL signal, with a suffix for
+# the kind of register it inferred. Layout scripts that find or create registers by name take
+# these from the environment: a format for a register without reset and one for a register
+# cleared by an asynchronous active-low reset (%s is the RTL name), and a regular expression that
+# matches any register's instance name, with the RTL name as its first group.
+export REGISTER_NAME_PLAIN := %s$$_DFF_P_
+export REGISTER_NAME_CLEARED := %s$$_DFF_PP0_
+export REGISTER_NAME_PATTERN := ^(.*)[$$]_[A-Z0-9]+(_[A-Z0-9]+)*_$$
+
 check_synth_log = if grep -q 'SDC-002' $(1); then grep 'SDC-002' $(1); echo "synthesis: constraints not applied"; exit 1; fi
 
 # PLACE AND ROUTE
