@@ -268,8 +268,10 @@ runs").
        no free sites lay beside the pins while every released cell was locked.
      - moderate
      - Decap and fill cells within a window round each new cell are removed
-       and placed again after the ECO, and the ``[frozen]`` table excepts
-       them with that reason.
+       and placed again after the ECO. The ``[frozen]`` table has no
+       ``except`` list: the sign-off check counts no fill or decap cell, and a
+       trial with ``except = ["FILLER_*"]`` failed on names that match no
+       change.
      - ECO run record: distance of each new cell from its target, placement
        check, and sign-off ``frozen``
    * - E10

@@ -4,7 +4,7 @@
 # and a script edits release 1.0's final layout. The partition stays as release 1.0 built it.
 # The layout targets run with LEVEL=ring_finder, whose settings, constraints and macros they share.
 ECO_BUILD := build/ring_finder_eco1
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/ring_finder_eco1_*.patch))
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_START := build/ring_finder/final.odb
@@ -52,7 +52,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.stamp
 
 # LAYOUT
 $(ECO_BUILD)/eco.stamp: $(ECO_START) FORCE
-	@$(STAMP) $@ $(ECO_START) $(COMMON) flow/ring_finder_eco1/eco.tcl
+	@$(STAMP) $@ $(ECO_START) $(COMMON) tools/tools.mk flow/ring_finder_eco1/eco.tcl
 
 $(ECO_BUILD)/8_eco.odb: $(ECO_BUILD)/eco.stamp
 	export RESULTS_DIR=$(ECO_BUILD) ECO_START=$(ECO_START); \

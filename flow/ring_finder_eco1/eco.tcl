@@ -150,18 +150,18 @@ proc move_loads {from to} {
 
 # REGISTER NAMES
 # The new registers carry the names that synthesis gives them in the patched RTL, so that
-# equivalence pairs them.
+# equivalence pairs them. The formats of those names come from the environment.
 proc register_name {base {bit ""}} {
   if {$bit eq ""} {
-    return "$base\$_DFF_P_"
+    return [format $::env(REGISTER_NAME_PLAIN) $base]
   }
-  return "$base\\\[$bit\\\]\$_DFF_PP0_"
+  return [format $::env(REGISTER_NAME_CLEARED) "$base\\\[$bit\\\]"]
 }
 set output_register_bits {}
 for {set bit 0} {$bit < 32} {incr bit} {
-  lappend output_register_bits [flop "reg_ring_out_data\\\[$bit\\\]\$_DFF_PP0_"]
+  lappend output_register_bits [flop [format $::env(REGISTER_NAME_CLEARED) "reg_ring_out_data\\\[$bit\\\]"]]
 }
-set output_valid [flop "reg_ring_out_valid\$_DFF_PP0_"]
+set output_valid [flop [format $::env(REGISTER_NAME_CLEARED) reg_ring_out_valid]]
 set output_register [concat $output_register_bits [list $output_valid]]
 set node_bits {28 29 30}
 set core_bits {2 3}
@@ -528,6 +528,8 @@ proc worst_slack {side pins} {
   return $worst
 }
 
+# The hold fix reads placement estimates, so it keeps a margin for the routed wires, which still
+# move the early arrivals that sign-off reads from the extracted layout.
 set hold_margin 0.1
 set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 set delay_count 0
