@@ -410,3 +410,189 @@ tying ``CLK``, tying ``RESET_B`` low, the tie load on ``conb_1``, utilization
 rising from 54.9% to about 55.7%, the few picoseconds one spare flop adds to a
 leaf, the unchanged partition LEF, and scan chains, BIST and resets, which the
 spares do not touch.
+
+Release 1.3
+-----------
+
+The metal-only status bit (:doc:`spec`, section "Release 1.3: a metal-only
+status bit") was reviewed twice. The plan's review read the requirements and
+the plan, and worked cases through the released RTL, the release 1.2 run
+record, the top's spare-cell map, the project's checks and the kit's views,
+with no database or netlist at hand (C1 to C6). Its findings were fixed in
+the plan. The specification's section, in :doc:`interface` ("Release 1.3:
+ring wait flag" and ``STATUS``) and :doc:`spec`, was then reviewed on the
+requirements, the plan and the specification alone, with no RTL, bench or
+flow script read (C7 to C18). Its findings were fixed in the specification
+before the ECO script was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The ring stream is held until 260 words are unread, and event A starts
+       while Z's end word is still in the pipeline: 260 + 257 + 257 = 774
+       committed entries against the limit of 767, so B is deferred and the
+       flag would be set, although B is then admitted within about 8 cycles
+       and starts with no gap.
+     - serious
+     - The set term gains ``!scoring``: the flag marks a cycle in which
+       scoring stands idle while an event waits for room. A deferral during
+       scoring and the preload gap are not flagged.
+     - bench: ring stream held until about 260 words are unread and
+       released as an event starts (flag 0, 256 cycles an event), and held
+       until scoring idles (flag 1)
+   * - C2
+     - A rerouted released neighbour broke met3's antenna ratio in release
+       1.2's trial (501 against 400), which no cluster diode could mend, and
+       the plan checked new wires only.
+     - moderate
+     - Changed nets routed with released wires kept where the router allows,
+       every net checked after routing, a layer jump first and a cluster
+       diode second, and a failing released neighbour's route restored.
+     - the ECO log's antenna check over all nets, and sign-off ``antenna`` of
+       ``ring_finder_eco3``
+   * - C3
+     - The used flop keeps its spare name and leaves its tie, so the scan
+       check (no spare flop on a chain) and the spare-map check (every spare
+       input on its tie) would both fail on the planned netlist.
+     - moderate
+     - The ECO writes the list of used spares and their roles, and both
+       checks accept exactly the listed cells.
+     - ``make test-checks`` with an unlisted spare flop stitched into a chain
+       (must fail), and ``scan-shift`` and ``spare-map`` on release 1.3
+   * - C4
+     - Every signal pin of the kit's cells is on ``li1``, and the spares'
+       outputs and diode pins are open, so connecting them needs new ``mcon``
+       cuts; the plan left ``mcon`` open.
+     - moderate
+     - A metal-only release of this core replaces ``mcon``, ``met1`` to
+       ``met5`` and ``via`` to ``via4``; ``li1`` and below stay.
+     - the layer-by-layer GDS comparison of releases 1.2 and 1.3
+   * - C5
+     - The top's LEF carries antenna figures from the routed database, and
+       release 1.1's differed from release 1.0's after the router rewired a
+       port's net, so "the LEF is release 1.2's" is an assumption.
+     - minor
+     - The LEF is written from release 1.3's database, compared with release
+       1.2's, and handed off new if it differs.
+     - ``make handoff`` and its LEF read-back, with the comparison in
+       :doc:`integration`
+   * - C6
+     - A BIST start is accepted only with the core empty and idle, so no
+       event waits during a run, and "not set while BIST blocks admission"
+       cannot be observed.
+     - minor
+     - A BIST start written during a wait is refused and leaves the flag set,
+       and an assertion in the RTL run checks that the flag never rises while
+       admission is blocked; ``hold``'s case stays.
+     - the directed bench run and the assertion
+   * - C7
+     - "No event is being scored" read two ways: ``STATUS.idle`` counts an
+       event until its end word is written, the flag only its 256-cycle
+       window. With the ring stream held and events of 255, 254 and 0 rings
+       and a fourth waiting, the window reading sets the flag and the
+       ``idle`` reading does not.
+     - serious
+     - :doc:`interface` defines the scoring window against ``row_start`` and
+       says that the previous event's reservation counts until its end word
+       is written, so a wait can begin before it.
+     - the bench's model of the window (see :doc:`test`, release 1.3 runs)
+   * - C8
+     - Room that comes in the last ~21 cycles of a window leaves an
+       unflagged gap of up to the preload gap, so "room before that event
+       ends costs no scoring cycle" and "scored without a gap" were false.
+     - moderate
+     - :doc:`interface` says that a set flag means time was lost but a clear
+       flag does not prove none was, and qualifies "without a gap".
+     - see :doc:`test`, release 1.3 runs
+   * - C9
+     - A sustained run of 256-ring events writes 257 words every 256 cycles
+       against one word a cycle out, so the buffer fills even with the
+       stream always ready and the flag is set after several hundred events.
+     - moderate
+     - :doc:`interface` states the buffer size and drain rate and limits the
+       "never set" claim to at most 255 rings an event on average.
+     - the workload run (flag 0); a 256-ring run is listed in :doc:`test`
+   * - C10
+     - The interface gave no cycle figures tying the internal wait to the
+       ports, so outcomes 1 to 3 cycles round a window's end or a clearing
+       write were undecided.
+     - moderate
+     - :doc:`interface` gives the window against ``row_start``, the room
+       delay, the preload gap, and the windows in which either outcome is
+       allowed; directed tests keep clear of them.
+     - the directed bench runs
+   * - C11
+     - "Waiting for its first row" stops holding once preload rows go out,
+       which contradicts ``!next_valid``.
+     - minor
+     - Reworded: "admitted and not yet started".
+     - the late-admission bench run (flag 0)
+   * - C12
+     - A host that compares whole ``STATUS`` words sees bit 12, and the
+       interface's introduction did not mention release 1.3.
+     - minor
+     - The host sentence gains that condition, and the introduction names
+       release 1.3's one change.
+     - :doc:`interface`
+   * - C13
+     - A ``CONTROL`` write posted before a ring reset is executed at most
+       once; whether it clears the flag was not stated.
+     - minor
+     - It clears the flag exactly when it is executed.
+     - see :doc:`test`, release 1.3 runs
+   * - C14
+     - The clear term did not say that refused writes are excluded, and no
+       test covered the flag across a BIST run or a refused ``CONTROL`` write
+       during BIST.
+     - minor
+     - :doc:`interface` and :doc:`spec` say that only an executed, accepted
+       write clears it.
+     - see :doc:`test`, release 1.3 runs
+   * - C15
+     - The GDS comparison had no pass or fail rule, so a release with a
+       changed ``li1`` would still go out; a changed LEF's fate was unstated.
+     - moderate
+     - :doc:`spec` states the rule: any layer outside ``mcon``, metal and
+       via layers that differs fails it; a differing LEF is handed off new.
+     - the mask-layer check and its bad input (one cell moved)
+   * - C16
+     - Restoring a failing neighbour's released route can conflict with the
+       new wire that displaced it, and "the cluster's diode" named no
+       cluster for a far neighbour.
+     - moderate
+     - The released route is kept and the new net routed round it; a diode
+       may come from any cluster within reach; otherwise the ECO stops.
+     - the ECO log's antenna check, sign-off ``antenna`` and ``frozen``
+   * - C17
+     - :doc:`spec` left out the scan fallback and the chain map following
+       the ECO netlist, said "only the changed nets are routed" against a
+       non-zero ``nets_rerouted``, and named a clock slew check without its
+       limit.
+     - minor
+     - All four corrected in :doc:`spec`.
+     - scan shift on release 1.3, sign-off ``frozen`` figures, the ECO's
+       timing stage
+   * - C18
+     - The flag's reset net was not said to be the one after the test-mode
+       bypass, and how equivalence pairs the renamed spare flop with the RTL
+       register was not stated.
+     - minor
+     - :doc:`spec` names the net by query from ``core_control``'s own
+       ``RESET_B`` pins and says that equivalence pairs the flop by
+       function.
+     - four-state reset and scan shift on release 1.3, sign-off ``equiv``
+
+The second review found these sound: set and clear in one cycle, a core
+reset in mid-wait and the first read after it, a ring reset alone, a BIST
+start refused during a wait, a BIST run, ``hold`` with the buffer full, the
+C1 case, the sustained workload at up to 255 rings an event, the preload gap,
+refused writes, reads, ``CONTROL`` writes with ``bist_start`` set, two cores
+on one ring, and the method and sign-off text against the plan apart from
+C15 to C17.

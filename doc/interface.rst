@@ -9,7 +9,8 @@ BIST. This document gives what is seen at the ports and registers of the top
 (``ring_finder``) and of the scoring partition (``ring_scorer``), fully enough
 to write a testbench from. Sizes are those of the package ``ring_finder_pkg``
 with ``RADII`` = 10. Release 1.2 adds spare cells only, so everything here
-holds for it as for release 1.1.
+holds for it as for release 1.1. Release 1.3 adds ``STATUS`` bit 12 and
+changes nothing else.
 
 Clocks and resets
 -----------------
@@ -122,7 +123,9 @@ admitted to scoring only when the ring buffer can take all its rings
 (at least 257 free entries beyond those reserved by admitted events), so the
 scoring never stalls. While the ring stream is held off, admitted events still
 finish and further events wait as complete. Scoring takes 256 ``clk`` cycles
-an event, and consecutive events are scored without a gap. After scoring, the
+an event, and consecutive events are scored without a gap as long as the next
+event is admitted at least the preload gap (about 21 cycles, see "Release 1.3:
+ring wait flag") before the current one's scoring window ends. After scoring, the
 slot's rows are cleared and it returns to free.
 
 Scoring
@@ -421,7 +424,9 @@ Top registers (node 0)
        Bit 2 ``bist_done``. Bit 3 ``bist_fail``. Bits 9:4 ``bist_fail_mask``.
        Bit 10 ``empty``: every slot free, input registers and fill pipelines
        empty, and the ring buffer empty. Bit 11 ``clearing``: the bitmap clear
-       after a core reset is running.
+       after a core reset is running. Bit 12 ``ring_wait`` (release 1.3; 0 in
+       releases 1.0 to 1.2): scoring has stood idle for lack of ring-buffer
+       room, see below. Bits 15:13 read 0.
    * - 0x02
      - ``BIST_INJECT``
      - read, write
@@ -459,6 +464,101 @@ admitted. When it ends, ``bist_done`` and the results are set, the slots and
 pointers are at their reset values, and every bitmap word is zero. A write to
 ``CONTROL`` or ``BIST_INJECT`` while BIST is busy is refused. The run takes at
 most 12,000 cycles.
+
+Release 1.3: ring wait flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.ring_wait`` tells the host that the trigger lost scoring time because
+the ring stream was held off and the ring buffer had no room for another
+event. It is sticky: once set it stays set until the host clears it. A set
+flag means that at least one cycle of scoring time passed with an event
+waiting for room. A clear flag does not prove that no time was lost (see the
+preload gap below).
+
+Terms. The *scoring window* of an event is the 256 ``clk`` cycles in which
+the scheduler sends its rows. It begins 4 cycles before the event's
+``row_start`` reaches the partitions, and its last cycle is the 251st after
+that ``row_start``. An event
+is *admitted and not yet started* from its admission until its scoring window
+begins. An event holds its reservation in the ring buffer from its admission
+until its end word is written, which comes some cycles after its scoring
+window ends, so a ring wait can begin while the previous event's last rings
+and end word are still being written. The *preload gap* is the time from an
+admission to the start of that event's scoring window when no other event is
+being scored: 18 rows are read ahead before the first row, about 21 cycles.
+The ring buffer holds 1,024 entries, and the ring stream takes at most one
+word a cycle from it.
+
+A ``clk`` cycle is a *ring wait* when all of the following hold in it:
+
+* it lies in no event's scoring window,
+* no event is admitted and not yet started,
+* at least one complete event waits for admission,
+* admission is not blocked: ``CONTROL.hold`` is clear, and no BIST start check
+  or BIST run is in progress (``CONTROL.enable`` does not block admission),
+* the ring buffer has fewer than 257 entries free beyond the reservations of
+  admitted events, so the next complete event is not admitted.
+
+The flag is set at the ``clk`` edge that ends a ring wait cycle, and from then
+on a read of ``STATUS`` returns bit 12 set.
+
+These cases are not ring waits and never set the flag:
+
+* An event deferred for room during another event's scoring window. If room
+  comes at least the preload gap before that window ends, no scoring cycle is
+  lost. If it comes later, the new event is admitted in the last cycles of
+  the window or just after it, and a gap of up to the preload gap is lost
+  without setting the flag.
+* The preload gap after an admission, since the event is then admitted and
+  not yet started.
+* An event that waits while ``hold`` is set or while BIST is being started or
+  run, whatever the ring buffer holds.
+* An empty core, or one whose complete events are all admitted.
+
+The flag is cleared:
+
+* by a core reset. It reads 0 from the first cycle after the reset ends,
+  until a ring wait occurs.
+* at the ``clk`` edge that ends a cycle in which the core executes and accepts
+  a write to ``CONTROL`` with ``bist_start`` clear, whatever values it writes
+  to ``enable`` and ``hold``. A write that the core refuses, such as one while
+  BIST is busy, does not clear it.
+
+When a ring wait cycle and such a write fall in the same cycle, the flag is
+set at the end of it: the write clears the waits seen before it, and the wait
+that goes on is seen again. A host that clears the flag while the wait lasts
+therefore reads it set again. A host that sets ``hold`` during a wait that
+goes on finds the flag still set, since the write's cycle is a ring wait.
+
+The flag is left unchanged by a register-ring reset alone, by a write to
+``CONTROL`` with ``bist_start`` set (accepted or refused), by any other
+refused write, by writes to ``BIST_INJECT``, by reads, and by a BIST run and
+the soft reset at its end. A ``CONTROL`` write posted before a ring reset is
+executed at most once (see "Clocks and resets"), and clears the flag exactly
+when it is executed. A BIST start is accepted only with the core empty and
+idle, so it is refused while a ring wait goes on, and the flag then stays
+set.
+
+Timing at the ports. The flag follows the internal cycles above exactly, but
+a host or a bench sees them only through the ports. A word taken from the
+ring stream counts as free room at admission one cycle later. A ``CONTROL``
+write reaches the core through the register ring's crossing, so the host
+cannot place it to the cycle: a write executed within 3 cycles of the start
+or end of a ring wait may leave the flag either way as seen by the host.
+Likewise, room that comes within the last 25 cycles of a scoring window or
+the first 3 cycles after it may leave the flag either way. Directed tests
+keep clear of these windows.
+
+With the ring stream always ready and at most 255 rings an event on average,
+two admitted events reserve at most 514 entries, below the admission limit of
+767, and the buffer does not fill, so the flag is never set. A sustained run
+of 256-ring events writes 257 words every 256 cycles, one more than the ring
+stream can take, so it fills the buffer by one entry an event even with the
+stream always ready, and after several hundred such events it sets the flag.
+
+A host written for release 1.2 reads bit 12 as 0 unless a ring wait occurred.
+One that ignores the ``STATUS`` bits it does not use needs no change; one that
+compares whole ``STATUS`` words must mask bit 12.
 
 Partition registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

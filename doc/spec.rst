@@ -869,3 +869,114 @@ moved or resized. From the register's clock pin to the spare flop's ``D`` it
 took 1.815 ns at ss, of which 0.97 ns is the detour against the register's
 own clock to output. The register's released paths lost 0.54 ns of setup at
 ss, to 5.875 ns, and gained hold at ff.
+
+Release 1.3: a metal-only status bit
+------------------------------------
+
+The change
+~~~~~~~~~~
+
+Release 1.3 adds ``STATUS`` bit 12, ``ring_wait``, which tells the host that
+scoring stood idle because the ring stream was held off and the ring buffer
+had no room for the next event: dead time that the experiment must account
+for. The Interface specification, section "Release 1.3: ring wait flag",
+defines it. In RTL terms the set term is
+``!scoring && !next_valid && complete_valid && !admit_block && !admit_room``
+in ``row_scheduler``, and the flag's next state is the set term, or the flag
+and not the clear, where the clear is an accepted ``CONTROL`` write with
+``bist_start`` clear (``control_write && !start_request`` in
+``core_control``, where ``control_write`` is already false for a write that
+the core refuses). The flag is reset by the core's synchronized reset of
+``core_control`` only.
+
+The RTL change is ``eco/ring_finder_eco3_rtl.patch``, applied after release
+1.1's patches: ``row_scheduler`` gains an output for the wait condition,
+``core_control`` a register for the flag and bit 12 of ``STATUS``, and
+``ring_finder`` the wiring. ``eco/ring_finder_eco3_tb.patch`` adds the bench
+runs of the Test document and the reference model's bit.
+
+Metal-only method
+~~~~~~~~~~~~~~~~~
+
+The layout change is ``flow/ring_finder_eco3/``, run by ``make eco3`` on
+release 1.2's final top. Every cell of the top, fill and decap included,
+keeps its master, place, orientation and name, the partitions are release
+1.2's, and ports, pins and outline stay. Only pins are rewired to spare cells
+of release 1.2's clusters, and only wires and vias change:
+
+* The flag register is a spare ``sdfrtp_1`` of a cluster between the
+  scheduler's admission logic and ``core_control``'s response register. Its
+  ``RESET_B`` moves from the tie to the synchronized core reset net of
+  ``core_control``, its ``CLK`` stays on the ungated ``clk`` leaf that
+  release 1.2 gave it, and its ``D`` takes the next-state function from
+  spare gates. The reset net is the one that drives ``RESET_B`` of
+  ``core_control``'s own registers, found by query from those pins: it is
+  taken after the test-mode bypass of the reset synchronizer, so no scan
+  flop drives it in shift. The flop keeps its spare name, and equivalence
+  pairs it with the RTL's ``ring_wait`` register by its function.
+* The set and clear terms are taken from released nets where synthesis left
+  them, found by query from the registers and ports of their RTL names, and
+  built from spare gates where it merged them into larger cells. Bit 12 of
+  the ``STATUS`` read joins the released read path in front of
+  ``response_data[12]`` through spare gates, cutting one released connection.
+  The function at every cut is shown by equivalence of the whole ECO netlist
+  against the patched RTL.
+* The flag register joins a top scan chain of ``clk`` flops: the chain is cut
+  between two flops near the spare flop, the spare's scan data input takes
+  the first flop's output, its output feeds the second flop's scan data
+  input, and its scan enable moves from the tie to the scan enable net. That
+  chain grows by one flop, and the chain and BIST map and the scan shift
+  check follow the ECO's netlist. If shift hold at ff could not be met with
+  spare buffers, the register would stay off the chains, and the scan check
+  and the Test document would list it with that reason.
+* The changed nets are routed, with the released wires kept where the router
+  allows. The router may reroute released nets, which keep their pins, up to
+  the bound on ``nets_rerouted``. Every net of the top is checked for
+  antennas after routing. A failing ratio is mended by a layer jump near the
+  gate first and by an open ``diode_2`` of any cluster within reach of the
+  failing gate second, never by a new diode. A released net that fails gets
+  its released route back; where that route would conflict with a new wire,
+  the released route is kept and the new net is routed round it. If neither
+  mends the ratio, the ECO stops and names the net: that is a failed run, not
+  a waiver.
+* Before the layout is written, every flop of the top is timed in every mode
+  at ss and ff on the new routes, and the clock slew at typical is held to
+  the specification's 150 ps, as in release 1.2.
+
+Every signal pin of the kit's cells is on ``li1``, and release 1.2 left the
+spares' outputs and diode pins open, so the change needs new ``mcon`` cuts as
+well as metal and vias. A metal-only release of this core therefore replaces
+the ``mcon``, ``met1`` to ``met5`` and ``via`` to ``via4`` masks, and ``li1``
+and every layer below it stay as released. A layer-by-layer comparison of the
+two releases' top GDS, every layer and datatype of the whole layout with the
+partitions and SRAMs in it, lists each layer that differs with the count of
+differing shapes. It fails if any layer outside ``mcon``, ``met1`` to
+``met5`` and ``via`` to ``via4`` (with their pin and label datatypes)
+differs, so a change to ``li1`` or below is a failure, and it was seen to
+fail on a copy with one cell moved. Its result stands in the integration
+notes.
+
+The spare cells keep their names, since only wires change. The ECO writes the
+list of the spares it used with the role of each. The scan check and the
+spare-cell map accept exactly the listed cells off their tie nets or on a
+chain, so an unlisted spare still fails them.
+
+Sign-off and hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/ring_finder_eco3.toml`` includes the top's locked limits unchanged,
+names release 1.2's partition, and compares ``equiv`` and ``rtl`` against
+the patched RTL (release 1.1's patches and release 1.3's). Its ``[frozen]``
+table starts from release 1.2's final top and keeps ``base_layers``, ports,
+pins, pin order and outline, with no ``except``. The goals hold
+``cells_added`` at 0 and bound ``nets_rerouted`` by 1.5 times the count of a
+measured trial, which the run record derives. The partitions keep
+``ring_scorer_eco2`` as their sign-off.
+
+Release 1.3's views are the top's GDS, LEF, netlist, SPEF per corner,
+Liberty per corner and SDC per mode and corner, with release 1.2's partition
+views. The LEF is written from release 1.3's database and compared with
+release 1.2's, since rewiring a port's net changes its antenna figures. If it
+differs, the new LEF is handed off and the integration notes name the
+change. The spare-cell map marks the spares that the change used and what
+each does.
