@@ -12,3 +12,6 @@ check_sim = timeout $(CHECK_TIMEOUT) $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1
 
 # Timing and netlist scripts run in the router.
 check_pnr = timeout $(CHECK_TIMEOUT) $(PNR) $(1) > $(2) 2>&1; echo "exit $$?" >> $(2)
+
+# GDS scripts run in KLayout.
+check_gds = timeout $(CHECK_TIMEOUT) $(GDS_TOOL) -zz -r $(1) > $(2) 2>&1; echo "exit $$?" >> $(2)
