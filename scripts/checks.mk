@@ -5,7 +5,7 @@ include tools/checks.mk
 CHECK_STAGE ?= 5_2_place
 CHECK_DIR ?= build/checks
 CHECKS := reset-x scan-shift sram-slack test-bypass flat-timing bist-netlist floorplans handoff ring-hop ring-chain \
-  spare-map
+  spare-map mask-layers
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks test-checks $(addprefix check-,$(CHECKS)) $(addprefix test-check-,$(CHECKS))
@@ -30,6 +30,11 @@ PARTITION_LIBERTY ?= $(PARTITION_BUILD)/abstract
 SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),build/ring_finder/macros/$(master).lef)
 SRAM_LIBERTY = $(foreach master,$(SRAM_MASTERS),build/ring_finder/macros/$(master)_TT_1p8V_25C.lib)
+
+# USED_SPARES names the list of the top's spare cells that a release's metal changes use, one a
+# line with its role after the instance name, and # starting a comment. Empty, as up to release
+# 1.2, means that no spare is used.
+USED_SPARES ?=
 
 # SIMULATION MODELS
 # Flops switch 1 ns after their clock edge. With no delay at all, a flop behind a clock gate or a
@@ -65,7 +70,8 @@ SCAN_DIR = $(CHECK_DIR)/scan_shift
 
 check-scan-shift:
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR) && touch $(SCAN_DIR)/chains.f
-	@export CHECK_NETLISTS="$(SCAN_NETLISTS)" CHECK_MACRO_LEFS="$(SRAM_LEFS)" CHECK_CHAINS=$(SCAN_DIR)/chains.f; \
+	@export CHECK_NETLISTS="$(SCAN_NETLISTS)" CHECK_MACRO_LEFS="$(SRAM_LEFS)" CHECK_CHAINS=$(SCAN_DIR)/chains.f \
+	  CHECK_USED_SPARES=$(USED_SPARES); \
 	  $(call check_pnr,scripts/scan_chains.tcl,$(SCAN_DIR)/chains.log)
 	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(SCAN_NETLISTS) $(CHECK_TB)/checks/scan_shift_tb.sv,$(SCAN_DIR)/shift.f)
 	@$(call check_sim,$(SCAN_DIR)/shift.f -f $(SCAN_DIR)/chains.f,scan_shift_tb,$(SCAN_DIR)/shift.log)
@@ -194,20 +200,38 @@ check-ring-chain:
 	@tclsh scripts/check_result.tcl ring-chain rtl=$(RING_CHAIN_DIR)/rtl.log $(CHECK_STAGE)=$(RING_CHAIN_DIR)/netlist.log
 
 # SPARE CELLS
-# Each level's map of spare-cell clusters, from release 1.2's final layouts.
+# Each level's map of spare-cell clusters, from release 1.2's final layouts. The used-spare list
+# is the top's, since the partitions are release 1.2's in every later release.
 SPARE_MAP_PARTITION_DESIGN ?= build/ring_scorer_eco2/final.odb
 SPARE_MAP_TOP_DESIGN ?= build/ring_finder_eco2/final.odb
 SPARE_MAP_LEVELS ?= ring_scorer ring_finder
 spare_map_design.ring_scorer = $(SPARE_MAP_PARTITION_DESIGN)
 spare_map_design.ring_finder = $(SPARE_MAP_TOP_DESIGN)
+spare_map_used.ring_finder = $(USED_SPARES)
 SPARE_MAP_DIR = $(CHECK_DIR)/spare_map
 
 check-spare-map:
 	@rm -rf $(SPARE_MAP_DIR) && mkdir -p $(SPARE_MAP_DIR)
 	@$(foreach level,$(SPARE_MAP_LEVELS), \
 	  CHECK_DESIGN=$(spare_map_design.$(level)) CHECK_LEVEL=$(level) SPARE_MAP=$(SPARE_MAP_DIR)/$(level).rst \
-	  CHECK_LIBERTY=$(SETUP_LIB) $(call check_pnr,scripts/spare_map.tcl,$(SPARE_MAP_DIR)/$(level).log);)
+	  CHECK_USED_SPARES=$(spare_map_used.$(level)) CHECK_LIBERTY=$(SETUP_LIB) \
+	  $(call check_pnr,scripts/spare_map.tcl,$(SPARE_MAP_DIR)/$(level).log);)
 	@tclsh scripts/check_result.tcl spare-map $(foreach level,$(SPARE_MAP_LEVELS),$(level)=$(SPARE_MAP_DIR)/$(level).log)
+
+# MASK LAYERS
+# Two GDS files of one top, compared layer by layer. Only the mcon, met1 to met5 and via to via4
+# masks may differ, which a metal-only release must show against the release it starts from. Both
+# files are named by the release's make, and the check fails without them.
+MASK_BEFORE_GDS ?=
+MASK_AFTER_GDS ?=
+MASK_DIR = $(CHECK_DIR)/mask_layers
+
+check-mask-layers:
+	@rm -rf $(MASK_DIR) && mkdir -p $(MASK_DIR)
+	@export MASK_BEFORE_GDS=$(MASK_BEFORE_GDS) MASK_AFTER_GDS=$(MASK_AFTER_GDS) MASK_TABLE=$(MASK_DIR)/mask_layers.rst \
+	  MASK_THREADS=$(NUM_THREADS); \
+	  $(call check_gds,scripts/mask_layers.py,$(MASK_DIR)/mask_layers.log)
+	@tclsh scripts/check_result.tcl mask-layers $(MASK_DIR)/mask_layers.log
 
 # BAD INPUTS
 # Each check runs once more on its bad input and must fail with the reason given. The bad netlists
@@ -235,10 +259,17 @@ test-check-reset-x:
 	@patch -s -d $(CASE_DIR)/reset-x/rtl -p1 < tests/cases/reset_x_ring_valid.patch
 	$(call expect_failure,reset-x,RESET_X_RTL="$(addprefix $(CASE_DIR)/reset-x/rtl/,$(TOP_RTL))",unknown after reset: ring_valid,tests/cases/reset_x_ring_valid.patch)
 
+# A spare flop of release 1.2's top, on no used-spare list, is stitched into a chain in front of
+# the top's first scan flop with a reset.
+SCAN_CASE_SPARE := spare_3_4_flop0
+
 test-check-scan-shift:
 	@rm -rf $(CASE_DIR)/scan-shift* && mkdir -p $(CASE_DIR)/scan-shift
 	@tclsh scripts/netlist_fault.tcl cut-scan $(TOP_NETLIST) $(CASE_DIR)/scan-shift/ring_finder.v 500 > /dev/null
 	$(call expect_failure,scan-shift,SCAN_NETLISTS="$(PARTITION_NETLIST) $(CASE_DIR)/scan-shift/ring_finder.v",stops after,a top netlist with one chain cut (scripts/netlist_fault.tcl cut-scan))
+	@tclsh scripts/netlist_fault.tcl stitch-spare $(ECO2_TOP)/final.v $(CASE_DIR)/scan-shift/ring_finder_spare.v 0 $(SCAN_CASE_SPARE) > /dev/null
+	$(call expect_failure,scan-shift,CHECK_STAGE=final TOP_BUILD=$(ECO2_TOP) PARTITION_BUILD=$(ECO2_PARTITION) \
+	  CHECK_TB=$(ECO_SOURCES)/tb USED_SPARES= SCAN_NETLISTS="$(ECO2_PARTITION)/final.v $(CASE_DIR)/scan-shift/ring_finder_spare.v",spare flop $(SCAN_CASE_SPARE) is on chain,release 1.2's top netlist with an unlisted spare flop on a chain (scripts/netlist_fault.tcl stitch-spare))
 
 test-check-sram-slack:
 	@rm -rf $(CASE_DIR)/sram-slack* && mkdir -p $(CASE_DIR)
@@ -301,3 +332,18 @@ test-check-spare-map:
 	  $(PNR) tests/cases/spare_gated_clock.tcl > $(CASE_DIR)/spare-map/gated_clock.log 2>&1 \
 	  || { tail -5 $(CASE_DIR)/spare-map/gated_clock.log; echo "CHECK test-spare-map FAIL no bad input made"; exit 1; }
 	$(call expect_failure,spare-map,SPARE_MAP_LEVELS=ring_scorer SPARE_MAP_PARTITION_DESIGN=$(CASE_DIR)/spare-map/ring_scorer.odb,is gated from clk by,a partition database with a spare flop behind a clock gate (tests/cases/spare_gated_clock.tcl))
+	@CASE_DESIGN=$(SPARE_MAP_PARTITION_DESIGN) CASE_OUTPUT=$(CASE_DIR)/spare-map/ring_scorer_off_tie.odb CHECK_LIBERTY=$(SETUP_LIB) \
+	  $(PNR) tests/cases/spare_off_tie.tcl > $(CASE_DIR)/spare-map/off_tie.log 2>&1 \
+	  || { tail -5 $(CASE_DIR)/spare-map/off_tie.log; echo "CHECK test-spare-map FAIL no bad input made"; exit 1; }
+	$(call expect_failure,spare-map,SPARE_MAP_LEVELS=ring_scorer SPARE_MAP_PARTITION_DESIGN=$(CASE_DIR)/spare-map/ring_scorer_off_tie.odb,is on .*not on spare_,a partition database with an unlisted spare input off its tie (tests/cases/spare_off_tie.tcl))
+
+# The check must fail with no file named, and on release 1.2's top against a copy with one logic
+# cell moved.
+test-check-mask-layers:
+	@rm -rf $(CASE_DIR)/mask-layers* && mkdir -p $(CASE_DIR)/mask-layers
+	$(call expect_failure,mask-layers,MASK_BEFORE_GDS= MASK_AFTER_GDS=,MASK_BEFORE_GDS is not set,no GDS named)
+	@export CASE_GDS=$(ECO2_TOP)/final.gds CASE_OUTPUT=$(CASE_DIR)/mask-layers/ring_finder.gds; \
+	  $(call check_gds,tests/cases/gds_moved_cell.py,$(CASE_DIR)/mask-layers/moved_cell.log)
+	@grep -q '^exit 0$$' $(CASE_DIR)/mask-layers/moved_cell.log \
+	  || { tail -5 $(CASE_DIR)/mask-layers/moved_cell.log; echo "CHECK test-mask-layers FAIL no bad input made"; exit 1; }
+	$(call expect_failure,mask-layers,MASK_BEFORE_GDS=$(ECO2_TOP)/final.gds MASK_AFTER_GDS=$(CASE_DIR)/mask-layers/ring_finder.gds,base layers differ,release 1.2's top GDS with one logic cell moved 5 um (tests/cases/gds_moved_cell.py))

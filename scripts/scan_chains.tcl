@@ -25,6 +25,47 @@ if {[catch {link_design ring_finder} message]} {
 }
 set block [ord::get_db_block]
 
+# USED SPARES
+# A release whose metal changes use spare cells lists them, one a line with its role. A listed
+# spare flop may be on a chain, an unlisted one may not.
+set used [dict create]
+set used_list [expr {[info exists ::env(CHECK_USED_SPARES)] ? $::env(CHECK_USED_SPARES) : ""}]
+if {$used_list ne ""} {
+  if {![file exists $used_list]} {
+    finish FAIL "missing used-spare list $used_list"
+  }
+  set source [open $used_list]
+  set lines [split [read $source] "\n"]
+  close $source
+  set list_errors {}
+  set number 0
+  foreach line $lines {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    regexp {^(\S+)\s*(.*)$} $line -> name role
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend list_errors "$used_list line $number: no instance $name in the design"
+    } elseif {![string match spare_* [lindex [split $name /] end]]} {
+      lappend list_errors "$used_list line $number: $name is not a spare cell"
+    } elseif {$role eq ""} {
+      lappend list_errors "$used_list line $number: no role given for $name"
+    } elseif {[dict exists $used [$inst getName]]} {
+      lappend list_errors "$used_list line $number: $name listed twice"
+    } else {
+      dict set used [$inst getName] $role
+    }
+  }
+  foreach error $list_errors {
+    puts "scan chains: $error"
+  }
+  if {[llength $list_errors]} {
+    finish FAIL "[lindex $list_errors 0][expr {[llength $list_errors] > 1 ? " and [expr {[llength $list_errors] - 1}] more" : ""}]"
+  }
+  puts "scan chains: [dict size $used] used spare cells listed in $used_list"
+}
+
 # CELL ROLES
 # Buffers and inverters are told from their Liberty function, so that a chain may pass through the
 # repair's buffers. Inverters are counted, since they turn the pattern over.
@@ -132,6 +173,8 @@ set output [open $::env(CHECK_CHAINS) w]
 set errors {}
 set lengths {}
 set on_chain {}
+set chain_before {}
+set chain_after {}
 foreach in_port $ports {
   regexp {\[([0-9]+)\]} $in_port -> chain
   set end_port "scan_out\[$chain\]"
@@ -153,7 +196,11 @@ foreach in_port $ports {
       break
     }
     lassign [lindex $found 0] kind object inverted
-    if {$kind eq "port"} break
+    if {$kind eq "port"} {
+      dict set chain_after $last $end_port
+      break
+    }
+    set previous $last
     set last [$object getName]
     if {[dict exists $on_chain $last]} {
       lappend errors "chain $chain meets [plain_name $last] a second time"
@@ -161,6 +208,8 @@ foreach in_port $ports {
       break
     }
     dict set on_chain $last $chain
+    dict set chain_before $last $previous
+    dict set chain_after $previous $last
     if {$kind eq "flop"} {
       incr flops
     } else {
@@ -181,20 +230,31 @@ close $output
 
 # FLOPS OFF THE CHAINS
 # Spare flops are left off the chains, with scan enable and scan data tied low, so they are listed
-# apart. A partition's spares are found once in each instance of the partition.
+# apart. A partition's spares are found once in each instance of the partition. A listed spare
+# flop on a chain is shifted and counted as any scan flop.
 set scan_flops 0
 set off_chain {}
 set spares {}
+set used_shifted 0
 foreach inst [$block getInsts] {
   if {[cell_role [$inst getMaster]] ne "scan_flop"} continue
   set name [$inst getName]
   if {[string match spare_* [lindex [split [plain_name $name] /] end]]} {
-    if {[dict exists $on_chain $name]} {
-      lappend errors "spare flop [plain_name $name] is on chain [dict get $on_chain $name]"
-    } else {
+    if {![dict exists $on_chain $name]} {
       lappend spares [plain_name $name]
+      if {[dict exists $used $name]} {
+        puts "scan chains: listed spare flop [plain_name $name] on no chain ([dict get $used $name])"
+      }
+      continue
     }
-    continue
+    set chain [dict get $on_chain $name]
+    if {![dict exists $used $name]} {
+      lappend errors "spare flop [plain_name $name] is on chain $chain but not in the used-spare list"
+      continue
+    }
+    puts "scan chains: listed spare flop [plain_name $name] on chain $chain between\
+      [plain_name [dict get $chain_before $name]] and [plain_name [dict get $chain_after $name]] ([dict get $used $name])"
+    incr used_shifted
   }
   incr scan_flops
   if {![dict exists $on_chain $name]} {
@@ -207,7 +267,8 @@ if {[llength $off_chain]} {
 set spares [lsort -dictionary $spares]
 puts "scan chains: [llength $spares] spare flops not shifted[expr {[llength $spares] ? ": [join $spares {, }]" : ""}]"
 
-set summary "[llength $lengths] of [llength $ports] chains traced, [::tcl::mathop::+ {*}$lengths] of $scan_flops scan flops on them, longest [tcl::mathfunc::max 0 {*}$lengths], [llength $spares] spare flops not shifted"
+set shifted [expr {[dict size $used] ? ", $used_shifted listed spare flops shifted" : ""}]
+set summary "[llength $lengths] of [llength $ports] chains traced, [::tcl::mathop::+ {*}$lengths] of $scan_flops scan flops on them, longest [tcl::mathfunc::max 0 {*}$lengths]$shifted, [llength $spares] spare flops not shifted"
 if {[llength $errors]} {
   foreach error $errors {
     puts "scan chains: $error"

@@ -111,8 +111,43 @@ foreach key $cluster_keys {
   }
 }
 
+# USED SPARES
+# A release whose metal changes use spare cells lists them, one a line with its role. Listed
+# cells may leave their tie net, unlisted ones may not.
+set used [dict create]
+set used_list [expr {[info exists ::env(CHECK_USED_SPARES)] ? $::env(CHECK_USED_SPARES) : ""}]
+if {$used_list ne ""} {
+  if {![file exists $used_list]} {
+    finish FAIL "missing used-spare list $used_list"
+  }
+  set source [open $used_list]
+  set lines [split [read $source] "\n"]
+  close $source
+  set number 0
+  foreach line $lines {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    regexp {^(\S+)\s*(.*)$} $line -> name role
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend errors "$used_list line $number: no instance $name in $design"
+    } elseif {![regexp "^spare_\[0-9\]+_\[0-9\]+_($kind_pattern)\[0-9\]+\$" $name]} {
+      lappend errors "$used_list line $number: $name is not a spare cell"
+    } elseif {$role eq ""} {
+      lappend errors "$used_list line $number: no role given for $name"
+    } elseif {[dict exists $used $name]} {
+      lappend errors "$used_list line $number: $name listed twice"
+    } else {
+      dict set used $name $role
+    }
+  }
+  puts "spare map: [dict size $used] used spare cells listed in $used_list"
+}
+
 # TIES
 # Every input but a flop's CLK is on the cluster's own tie net, which the tie cell's LO drives.
+# Outputs other than LO and diode pins are open. A cell listed as used may have any pin on any net.
 foreach key $cluster_keys {
   lassign $key row col
   set tie_name spare_${row}_${col}_low
@@ -127,12 +162,18 @@ foreach key $cluster_keys {
   }
   foreach cell [dict get $clusters $key] {
     lassign $cell kind index inst
-    if {$kind eq "diode"} continue
+    if {[dict exists $used [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
-      if {$kind eq "flop" && [$mterm getName] eq "CLK"} continue
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
       set net [$iterm getNet]
+      if {[$mterm getIoType] ne "INPUT" || $kind eq "diode"} {
+        if {$net ne "NULL" && !($kind eq "tie" && [$mterm getName] eq "LO")} {
+          lappend errors "[$inst getName]/[$mterm getName] is on [plain_name [$net getName]], but the cell is not listed as used"
+        }
+        continue
+      }
+      if {$kind eq "flop" && [$mterm getName] eq "CLK"} continue
       if {$net eq "NULL"} {
         lappend errors "[$inst getName]/[$mterm getName] is unconnected, not on $tie_name"
       } elseif {$net ne $tie_net} {
@@ -140,6 +181,22 @@ foreach key $cluster_keys {
       }
     }
   }
+}
+
+# Listed cells, with their inputs off the tie and their connected outputs
+dict for {name role} $used {
+  set inst [$block findInst $name]
+  regexp {^(spare_[0-9]+_[0-9]+)_} $name -> cluster
+  set moved [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && $net ne "NULL"
+      && [$net getName] ne "${cluster}_low" ? [[$iterm getMTerm] getName] : [continue]}
+  }]
+  set outputs [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getMTerm] getName] : [continue]}
+  }]
+  puts "spare map: used [plain_name $name] ([[$inst getMaster] getName]), inputs off the tie: [expr {[llength $moved] ? [join $moved {, }] : "none"}],\
+    outputs connected: [expr {[llength $outputs] ? [join $outputs {, }] : "none"}] ($role)"
 }
 
 # CLOCKS
@@ -295,6 +352,9 @@ foreach key $cluster_keys {
   set flop_columns [expr {max($flop_columns, $count)}]
 }
 set header [list Cluster "Centre x (um)" "Centre y (um)" Cells]
+if {[dict size $used]} {
+  lappend header "Used cells"
+}
 for {set n 0} {$n < $flop_columns} {incr n} {
   lappend header "flop$n clock" "flop$n leaf net"
 }
@@ -304,6 +364,16 @@ foreach key $cluster_keys {
   lassign [dict get $places $key] x y
   set cells [llength [dict get $clusters $key]]
   set line [list "($row, $col)" [um $x] [um $y] $cells]
+  if {[dict size $used]} {
+    set used_here {}
+    foreach cell [lsort -index 0 [lsort -index 1 -integer [dict get $clusters $key]]] {
+      lassign $cell kind index inst
+      if {[dict exists $used [$inst getName]]} {
+        lappend used_here $kind$index
+      }
+    }
+    lappend line [join $used_here {, }]
+  }
   set clocking {}
   for {set n 0} {$n < $flop_columns} {incr n} {
     set name spare_${row}_${col}_flop$n
@@ -319,7 +389,7 @@ foreach key $cluster_keys {
   puts "spare map: cluster ($row, $col) at ([um $x], [um $y]) um, $cells cells, [join $clocking {, }]"
 }
 
-set counts "[dict size $clusters] clusters, $spare_cells spare cells"
+set counts "[dict size $clusters] clusters, $spare_cells spare cells[expr {[dict size $used] ? " ([dict size $used] used)" : ""}]"
 set summary "$counts, [dict size $flops] spare flops on [dict size $leaf_flops] leaf nets, $reach"
 puts "spare map: $counts"
 puts "spare map: $reach"
@@ -344,8 +414,13 @@ puts $sink ""
 puts $sink $title
 puts $sink [string repeat = [string length $title]]
 puts $sink ""
+if {[dict size $used]} {
+  set tie_sentence "Every input of an unused spare cell is tied low by the cluster's own tie cell"
+} else {
+  set tie_sentence "Every spare input is tied low by the cluster's own tie cell"
+}
 puts $sink "The layout holds [dict size $clusters] clusters of $cluster_size spare cells, $spare_cells cells in all.\
-  Every spare input is tied low by the cluster's own tie cell, and each spare flop is clocked from a leaf\
+  $tie_sentence, and each spare flop is clocked from a leaf\
   net of an ungated clock tree."
 puts $sink [format "Of the %d registers outside the clusters, %s is the farthest from a cluster centre, at %.1f um (Manhattan)\
   from %s." $registers ``$farthest_name`` $farthest_distance [cluster_label $farthest_cluster]]
@@ -362,6 +437,28 @@ foreach line $rows {
   foreach entry $line {
     puts $sink "   $marker - $entry"
     set marker " "
+  }
+}
+
+# TABLE OF USED CELLS
+# Each role is written as it stands in the list, with the characters that mark up text escaped.
+if {[dict size $used]} {
+  puts $sink ""
+  puts $sink "The layout's metal changes use [dict size $used] of the spare cells, with the roles below."
+  puts $sink ""
+  puts $sink ".. list-table:: Used spare cells of $level"
+  puts $sink "   :header-rows: 1"
+  puts $sink ""
+  puts $sink "   * - Cell"
+  puts $sink "     - Cluster"
+  puts $sink "     - Master"
+  puts $sink "     - Role"
+  foreach name [lsort -dictionary [dict keys $used]] {
+    regexp {^spare_([0-9]+)_([0-9]+)_} $name -> row col
+    puts $sink "   * - ``$name``"
+    puts $sink "     - ($row, $col)"
+    puts $sink "     - [[[$block findInst $name] getMaster] getName]"
+    puts $sink "     - [string map {\\ \\\\ * \\* ` \\` _ \\_ | \\|} [dict get $used $name]]"
   }
 }
 close $sink
