@@ -134,3 +134,233 @@ injected macros, and the fail mask must equal ``BIST_INJECT``. A bypass bit
 stuck at 1 or inverted thus fails its macro. A bypass bit stuck at 0 is not
 caught, since no element compares a one in test mode, and no other path brings
 the bypass data to a port in a cycle that the bench can predict.
+
+Release 1.3 bench runs
+----------------------
+
+Release 1.3 adds ``STATUS.ring_wait`` (:doc:`interface`, section "Release
+1.3: ring wait flag"). The testbench patch ``eco/ring_finder_eco3_tb.patch``
+gives the bench's model the flag, checks the flag at the end of the workload
+run and adds nine directed runs. It applies after the RTL patch, on release
+1.1's patched bench.
+
+The model of the flag
+~~~~~~~~~~~~~~~~~~~~~
+
+Every ``STATUS`` read that a run makes of the core under test through the
+bench's register accesses, and that the core executes, is held to the model's
+flag, so bit 12 is checked wherever a run reads ``STATUS`` that way. The
+model clears the flag at a core reset and at every ``CONTROL`` write with
+``bist_start`` clear that the core accepted. It does not place ring waits to
+the cycle. Instead it marks the flag unknown, and checks nothing, once a wait
+has become possible: since the core last held no event, the ring stream was
+not ready in some cycle or an event of 256 rings ended, and the outstanding
+events hold more than 253 words not yet taken. A ring wait needs more than 767
+committed entries outside every scoring window. The model allows for two
+events whose windows have ended and whose reservations still count, so 1,024 - 3 x 257 =
+253 unread words is the bound. A directed run that reads the flag tells the
+model what it read. Each run prints how many reads were held to a known flag:
+7 in ``workload``, 297 in ``bist+bist_fault`` and 108 in the release 1.3
+entry.
+
+Directed runs
+~~~~~~~~~~~~~
+
+The directed runs load a mask set in which radius 0 is the window's centre bit
+alone with threshold 1 and no other radius qualifies, so every pixel without a
+neighbour is one ring. After the core reset only its eight nonzero registers
+are written. An event with one pixel in each 2 x 2 block gives 256 rings and
+257 words, and three such events commit 771 entries, beyond the admission
+limit of 767. Times are counted from the first ring word offered, after which
+the events are scored back to back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 36 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``ring_wait_set``
+     - Ring stream held, five 256-ring events. The stream is released once
+       the flag reads set.
+     - The flag reads 1 while scoring stands idle with the fourth event
+       waiting. ``STATUS.idle`` reads 0 in the first read after the release,
+       so the fourth event was admitted after a few words had been taken,
+       long before the buffer drained. All 1,285 words are taken once and
+       match the model, and the flag still reads 1 after the drain.
+     - set by a ring wait (C1)
+   * - ``ring_wait_window``
+     - Ring stream held, events of 255, 254, 0 and 1 rings. The 511 unread
+       words and the empty event's reservation hold the last event back
+       until the empty event's end word is written, after its window.
+     - ``STATUS.idle`` reads 0 while the last event is scored with the stream
+       still held, so it was admitted. Then ``ring_wait`` reads 1 and
+       ``idle`` 1. All words are taken, and the flag reads 1 after the drain.
+     - a wait before the last end word is written (C7)
+   * - ``ring_wait_gap``
+     - Events of 256, 2, 0, 1, 1, 1 and 1 rings, first with the stream
+       always ready, then after a core reset with the stream held until 768
+       cycles after the first ring word, about when the fourth event (A)
+       starts.
+       Then 260 words are unread and the empty event's end word is still to
+       be written, so the fifth (B) waits for room while A is scored.
+     - The end words of the events after A come within 2 cycles of their
+       times in the ready run, where a preload gap would move them by about
+       21. In the ready run, end words of back-to-back events are within 2
+       cycles of 256 apart. The flag reads 0.
+     - a deferral during a window, no scoring gap (C1, C8)
+   * - ``ring_wait_late``
+     - Ring stream held, two 256-ring events, then two 1-ring events sent
+       after both have been scored. The first is admitted with scoring idle,
+       and the second lacks room through the first's preload gap. The stream
+       is released early in the first's window, 672 cycles after the first
+       ring word.
+     - The flag reads 0 once all events have ended, and all words are taken.
+     - an event admitted and not yet started (C11)
+   * - ``ring_wait_hold``
+     - As ``ring_wait_set``, with ``hold`` set 544 cycles after the first
+       ring word, while the third event is scored.
+     - After the third event, ``ring_wait`` reads 0, ``idle`` 1 and
+       ``empty`` 0. Clearing ``hold`` with the buffer full sets the flag, seen
+       in the first read after the write, which shows that there was no
+       room. Then as ``ring_wait_set``.
+     - ``hold`` blocks admission
+   * - ``ring_wait_bist``
+     - A wait as in ``ring_wait_set``, then a BIST start. After the drain, a
+       BIST run and a ``CONTROL`` write.
+     - The start is refused, ``CONTROL`` reads 0001, and ``STATUS`` shows
+       ``ring_wait`` and neither ``bist_busy`` nor ``bist_done``. Every
+       ``STATUS`` poll during the later BIST run, and the read after it, shows
+       ``ring_wait`` 1, and the write clears it.
+     - BIST start in a wait (C6), BIST run and soft reset
+   * - ``ring_wait_clear``
+     - In a wait, a ``CONTROL`` write that sets ``hold``, refused writes to
+       ``STATUS``, ``EVENTS`` and address 0x05, two ``BIST_INJECT`` writes,
+       a refused BIST start, a ``CONTROL`` write with ``hold`` set, one that
+       clears ``hold`` and one in the wait that resumes. One more after the
+       drain.
+     - ``ring_wait`` reads 1 after the write that sets ``hold``, since the
+       write's cycle is a ring wait, and 1 after the refused writes, the
+       ``BIST_INJECT`` writes and the refused start. It reads 0 after the
+       accepted write with ``hold`` set, 1 once ``hold`` is cleared and after
+       the write in the wait, 1 after the drain and 0 after the last write.
+     - set and clear in one cycle, refused writes, clear by a write
+   * - ``ring_wait_core_reset``
+     - In a wait, a core reset. A ``STATUS`` read reaches the top node in the
+       first ring cycle after the reset ends and is sent again. Then two
+       events.
+     - Every ``STATUS`` read that the core executes after the reset reads
+       ``ring_wait`` 0. The first read is refused at its node, as the
+       interface states for about two ring cycles after a core reset, and
+       the second executes.
+     - clear by a core reset, access after it
+   * - ``ring_wait_ring_reset``
+     - After a wait and the drain, with the flag set, a ring reset alone,
+       then a ``CONTROL`` write and a second ring reset.
+     - ``ring_wait`` reads 1 after the first ring reset, and 0 after the
+       write and after the second.
+     - ring reset alone
+   * - ``workload``
+     - Release 1.0's sustained workload with the ring stream always ready.
+     - The model's flag stays known and clear, and ``STATUS`` reads
+       ``ring_wait`` 0 at the end.
+     - never set with the stream ready
+
+The interface allows either outcome for a write within 3 cycles of a wait's
+start or end, and for room in the last 25 cycles of a window or the first 3
+after it. The runs keep clear of both. Every write in a wait falls in one
+that a read has already seen and that goes on, apart from the write that sets
+``hold``, whose outcome the interface fixes. A probe of the scheduler in the
+RTL run, which is not part of the bench, showed ``hold`` rising 82 cycles
+into the third window and 173 before its end, B's room coming 35 cycles into
+A's window, the last event of ``ring_wait_window`` admitted 36 cycles after
+the empty event's window, and room in ``ring_wait_late`` 187 cycles before
+the window's end.
+
+The nine runs share one entry of ``design.json``, and ``core_reset`` and
+``core_reset_sweep`` now share another, so the bench keeps the sign-off
+command's twelve runs.
+
+RTL assertion
+~~~~~~~~~~~~~
+
+``core_control`` holds an assertion, outside synthesis, that fails when the
+flag rises at the end of a cycle in which ``hold``, the BIST start check or
+the BIST run blocked admission (C6). It comes with the RTL patch, so every RTL
+run of the bench checks it, the sign-off command's included; the netlists
+lack it. In the unchanged RTL the flag is already set whenever a BIST start
+meets a wait, so no run brings the checked case about. The assertion was seen
+to fail, in both simulators, on the RTL edit below that drops the admission
+block from the set condition (``ring_wait_hold``).
+
+Results
+~~~~~~~
+
+All twelve entries of ``design.json`` passed on the patched RTL in the
+four-state simulator and in the sign-off command's two-state simulator, and
+on the ECO's first final netlist (zero delay, from unknown) in the four-state
+simulator, with the same property then compiled from a separate checker file
+bound into ``core_control``. With the assertion moved into ``core_control``,
+``ring_wait_set``, ``ring_wait_hold`` and ``ring_wait_bist`` passed again in
+the four-state simulator. In the two-state build the release 1.3 entry takes
+36,218 cycles and 1.9 s, and all twelve entries 24 s. The sign-off command's
+runs are in the release 1.3 run record.
+
+Each of these edits to the patched RTL was simulated with ``workload`` and
+the nine new runs in the four-state simulator, and the runs named failed on
+it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Edit
+     - Failing runs (``ring_wait_`` left out)
+   * - set condition without the scoring term
+     - ``gap``, ``late``, ``hold``
+   * - set condition without the admitted-and-not-started term
+     - ``gap``, ``late``, ``clear``
+   * - set condition without the admission block
+     - ``hold`` (and the assertion), ``clear``
+   * - set condition with room instead of no room
+     - ``workload``, ``gap``, ``late``, ``hold``, ``clear``, ``core_reset``
+   * - scoring term replaced by no admitted event in flight, as
+       ``STATUS.idle`` counts them
+     - ``window``
+   * - set condition never true
+     - ``set``, ``window``, ``hold``, ``bist``, ``clear``, ``core_reset``,
+       ``ring_reset``
+   * - clear taking priority over set
+     - ``clear``
+   * - no clear by a ``CONTROL`` write
+     - ``bist``, ``clear``, ``ring_reset``
+   * - clear also by a write with ``bist_start`` set
+     - ``bist``, ``clear``
+   * - clear by any write, refused or not
+     - ``bist``, ``clear``
+   * - clear by the soft reset at the end of BIST
+     - ``bist``
+   * - flag kept through a core reset
+     - ``core_reset``
+   * - ``core_control`` also reset by the ring reset
+     - ``ring_reset``
+   * - bit 12 read inverted
+     - ``workload`` and all nine
+
+Not covered:
+
+* A sustained run of 256-ring events with the stream always ready, which
+  the interface says sets the flag after several hundred events, is not run.
+  The model marks the flag unknown once such an event ends.
+* Where the model has marked the flag unknown, as it does when a run holds
+  the ring stream with many words outstanding, the release 1.0 and 1.1 runs
+  do not check it until an accepted ``CONTROL`` write finds no wait possible
+  or the core resets.
+* Set winning over clear is seen only through the write that sets ``hold``.
+  A clearing write in a wait that goes on reads set either way.
+* That B in ``ring_wait_gap`` and the second event in ``ring_wait_late``
+  waited for room was seen only with the probe. The runs check the outcome.
+* The earliest ``STATUS`` read that the core executes after a core reset is
+  the one sent again, since the first is refused at its node.

@@ -42,6 +42,18 @@
    // RESPONSE
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
+@@ -199,4 +216,11 @@
+     end
+   end
+ 
++  // CHECKS
++`ifndef SYNTHESIS
++  // The flag rises only at the end of a cycle in which admission was open.
++  assert property (@(posedge clk) disable iff (!rst_n) (hold || quiesce || bist_busy) |=> !$rose(ring_wait))
++    else $error("core_control: ring_wait rose after a cycle in which admission was blocked");
++`endif
++
+ endmodule
 --- a/rtl/ring_finder/ring_finder.sv
 +++ b/rtl/ring_finder/ring_finder.sv
 @@ -299,6 +299,7 @@
