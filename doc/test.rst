@@ -141,7 +141,7 @@ Release 1.3 bench runs
 Release 1.3 adds ``STATUS.ring_wait`` (:doc:`interface`, section "Release
 1.3: ring wait flag"). The testbench patch ``eco/ring_finder_eco3_tb.patch``
 gives the bench's model the flag, checks the flag at the end of the workload
-run and adds nine directed runs. It applies after the RTL patch, on release
+run and adds eleven directed runs. It applies after the RTL patch, on release
 1.1's patched bench.
 
 The model of the flag
@@ -160,7 +160,7 @@ committed entries outside every scoring window. The model allows for two
 events whose windows have ended and whose reservations still count, so 1,024 - 3 x 257 =
 253 unread words is the bound. A directed run that reads the flag tells the
 model what it read. Each run prints how many reads were held to a known flag:
-7 in ``workload``, 297 in ``bist+bist_fault`` and 108 in the release 1.3
+7 in ``workload``, 297 in ``bist+bist_fault`` and 164 in the release 1.3
 entry.
 
 Directed runs
@@ -262,6 +262,25 @@ the events are scored back to back.
      - ``ring_wait`` reads 1 after the first ring reset, and 0 after the
        write and after the second.
      - ring reset alone
+   * - ``ring_wait_ring_write``
+     - With the flag set, ``hold`` clear and the buffer drained, a
+       ``CONTROL`` write of 0003 cut by a ring reset at -10, 2, 22, 45 and
+       170 ns from the edge at which the top node posts it. Whenever the
+       write was executed, ``hold`` is cleared and a wait and the drain set
+       the flag again before the next offset.
+     - ``CONTROL`` reads 0001 or 0003, and ``ring_wait`` reads 0 exactly when
+       it reads 0003. At -10 ns the frame is still on the node's input and
+       must not be executed, and both outcomes must occur. The write was not
+       executed at -10 ns and executed at the four later offsets.
+     - a write posted before a ring reset (C13)
+   * - ``ring_wait_bist_refused``
+     - A wait and the drain, an accepted BIST start, and a ``CONTROL`` write
+       of 0003 during the run. Another ``CONTROL`` write after the run.
+     - The write during the run is refused, and the next read shows
+       ``bist_busy`` and ``ring_wait``. Every poll during the run and the read
+       after it show ``ring_wait`` 1, ``CONTROL`` still reads 0001, and the
+       write after the run clears the flag.
+     - a refused write during BIST (C14)
    * - ``workload``
      - Release 1.0's sustained workload with the ring stream always ready.
      - The model's flag stays known and clear, and ``STATUS`` reads
@@ -279,7 +298,16 @@ A's window, the last event of ``ring_wait_window`` admitted 36 cycles after
 the empty event's window, and room in ``ring_wait_late`` 187 cycles before
 the window's end.
 
-The nine runs share one entry of ``design.json``, and ``core_reset`` and
+A ring reset takes down the top node's request only at the node's next
+rising edge. A probe of the node's handshake, also outside the bench, showed
+the core seeing the write of ``ring_wait_ring_write`` 16 ns after the posting
+edge and executing it at 28 ns, the request taken down at 50 ns for the
+offsets of 2, 22 and 45 ns, and the acknowledge setting ``RESULT`` at 150 ns,
+before the bench's ``RESULT`` read reaches the node. So the four later offsets
+fall before the core sees the write, during its execution, after it and
+after the acknowledge.
+
+The eleven runs share one entry of ``design.json``, and ``core_reset`` and
 ``core_reset_sweep`` now share another, so the bench keeps the sign-off
 command's twelve runs.
 
@@ -298,19 +326,36 @@ block from the set condition (``ring_wait_hold``).
 Results
 ~~~~~~~
 
-All twelve entries of ``design.json`` passed on the patched RTL in the
-four-state simulator and in the sign-off command's two-state simulator, and
-on the ECO's first final netlist (zero delay, from unknown) in the four-state
-simulator, with the same property then compiled from a separate checker file
-bound into ``core_control``. With the assertion moved into ``core_control``,
+Before the runs for C13 and C14 were added, all twelve entries of
+``design.json`` passed on the patched RTL in the four-state simulator and in
+the sign-off command's two-state simulator, and on the ECO's first final
+netlist (zero delay, from unknown) in the four-state simulator, with the same
+property then compiled from a separate checker file bound into
+``core_control``. With the assertion moved into ``core_control``,
 ``ring_wait_set``, ``ring_wait_hold`` and ``ring_wait_bist`` passed again in
-the four-state simulator. In the two-state build the release 1.3 entry takes
-36,218 cycles and 1.9 s, and all twelve entries 24 s. The sign-off command's
-runs are in the release 1.3 run record.
+the four-state simulator. The sign-off command's runs are in the release
+1.3 run record.
+
+With ``ring_wait_ring_write`` and ``ring_wait_bist_refused`` added, the
+release 1.3 entry and ``workload`` passed on the patched RTL in the
+four-state simulator, and all twelve entries passed in the two-state
+simulator. In the two-state build the release 1.3 entry takes 56,102 cycles
+(36,218 before) and 2.7 s, and all twelve entries 30 s, on a machine with a
+load average of about four.
+
+The sign-off command builds the bench with its functions split over several
+files, and in that build the fork in ``power_on``, inlined into every test,
+lost its synchronisation variable and did not compile. ``power_on`` now
+releases both cores' ring resets in one task at the same edge, as the fork
+did. With that, the sign-off command's ``bench`` (16 of 16 items, RTL and
+both netlists), ``coverage`` (3 of 3) and ``mutants`` (2 of 2) passed on
+``ring_finder_eco3``. The one mutant that survived is release 1.0's in
+``boundary_veto`` (``!soft_reset`` stuck at 1 in the stage valid of the
+centre), listed in :doc:`spec`.
 
 Each of these edits to the patched RTL was simulated with ``workload`` and
-the nine new runs in the four-state simulator, and the runs named failed on
-it:
+the eleven new runs in the four-state simulator, and the runs named failed
+on it:
 
 .. list-table::
    :header-rows: 1
@@ -331,23 +376,27 @@ it:
      - ``window``
    * - set condition never true
      - ``set``, ``window``, ``hold``, ``bist``, ``clear``, ``core_reset``,
-       ``ring_reset``
+       ``ring_reset``, ``ring_write``, ``bist_refused``
    * - clear taking priority over set
      - ``clear``
    * - no clear by a ``CONTROL`` write
-     - ``bist``, ``clear``, ``ring_reset``
+     - ``bist``, ``clear``, ``ring_reset``, ``ring_write``, ``bist_refused``
    * - clear also by a write with ``bist_start`` set
-     - ``bist``, ``clear``
+     - ``bist``, ``clear``, ``bist_refused``
    * - clear by any write, refused or not
-     - ``bist``, ``clear``
+     - ``bist``, ``clear``, ``bist_refused``
+   * - clear also by a refused ``CONTROL`` write with ``bist_start`` clear
+     - ``bist_refused``
    * - clear by the soft reset at the end of BIST
-     - ``bist``
+     - ``bist``, ``bist_refused``
    * - flag kept through a core reset
      - ``core_reset``
    * - ``core_control`` also reset by the ring reset
-     - ``ring_reset``
+     - ``ring_reset``, ``ring_write``
+   * - flag alone cleared while the ring reset is asserted
+     - ``ring_reset``, ``ring_write``
    * - bit 12 read inverted
-     - ``workload`` and all nine
+     - ``workload`` and all eleven
 
 Not covered:
 
@@ -364,3 +413,9 @@ Not covered:
   waited for room was seen only with the probe. The runs check the outcome.
 * The earliest ``STATUS`` read that the core executes after a core reset is
   the one sent again, since the first is refused at its node.
+* A ``CONTROL`` write that the top node has posted and that a ring reset
+  withdraws before the core executes it, which the interface allows, does
+  not occur in the RTL, since the core executes the write before the node's
+  next edge. Every offset after the posting edge in ``ring_wait_ring_write``
+  found the write executed, and the outcome with the flag left set comes only
+  from a frame dropped before its node posted it.

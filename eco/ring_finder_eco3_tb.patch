@@ -16,7 +16,7 @@
        "+test=chain_reset",
 -      "+test=chain_bist"
 +      "+test=chain_bist",
-+      "+test=ring_wait_set+ring_wait_window+ring_wait_gap+ring_wait_late+ring_wait_hold+ring_wait_bist+ring_wait_clear+ring_wait_core_reset+ring_wait_ring_reset"
++      "+test=ring_wait_set+ring_wait_window+ring_wait_gap+ring_wait_late+ring_wait_hold+ring_wait_bist+ring_wait_clear+ring_wait_core_reset+ring_wait_ring_reset+ring_wait_ring_write+ring_wait_bist_refused"
      ]
    },
    "spec": "doc/spec.rst",
@@ -168,7 +168,37 @@
      foreach (model_masks[k]) begin
        model_masks[k] = '0;
        model_thresholds[k] = '0;
-@@ -1046,6 +1111,8 @@
+@@ -1011,6 +1076,17 @@
+     neighbour_core_rst_n = 1'b1;
+   endfunction
+ 
++  // Both cores' ring resets rise at one edge, in one task: a fork here, inlined in every test, is
++  // split across functions by the two-state simulator's code generator, which then fails to compile.
++  task automatic release_ring_resets();
++    @(negedge reg_ring_clk);
++    #1;
++    reg_ring_rst_n = 1'b1;
++    dut_answer_edge = ring_edge + 5;
++    neighbour_ring_rst_n = 1'b1;
++    neighbour_answer_edge = ring_edge + 5;
++  endtask
++
+   // Both resets fall 1 ns after the start, before any clock edge, so that their asynchronous clears
+   // act on a random start before a check in the design samples it.
+   task automatic power_on();
+@@ -1028,10 +1104,7 @@
+     release_neighbour_core_reset();
+     wait_ring_cycles(2);
+     ring_checks_armed = 1'b1;
+-    fork
+-      release_ring_reset();
+-      release_neighbour_ring_reset();
+-    join
++    release_ring_resets();
+     wait_ring_cycles(3);
+   endtask
+ 
+@@ -1046,6 +1119,8 @@
      ring_hold_off = 1'b0;
      take_watch = 1'b0;
      first_take_cycle = -1;
@@ -177,7 +207,7 @@
    endtask
  
    // The ring is empty while its layout changes, and both cores start from reset.
-@@ -1057,7 +1124,7 @@
+@@ -1057,7 +1132,7 @@
      default_core = place;
    endtask
  
@@ -186,7 +216,7 @@
      bit [15:0] status;
      power_on();
  
-@@ -1068,7 +1135,7 @@
+@@ -1068,7 +1143,7 @@
        fail($sformatf("STATUS %04h after reset, expected empty and idle only", status));
      set_control(1'b0, 1'b1);
      wait_idle();
@@ -195,7 +225,7 @@
      set_control(1'b1, 1'b0);
    endtask
  
-@@ -1193,6 +1260,11 @@
+@@ -1193,6 +1268,11 @@
        $display("FIGURE cycles_per_event %0.2f", mean);
      end
      finish_traffic(2000);
@@ -207,7 +237,7 @@
    endtask
  
    // RANDOM TRAFFIC WITH BACK-PRESSURE
-@@ -3221,9 +3293,433 @@
+@@ -3221,9 +3301,540 @@
      end
    endtask
  
@@ -635,14 +665,121 @@
 +    finish_traffic(2000);
 +  endtask
 +
++  // A wait with the ring stream held, then the drain, leaves the flag set with no wait going on.
++  task automatic set_ring_wait_flag();
++    longint words_before;
++    int words;
++    words_before = words_taken;
++    fill_ring_buffer(words);
++    wait_ring_wait("ring_wait with scoring idle for room");
++    release_ring_stream();
++    drain_ring_buffer(words_before, words);
++    expect_ring_wait(1'b1, "after the ring buffer drained");
++  endtask
++
++  // until the given time from the rising edge at which the top node posts a frame of the core under test
++  task automatic wait_top_post(ring_access access, int offset_ns);
++    do begin
++      @(negedge reg_ring_clk);
++      #1;
++    end while (!access.sent());
++    #(ring_period / 2.0 - 1.0 + offset_ns);
++  endtask
++
++  // Offsets of the ring reset from the top node's posting edge. A frame on the node's input when the reset falls is
++  // dropped. A posted write is seen by the core 16 ns after the edge and executed at 28 ns, the node takes the reset
++  // at its next edge, and the acknowledge sets RESULT at 150 ns, before the RESULT read arrives at 300 ns.
++  localparam int RING_WRITE_OFFSETS = 5;
++  localparam int RING_WRITE_OFFSET_NS [RING_WRITE_OFFSETS] = '{-10, 2, 22, 45, 170};
++
++  task automatic test_ring_wait_ring_write();
++    bit seen [2];
++    ring_wait_bring_up();
++    seen = '{default: 1'b0};
++    foreach (RING_WRITE_OFFSET_NS[i]) begin
++      ring_access list [$];
++      ring_access access;
++      bit [15:0] control;
++      bit [15:0] status;
++      bit executed;
++      string outcome;
++      int ticket;
++
++      // hold clear and the flag set, with the ring buffer drained
++      if (ring_wait.flag != WAIT_SET) begin
++        if (control_hold)
++          set_control(1'b1, 1'b0);
++        set_ring_wait_flag();
++      end
++
++      // a write that sets hold, cut by a ring reset at the offset
++      access = new_access(1'b1, 0, CONTROL, 16'h0003, EXPECT_ANY);
++      list.push_back(access);
++      ticket = post_accesses(list);
++      wait_top_post(access, RING_WRITE_OFFSET_NS[i]);
++      assert_ring_reset();
++      wait_ring_cycles(3);
++      release_ring_reset();
++      wait_job(ticket);
++      wait_ring_cycles(4);
++      if (access.accepted() || access.refused())
++        fail($sformatf("a CONTROL write cut by a ring reset at %0d ns from its posting edge came back: %s",
++                       RING_WRITE_OFFSET_NS[i], outcome_text(access)));
++
++      // the flag is clear exactly when CONTROL holds the write
++      read_register(0, CONTROL, control);
++      read_register(0, STATUS, status);
++      if (control[2:0] != 3'b001 && control[2:0] != 3'b011)
++        fail($sformatf("CONTROL reads %04h after a write of 0003 cut by a ring reset, expected 0001 or 0003", control));
++      executed = control[HOLD];
++      outcome = executed ? "executed" : "not executed";
++      control_hold = executed;
++      $display("ring reset at %0d ns from the posting edge of a CONTROL write: %s, %s, STATUS %04h",
++               RING_WRITE_OFFSET_NS[i], outcome_text(access), outcome, status);
++      if (status[RING_WAIT] == executed)
++        fail($sformatf("STATUS %04h after a CONTROL write cut by a ring reset at %0d ns, which CONTROL shows %s", status,
++                       RING_WRITE_OFFSET_NS[i], outcome));
++      if (RING_WRITE_OFFSET_NS[i] < 0 && executed)
++        fail($sformatf("a CONTROL write dropped by a ring reset %0d ns before its posting edge was executed",
++                       -RING_WRITE_OFFSET_NS[i]));
++      ring_wait.known(status[RING_WAIT]);
++      seen[executed] = 1'b1;
++    end
++    if (!seen[0] || !seen[1])
++      fail("bench: the ring reset offsets did not give both outcomes of the cut CONTROL write");
++    finish_traffic(2000);
++  endtask
++
++  task automatic test_ring_wait_bist_refused();
++    bit [15:0] status;
++    ring_access access;
++    longint last_busy_cycle;
++    ring_wait_bring_up();
++    set_ring_wait_flag();
++    wait_ring_quiet(32);
++    wait_status(16'((1 << EMPTY) | (1 << IDLE)), 16'((1 << EMPTY) | (1 << IDLE)), 10, "empty and idle", status);
++    start_bist(EXPECT_OK, access);
++
++    // refused while BIST runs, so the flag stays set
++    write_register(0, CONTROL, 16'h0003, EXPECT_REFUSED);
++    read_register(0, STATUS, status);
++    if ((status & 16'((1 << RING_WAIT) | (1 << BIST_BUSY))) != 16'((1 << RING_WAIT) | (1 << BIST_BUSY)))
++      fail($sformatf("STATUS %04h after a CONTROL write refused during BIST, expected ring_wait and bist_busy", status));
++    wait_bist(6'b000000, last_busy_cycle);
++    expect_ring_wait(1'b1, "after a BIST run with a refused CONTROL write");
++    expect_register(0, CONTROL, 16'h0007, 16'h0001, "CONTROL after a write refused during BIST");
++    set_control(1'b1, 1'b0);
++    expect_ring_wait(1'b0, "after a CONTROL write once BIST had run");
++  endtask
++
    // TESTS
    // Each test runs in a process of its own, which keeps the simulator's code for each one apart.
 -  localparam int TESTS = 15;
-+  localparam int TESTS = 24;
++  localparam int TESTS = 26;
    localparam string TEST_NAMES [TESTS] = '{
      "workload",
      "random",
-@@ -3239,7 +3735,16 @@
+@@ -3239,7 +3850,18 @@
      "core_reset_sweep",
      "chain",
      "chain_reset",
@@ -656,11 +793,13 @@
 +    "ring_wait_core_reset",
 +    "ring_wait_ring_reset",
 +    "ring_wait_window",
-+    "ring_wait_late"
++    "ring_wait_late",
++    "ring_wait_ring_write",
++    "ring_wait_bist_refused"
    };
    int running_test = -1;
  
-@@ -3333,6 +3838,60 @@
+@@ -3333,6 +3955,72 @@
      running_test = -1;
    end
  
@@ -718,10 +857,22 @@
 +    running_test = -1;
 +  end
 +
++  initial begin : run_ring_wait_ring_write
++    wait (running_test == 24);
++    test_ring_wait_ring_write();
++    running_test = -1;
++  end
++
++  initial begin : run_ring_wait_bist_refused
++    wait (running_test == 25);
++    test_ring_wait_bist_refused();
++    running_test = -1;
++  end
++
    // WATCHDOG
    initial begin : watchdog
      #1.5ms;
-@@ -3387,6 +3946,7 @@
+@@ -3387,6 +4075,7 @@
        end
      end
  
