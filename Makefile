@@ -266,27 +266,31 @@ clean-level:
 include scripts/checks.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/eco3.mk
 include flow/trial.mk
 include flow/handoff.mk
 
 # SIGN-OFF
-# Every level from its sources to GDS, the partition first, then the ECOs of releases 1.1 and 1.2,
-# the trial fix on release 1.2's partition and the hand-off views, then the sign-off command on the
-# partition and the top of every release, and the project's own checks on release 1.2's netlists.
+# Every level from its sources to GDS, the partition first, then the ECOs of releases 1.1, 1.2 and
+# 1.3, the trial fix on release 1.2's partition and the hand-off views, then the sign-off command on
+# the partition and the top of every release, and the project's own checks on release 1.3's
+# netlists, with the mask layers of release 1.3's top against release 1.2's, and release 1.3's ECO
+# on its bad inputs.
 # Each configuration's run has its own folder. The trial is judged only by the checks that a
 # metal-only fix must pass.
 # SIGNOFF_FLAGS passes options to the command, such as --record or --release.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := ring_scorer ring_finder ring_finder_eco1 ring_scorer_eco2 ring_finder_eco2
+SIGNOFF_CONFIGS := ring_scorer ring_finder ring_finder_eco1 ring_scorer_eco2 ring_finder_eco2 ring_finder_eco3
 TRIAL_CHECKS := frozen,antenna,routing,drc
-RELEASE_CHECKS = CHECK_STAGE=final TOP_BUILD=$(ECO2_TOP) PARTITION_BUILD=$(ECO2_PARTITION) TOP_DESIGN=$(ECO_DESIGN) \
-  CHECK_TB=$(ECO_SOURCES)/tb
+RELEASE_CHECKS = CHECK_STAGE=final TOP_BUILD=$(ECO3) PARTITION_BUILD=$(ECO2_PARTITION) TOP_DESIGN=$(ECO3_DESIGN) \
+  CHECK_TB=$(ECO3_SOURCES)/tb USED_SPARES=$(ECO3)/used_spares.txt \
+  SPARE_MAP_TOP_DESIGN=$(ECO3)/final.odb MASK_BEFORE_GDS=$(ECO2_TOP)/final.gds MASK_AFTER_GDS=$(ECO3)/final.gds
 .PHONY: signoff signoff-trial
 signoff:
 	$(MAKE) LEVEL=ring_scorer gds abstract picture
 	$(MAKE) LEVEL=ring_finder gds picture
-	$(MAKE) eco2
+	$(MAKE) eco3
 	$(MAKE) LEVEL=ring_scorer eco2-trial
 	$(MAKE) handoff-views
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
@@ -296,6 +300,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory signoff-trial || status=1; \
 	$(MAKE) checks $(RELEASE_CHECKS) || status=1; \
+	$(MAKE) test-eco3 || status=1; \
 	exit $$status
 
 signoff-trial:

@@ -1,10 +1,11 @@
 # HAND-OFF
 # Views of the top for chip integration, with the netlists, parasitics and constraints of both levels.
-# They are release 1.2's, both levels with their spare cells. HANDOFF_TOP_BUILD and
-# HANDOFF_PARTITION_BUILD with another HANDOFF_DIR give an earlier release's: build/ring_finder_eco1
-# and build/ring_scorer for release 1.1, build/ring_finder and build/ring_scorer for release 1.0.
+# They are release 1.3's: its top, with release 1.2's partition. HANDOFF_TOP_BUILD and
+# HANDOFF_PARTITION_BUILD with another HANDOFF_DIR give an earlier release's: build/ring_finder_eco2
+# and build/ring_scorer_eco2 for release 1.2, build/ring_finder_eco1 and build/ring_scorer for
+# release 1.1, build/ring_finder and build/ring_scorer for release 1.0.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_TOP_BUILD ?= $(ECO2_TOP)
+HANDOFF_TOP_BUILD ?= $(ECO3)
 HANDOFF_PARTITION_BUILD ?= $(ECO2_PARTITION)
 HANDOFF_PARTITION_VIEWS = $(HANDOFF_PARTITION_BUILD)/abstract
 handoff_build.ring_finder = $(HANDOFF_TOP_BUILD)
@@ -22,10 +23,20 @@ HANDOFF_FILES := $(HANDOFF_DIR)/ring_finder.gds $(HANDOFF_DIR)/ring_finder.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_TOP_MODES),$(HANDOFF_DIR)/ring_finder_$(mode)_$(corner).sdc) \
   $(foreach mode,$(HANDOFF_PARTITION_MODES),$(HANDOFF_DIR)/ring_scorer_$(mode)_$(corner).sdc))
 
-# Release 1.2's layouts carry spare cells, whose maps go with the views. HANDOFF_MAPS= leaves them out
-# for an earlier release.
+# Layouts from release 1.2 on carry spare cells, whose maps go with the views. HANDOFF_MAPS= leaves
+# them out for an earlier release. HANDOFF_USED_SPARES lists the top's spares that a metal-only
+# change used, which its map marks; it is empty for release 1.2.
 HANDOFF_MAPS ?= $(HANDOFF_DIR)/ring_scorer_spares.rst $(HANDOFF_DIR)/ring_finder_spares.rst
+HANDOFF_USED_SPARES ?= $(ECO3)/used_spares.txt
+handoff_used_spares.ring_finder = $(HANDOFF_USED_SPARES)
+handoff_used_spares.ring_scorer =
 HANDOFF_FILES += $(HANDOFF_MAPS)
+
+# A metal-only release's LEF is compared with that of the release it changes, written by the same
+# script from that release's database. HANDOFF_LEF_BASE= leaves the comparison out.
+HANDOFF_LEF_BASE ?= $(ECO2_TOP)
+HANDOFF_LEF_COMPARISON = $(if $(HANDOFF_LEF_BASE),$(HANDOFF_DIR)/ring_finder_lef_changes.txt)
+HANDOFF_FILES += $(HANDOFF_LEF_COMPARISON)
 
 .PHONY: handoff handoff-views check-handoff test-check-handoff spare-map-docs
 
@@ -33,7 +44,7 @@ HANDOFF_FILES += $(HANDOFF_MAPS)
 # views are made by a make for the partition, where no file of the top has a rule and the partition's
 # netlist and parasitics have none either, so handoff-views alone takes the layouts as they stand.
 handoff:
-	$(MAKE) eco2
+	$(MAKE) eco3
 	@$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
@@ -48,6 +59,18 @@ $(HANDOFF_DIR)/ring_finder.lef: $(HANDOFF_TOP_BUILD)/final.odb flow/handoff/lef.
 	@mkdir -p $(HANDOFF_DIR)/work
 	export LEVEL=ring_finder RESULTS_DIR=$(HANDOFF_TOP_BUILD) PARTITION_VIEWS=$(HANDOFF_PARTITION_VIEWS) HANDOFF_ABSTRACT=$(HANDOFF_DIR)/work/ring_finder_abstract.lef \
 	  HANDOFF_LEF=$@; $(call run_pnr,flow/handoff/lef.tcl,$(HANDOFF_DIR)/logs/lef.log)
+
+$(HANDOFF_DIR)/compare/ring_finder.lef: $(HANDOFF_LEF_BASE)/final.odb flow/handoff/lef.tcl
+	@mkdir -p $(@D)
+	export LEVEL=ring_finder RESULTS_DIR=$(HANDOFF_LEF_BASE) PARTITION_VIEWS=$(HANDOFF_PARTITION_VIEWS) HANDOFF_ABSTRACT=$(@D)/ring_finder_abstract.lef \
+	  HANDOFF_LEF=$@; $(call run_pnr,flow/handoff/lef.tcl,$(HANDOFF_DIR)/logs/lef_base.log)
+
+# The comparison lists every line that differs, or says that the two are the same.
+$(HANDOFF_DIR)/ring_finder_lef_changes.txt: $(HANDOFF_DIR)/compare/ring_finder.lef $(HANDOFF_DIR)/ring_finder.lef
+	@{ echo "LEF of $(HANDOFF_TOP_BUILD) against $(HANDOFF_LEF_BASE)"; \
+	  if diff $^ > $@.diff; then echo "same: no line differs"; else echo "differs: $$(grep -c '^[<>]' $@.diff) lines"; cat $@.diff; fi; } > $@
+	@rm -f $@.diff
+	@head -2 $@
 
 # TIMING VIEWS
 # One session for each corner, from the constraints without driving cells, with the corner's own
@@ -67,7 +90,7 @@ $(HANDOFF_DIR)/ring_finder_%.lib: $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_B
 define handoff_map_rule
 $(HANDOFF_DIR)/$(1)_spares.rst: $(handoff_build.$(1))/final.odb scripts/spare_map.tcl
 	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
-	export CHECK_DESIGN=$$< CHECK_LEVEL=$(1) SPARE_MAP=$$@ CHECK_LIBERTY=$(SETUP_LIB); \
+	export CHECK_DESIGN=$$< CHECK_LEVEL=$(1) SPARE_MAP=$$@ CHECK_LIBERTY=$(SETUP_LIB) CHECK_USED_SPARES=$(handoff_used_spares.$(1)); \
 	  $$(call run_pnr,scripts/spare_map.tcl,$(HANDOFF_DIR)/logs/spares_$(1).log)
 endef
 $(foreach level,ring_finder ring_scorer,$(eval $(call handoff_map_rule,$(level))))
