@@ -44,6 +44,21 @@ ring_finder_eco2,setup_slack_ns,1.1773
 ring_finder_eco2,synth_cells,13315
 ring_finder_eco2,timed_endpoints,32934
 ring_finder_eco2,wire_length_um,1.55451e+06
+ring_finder_eco3,bench_bist_cycles,5125
+ring_finder_eco3,bench_cycles_per_event,256
+ring_finder_eco3,cell_area_um2,204654
+ring_finder_eco3,core_area_um2,4.85967e+06
+ring_finder_eco3,die_area_um2,4.9582e+06
+ring_finder_eco3,excepted_endpoints,3638
+ring_finder_eco3,exceptions,14
+ring_finder_eco3,hold_slack_ns,0.102547
+ring_finder_eco3,max_delays_ns,52.5
+ring_finder_eco3,period_ns,12.5
+ring_finder_eco3,power_mw,72.0931
+ring_finder_eco3,setup_slack_ns,1.15312
+ring_finder_eco3,synth_cells,13272
+ring_finder_eco3,timed_endpoints,32946
+ring_finder_eco3,wire_length_um,1.55556e+06
 ring_scorer,bench_bist_cycles,5125
 ring_scorer,bench_cycles_per_event,256
 ring_scorer,cell_area_um2,182405
