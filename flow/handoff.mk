@@ -38,7 +38,7 @@ HANDOFF_LEF_BASE ?= $(ECO2_TOP)
 HANDOFF_LEF_COMPARISON = $(if $(HANDOFF_LEF_BASE),$(HANDOFF_DIR)/ring_finder_lef_changes.txt)
 HANDOFF_FILES += $(HANDOFF_LEF_COMPARISON)
 
-.PHONY: handoff handoff-views check-handoff test-check-handoff spare-map-docs
+.PHONY: handoff handoff-views check-handoff test-check-handoff spare-map-docs mask-layer-docs
 
 # Both layouts are brought up to date first, the partition's before the top's, which merges it. The
 # views are made by a make for the partition, where no file of the top has a rule and the partition's
@@ -99,6 +99,12 @@ $(foreach level,ring_finder ring_scorer,$(eval $(call handoff_map_rule,$(level))
 spare-map-docs: $(HANDOFF_MAPS)
 	mkdir -p doc/spares
 	cp $^ doc/spares/
+
+# The integration notes include the mask-layer comparison of release 1.3's top with release 1.2's,
+# as the project checks wrote it.
+mask-layer-docs: $(CHECK_DIR)/mask_layers/mask_layers.rst
+	mkdir -p doc/masks
+	cp $< doc/masks/ring_finder_1_3.rst
 
 # NETLISTS AND PARASITICS
 $(HANDOFF_DIR)/ring_finder.v: $(HANDOFF_TOP_BUILD)/final.v
