@@ -54,7 +54,7 @@ ring_finder_eco3,exceptions,14
 ring_finder_eco3,hold_slack_ns,0.102547
 ring_finder_eco3,max_delays_ns,52.5
 ring_finder_eco3,period_ns,12.5
-ring_finder_eco3,power_mw,72.0931
+ring_finder_eco3,power_mw,115.595
 ring_finder_eco3,setup_slack_ns,1.15312
 ring_finder_eco3,synth_cells,13272
 ring_finder_eco3,timed_endpoints,32946
