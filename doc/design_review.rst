@@ -444,9 +444,9 @@ before the ECO script was written.
      - The set term gains ``!scoring``: the flag marks a cycle in which
        scoring stands idle while an event waits for room. A deferral during
        scoring and the preload gap are not flagged.
-     - bench: ring stream held until about 260 words are unread and
-       released as an event starts (flag 0, 256 cycles an event), and held
-       until scoring idles (flag 1)
+     - bench runs ``ring_wait_gap`` (ring stream held until about 260 words
+       are unread and released as an event starts: flag 0, 256 cycles an
+       event) and ``ring_wait_set`` (held until scoring idles: flag 1)
    * - C2
      - A rerouted released neighbour broke met3's antenna ratio in release
        1.2's trial (501 against 400), which no cluster diode could mend, and
@@ -491,7 +491,7 @@ before the ECO script was written.
      - A BIST start written during a wait is refused and leaves the flag set,
        and an assertion in the RTL run checks that the flag never rises while
        admission is blocked; ``hold``'s case stays.
-     - the directed bench run and the assertion
+     - bench run ``ring_wait_bist`` and the assertion in ``core_control``
    * - C7
      - "No event is being scored" read two ways: ``STATUS.idle`` counts an
        event until its end word is written, the flag only its 256-cycle
@@ -502,7 +502,7 @@ before the ECO script was written.
      - :doc:`interface` defines the scoring window against ``row_start`` and
        says that the previous event's reservation counts until its end word
        is written, so a wait can begin before it.
-     - the bench's model of the window (see :doc:`test`, release 1.3 runs)
+     - bench run ``ring_wait_window`` (events of 255, 254, 0 and 1 rings)
    * - C8
      - Room that comes in the last ~21 cycles of a window leaves an
        unflagged gap of up to the preload gap, so "room before that event
@@ -510,7 +510,9 @@ before the ECO script was written.
      - moderate
      - :doc:`interface` says that a set flag means time was lost but a clear
        flag does not prove none was, and qualifies "without a gap".
-     - see :doc:`test`, release 1.3 runs
+     - bench run ``ring_wait_gap`` (room during the window: no gap, flag 0).
+       An unflagged gap needs room in the last cycles of a window, where
+       :doc:`interface` allows either outcome, so no run makes one.
    * - C9
      - A sustained run of 256-ring events writes 257 words every 256 cycles
        against one word a cycle out, so the buffer fills even with the
@@ -518,7 +520,8 @@ before the ECO script was written.
      - moderate
      - :doc:`interface` states the buffer size and drain rate and limits the
        "never set" claim to at most 255 rings an event on average.
-     - the workload run (flag 0); a 256-ring run is listed in :doc:`test`
+     - the workload run (flag 0). A sustained run of 256-ring events is not
+       run, as :doc:`test` lists.
    * - C10
      - The interface gave no cycle figures tying the internal wait to the
        ports, so outcomes 1 to 3 cycles round a window's end or a clearing
@@ -527,13 +530,14 @@ before the ECO script was written.
      - :doc:`interface` gives the window against ``row_start``, the room
        delay, the preload gap, and the windows in which either outcome is
        allowed; directed tests keep clear of them.
-     - the directed bench runs
+     - the directed bench runs, placed clear of those windows (:doc:`test`,
+       section "Release 1.3 bench runs")
    * - C11
      - "Waiting for its first row" stops holding once preload rows go out,
        which contradicts ``!next_valid``.
      - minor
      - Reworded: "admitted and not yet started".
-     - the late-admission bench run (flag 0)
+     - bench run ``ring_wait_late`` (flag 0)
    * - C12
      - A host that compares whole ``STATUS`` words sees bit 12, and the
        interface's introduction did not mention release 1.3.
@@ -546,7 +550,8 @@ before the ECO script was written.
        once; whether it clears the flag was not stated.
      - minor
      - It clears the flag exactly when it is executed.
-     - see :doc:`test`, release 1.3 runs
+     - bench run ``ring_wait_ring_write`` (ring reset at five offsets from
+       the posting edge)
    * - C14
      - The clear term did not say that refused writes are excluded, and no
        test covered the flag across a BIST run or a refused ``CONTROL`` write
@@ -554,7 +559,8 @@ before the ECO script was written.
      - minor
      - :doc:`interface` and :doc:`spec` say that only an executed, accepted
        write clears it.
-     - see :doc:`test`, release 1.3 runs
+     - bench runs ``ring_wait_bist`` (the flag across a BIST run) and
+       ``ring_wait_bist_refused`` (a refused write during BIST)
    * - C15
      - The GDS comparison had no pass or fail rule, so a release with a
        changed ``li1`` would still go out; a changed LEF's fate was unstated.

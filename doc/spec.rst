@@ -980,3 +980,27 @@ release 1.2's, since rewiring a port's net changes its antenna figures. If it
 differs, the new LEF is handed off and the integration notes name the
 change. The spare-cell map marks the spares that the change used and what
 each does.
+
+As built
+~~~~~~~~
+
+The ECO on release 1.2's top (runs 22 to 24, :doc:`../runs/13_release_1_3`)
+uses twelve spare cells of clusters 6_5 and 5_5: ``spare_6_5_flop0`` as the
+flag register, six gates of cluster 6_5 for the set term, two for the held
+flag, its ``mux2_2`` for the next state, its tie's ``HI`` for a constant 1,
+and the ``mux2_2`` of cluster 5_5 for bit 12 of the ``STATUS`` read. Every
+term was found as a released net, so no spare rebuilds a merged gate. Two
+released connections are cut: ``u_control.response_data[12]``'s ``D`` and the
+scan input of ``u_control.quiesce``, since the flag joins chain 11 between
+``u_control.state[1]`` and ``u_control.quiesce`` on the same ``clk`` leaf
+(844 to 845 flops). No diode was needed, no antenna ratio failed, and shift
+hold at ff met without a spare buffer. The router gave new wires to the 27
+nets whose pins changed and to two released neighbours.
+
+.. figure:: figures/ring_finder_eco3_change.png
+   :width: 50%
+
+   Release 1.3's change on the top (run 24): the used spares of clusters 6_5
+   and 5_5 in magenta, the other spares in yellow, the new nets in cyan, the
+   released nets with new pins in orange and the two rerouted released nets
+   in white, with cluster 6_5 three times larger in the inset.
