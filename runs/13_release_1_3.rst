@@ -351,8 +351,35 @@ Release run (run 26)
 --------------------
 
 Run 26 is ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` from a clean
-clone, followed by ``make handoff``, ``make check-handoff`` and ``make
-test-checks CHECK_STAGE=final``.
+clone of ``6e9c676``, followed by ``make handoff``, ``make check-handoff`` and
+``make test-checks CHECK_STAGE=final``. The sign-off took 4,552 s (76
+minutes), and the rest under 4 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS ring_scorer: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS ring_finder: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS ring_finder_eco1: 31 passed; not applicable: lock, rebuilt, faults
+   SIGNOFF PASS ring_scorer_eco2: 29 passed; not applicable: lock, macros, rebuilt, levels, faults
+   SIGNOFF PASS ring_finder_eco2: 31 passed; not applicable: lock, rebuilt, faults
+   SIGNOFF PASS ring_finder_eco3: 31 passed; not applicable: lock, rebuilt, faults
+   SIGNOFF PARTIAL ring_scorer_trial (not signed off): 4 passed (frozen, antenna, routing, drc)
+   figures: ... power_mw=115.59 period_ns=12.5 setup_slack_ns=1.1531 hold_slack_ns=0.10255 ...   (ring_finder_eco3)
+   CHECK mask-layers PASS 10 metal-only layers differ: mcon (67/44) 50, met1 (68/20) 150, via (68/44) 176, met2 (69/20) 143, via2 (69/44) 95, met3 (70/20) 83, via3 (70/44) 68, met4 (71/20) 33, via4 (71/44) 2, met5 (72/20) 1; no base layer differs
+   CHECK test-eco3 PASS ... (all four bad inputs)
+
+``record`` passed at all six configurations, so releases 1.0, 1.1 and 1.2
+built with their recorded figures, and release 1.3's final DEF equals the
+working build's. All twelve project checks passed on release 1.3's
+netlists, as in run 25, with the flat timing at +0.917 ns setup and
++0.092 ns hold, the SRAM slack at 2.533 ns and the hop's hold at 0.595 ns.
+The hand-off's read-back passed, and ``make test-checks`` saw every check
+fail on its bad inputs, the new ones included (an unlisted spare flop on a
+chain, an unlisted spare off its tie, no GDS named, one cell moved).
+
+The clone stood in a cache folder, where the locked limits do not lie beside
+it, so the command found ``lock`` not applicable there. Run 27 repeats the
+release run from a clone of the same commit beside the locked limits.
 
 Open
 ----

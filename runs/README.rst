@@ -254,3 +254,78 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - as run 18
      - :doc:`12_release_1_2`
+   * - 21
+     - ``ring_finder_eco1``
+     - ``fc946bc``
+     - ``make eco1`` from a clean checkout after release 1.1's script took
+       the register names from the tools' make include: final DEF equal to
+       run 20's
+     - not timed
+     - not timed
+     - not timed
+     - as run 15
+     - not run
+     - as run 15
+     - :doc:`13_release_1_3`
+   * - 22
+     - ``ring_finder_eco3``
+     - ``95b7b16`` and its working versions
+     - release 1.3 ECO on release 1.2's top, five versions and the bad
+       inputs, with sign-off trials of ``equiv``, ``rtl``, ``frozen``,
+       ``antenna``, ``routing``, ``drc`` and ``slack``
+     - +1.153 (sign-off trial)
+     - 0
+     - +0.103 (sign-off trial)
+     - 27 nets with new pins, 2 released nets rerouted
+     - 0
+     - 204,654
+     - :doc:`13_release_1_3`
+   * - 23
+     - ``ring_finder_eco3``
+     - ``5fc58b0``
+     - the sign-off command with ``--record`` on the working build: lvs and
+       levels failed without the partition's own run, power recorded 43.5 mW
+       low
+     - +1.153
+     - 0
+     - +0.103
+     - as run 22
+     - 0
+     - 204,654
+     - :doc:`13_release_1_3`
+   * - 24
+     - all six
+     - ``5f54575``
+     - release run from a clean checkout, stopped during sign-off for run
+       23's power figure; every release built, ``ring_scorer`` PASS
+     - as run 25
+     - 0
+     - as run 25
+     - as run 22
+     - not reached
+     - as run 22
+     - :doc:`13_release_1_3`
+   * - 25
+     - ``ring_scorer_eco2``, ``ring_finder_eco3``
+     - ``0857315``
+     - the partition's configuration, then ``ring_finder_eco3`` with
+       ``--record`` on the working build: SIGNOFF PASS at both
+     - +2.281 and +1.153
+     - 0
+     - +0.069 and +0.103
+     - as run 22
+     - 0
+     - 185,220 and 204,654
+     - :doc:`13_release_1_3`
+   * - 26
+     - all six
+     - ``6e9c676``
+     - release 1.3: ``make signoff`` with the release bars from a clean
+       checkout, hand-off views and their read-back, bad inputs
+     - +2.284, +1.172, +1.173, +2.281, +1.177 and +1.153
+     - 0
+     - +0.069, +0.105, +0.105, +0.069, +0.103 and +0.103
+     - as run 22
+     - 0
+     - as run 25
+     - :doc:`13_release_1_3`
