@@ -378,8 +378,12 @@ fail on its bad inputs, the new ones included (an unlisted spare flop on a
 chain, an unlisted spare off its tie, no GDS named, one cell moved).
 
 The clone stood in a cache folder, where the locked limits do not lie beside
-it, so the command found ``lock`` not applicable there. Run 27 repeats the
-release run from a clone of the same commit beside the locked limits.
+it, so the command found ``lock`` not applicable there. Run 27 repeated the
+release run from a clone of the same commit beside the locked limits: SIGNOFF
+PASS at all six configurations with ``lock`` passing at each (29 to 32
+checks), the trial's four checks, the project checks, the ECO's bad inputs,
+the hand-off and its read-back and ``make test-checks`` all passed, in
+4,433 s for the sign-off, and release 1.3's final DEF equals run 26's.
 
 Open
 ----

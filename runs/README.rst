@@ -329,3 +329,16 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - as run 25
      - :doc:`13_release_1_3`
+   * - 27
+     - all six
+     - ``6e9c676``
+     - release 1.3 again, from a clean clone beside the locked limits:
+       SIGNOFF PASS with ``lock`` at all six, checks, hand-off and bad inputs
+       pass
+     - as run 26
+     - 0
+     - as run 26
+     - as run 22
+     - 0
+     - as run 25
+     - :doc:`13_release_1_3`
