@@ -385,6 +385,21 @@ checks), the trial's four checks, the project checks, the ECO's bad inputs,
 the hand-off and its read-back and ``make test-checks`` all passed, in
 4,433 s for the sign-off, and release 1.3's final DEF equals run 26's.
 
+Run 28 repeated the release run on a replaced machine (Debian 13, the same
+tool versions as ``tools/README.rst`` lists), from a clean clone of
+``e1da5d9`` beside the locked limits, with ``make signoff NUM_THREADS=8
+SIGNOFF_FLAGS=--release``, then ``make handoff``, ``make check-handoff`` and
+``make test-checks CHECK_STAGE=final``. The sign-off took 2 h 17 min, since
+CI ran beside it for its first 25 minutes. SIGNOFF PASS at all six
+configurations with ``lock`` and ``record`` passing at each (29 to 32
+checks), the trial's four checks passed, and release 1.3's figures came out
+as run 26's (setup +1.1531 ns, hold +0.10255 ns, power 115.59 mW, flat timing
++0.917 ns and +0.092 ns, SRAM slack 2.533 ns, mask layers as above). All
+project checks, the ECO's four bad inputs, the hand-off and its read-back
+and ``make test-checks`` passed. CI on ``e1da5d9`` on the same machine, with
+an empty HOME and four threads, passed 13 of 13 steps in 919 s, beside the
+sign-off.
+
 Open
 ----
 

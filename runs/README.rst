@@ -342,3 +342,16 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - as run 25
      - :doc:`13_release_1_3`
+   * - 28
+     - all six
+     - ``e1da5d9``
+     - release 1.3 again on a replaced machine, from a clean clone beside the
+       locked limits: SIGNOFF PASS with ``lock`` at all six, checks, hand-off
+       and bad inputs pass
+     - as run 26
+     - 0
+     - as run 26
+     - as run 22
+     - 0
+     - as run 25
+     - :doc:`13_release_1_3`
