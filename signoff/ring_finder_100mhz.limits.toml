@@ -1,0 +1,70 @@
+kind = "block"
+kit = "sky130hd"
+cells = 28000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "met5"
+
+[power]
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 6.25
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 6.25
+
+[[timing.clock]]
+name = "clk"
+modes = ["scan_shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "scan_capture", "mbist"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = "reg_ring_clk"
+modes = ["func", "scan_shift", "scan_capture", "mbist"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.port]]
+name = "hit*"
+modes = ["func", "scan_capture", "mbist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func", "scan_capture", "mbist"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "reg_ring_in_*"
+modes = ["func", "scan_capture", "mbist"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "reg_ring_out_*"
+modes = ["func", "scan_capture", "mbist"]
+output_ns = [0.0, 20.0]
+
+[[goal]]
+figure = "bench_cycles_per_event"
+max = 256
+
+[[goal]]
+figure = "event_rate_mhz"
+value = "1000.0 / (bench_cycles_per_event * period_clk_ns)"
+min = 0.39
+
+[[goal]]
+figure = "bench_bist_cycles"
+max = 12000
+
+[[goal]]
+figure = "die_area_um2"
+max = 4960000
