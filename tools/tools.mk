@@ -1,7 +1,9 @@
 # SYNTHESIS
 SYNTH_TOOL := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
-run_synth = $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
+# An SDC file may read only below its own folder and a few named ones. A speed grade's SDC files
+# read their release's from a sibling folder, so DESIGN_DIR names the constraints' folder.
+run_synth = DESIGN_DIR=$(CURDIR)/constraints $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
 
 # Constraints that synthesis could not apply are only warnings (SDC-002) there, so the log is checked.
 # Register names. Synthesis names a register's instance after its RTL signal, with a suffix for
