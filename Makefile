@@ -30,9 +30,11 @@ SDC_INPUTS ?= $(wildcard $(dir $(SDC_FILE))*.sdc) $(SDC_FILE)
 
 # LEVEL SETTINGS
 # A level can add make variables in flow/LEVEL/level.mk: BLACKBOXES, MACRO_VIEWS (the files
-# of its macros, so that their changes redo synthesis) and SCAN_OUT_PORTS.
+# of its macros, so that their changes redo synthesis), SCAN_OUT_PORTS and LEVEL_INPUTS (the
+# scripts of another level that its own scripts source, so that their changes redo every stage).
 SETTINGS := flow/$(LEVEL)/settings.tcl
 BLACKBOXES ?=
+LEVEL_INPUTS ?=
 MACRO_VIEWS ?=
 SCAN_OUT_PORTS ?= scan_out
 SCAN_ENABLE_PORT ?= $(shell echo 'source $(SETTINGS); puts $$scan_enable_port' | tclsh)
@@ -51,7 +53,7 @@ FINAL_SCRIPT := $(call level_script,final)
 
 B := build/$(LEVEL)
 STAMP := scripts/stamp.sh
-COMMON := flow/common/stage.tcl $(SETTINGS) $(sort $(SDC_INPUTS))
+COMMON := flow/common/stage.tcl $(SETTINGS) $(sort $(SDC_INPUTS)) $(LEVEL_INPUTS)
 FLOORPLAN_STAGE := 4_scan
 LAST_STAGE := 5_2_place
 SETUP_CORNER := ss
@@ -90,7 +92,7 @@ eco: $(B)/8_eco.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 report: $(B)/summary.txt
-abstract: $(B)/abstract/$(LEVEL).lef $(foreach corner,$(ABSTRACT_CORNERS),$(B)/abstract/$(LEVEL)_$(corner).lib)
+abstract: $(B)/abstract/$(TOP).lef $(foreach corner,$(ABSTRACT_CORNERS),$(B)/abstract/$(TOP)_$(corner).lib)
 picture: $(B)/$(LEVEL).png
 equivalence: $(B)/equivalence/passed
 
@@ -179,9 +181,10 @@ $(B)/summary.txt: $(B)/report.stamp
 $(B)/abstract.stamp: $(B)/$(ABSTRACT_STAGE).odb FORCE
 	@$(STAMP) $@ $< $(COMMON) flow/common/abstract.tcl
 
-$(B)/abstract/$(LEVEL).lef: $(B)/abstract/$(LEVEL)_$(SETUP_CORNER).lib
+# The views are named after the design's module, which a speed grade's level shares with its release.
+$(B)/abstract/$(TOP).lef: $(B)/abstract/$(TOP)_$(SETUP_CORNER).lib
 
-$(B)/abstract/$(LEVEL)_%.lib: $(B)/abstract.stamp
+$(B)/abstract/$(TOP)_%.lib: $(B)/abstract.stamp
 	@mkdir -p $(B)/abstract
 	export CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) SDC_FILE=$(VIEW_SDC_FILE); $(call run_pnr,flow/common/abstract.tcl,$(B)/logs/abstract_$*.log)
 
@@ -268,6 +271,7 @@ include flow/eco1.mk
 include flow/eco2.mk
 include flow/eco3.mk
 include flow/trial.mk
+include flow/grade.mk
 include flow/handoff.mk
 
 # SIGN-OFF

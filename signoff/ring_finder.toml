@@ -1,4 +1,4 @@
-include = ["signoff/ring_finder.limits.toml", "signoff/ring_finder_common.toml"]
+include = ["signoff/ring_finder.limits.toml", "signoff/ring_finder_common.toml", "signoff/ring_finder_modes.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/ring_finder.limits.toml", "signoff/ring_finder_common.toml"]
+include = ["signoff/ring_finder.limits.toml", "signoff/ring_finder_common.toml", "signoff/ring_finder_modes.toml"]
 design = "build/ring_finder_eco1/design.json"
 
 # Release 1.1: the patched RTL as synthesized on its own, and release 1.0's final top layout after

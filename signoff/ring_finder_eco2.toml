@@ -1,4 +1,4 @@
-include = ["signoff/ring_finder.limits.toml", "signoff/ring_finder_common.toml"]
+include = ["signoff/ring_finder.limits.toml", "signoff/ring_finder_common.toml", "signoff/ring_finder_modes.toml"]
 design = "build/ring_finder_eco1/design.json"
 
 # Release 1.2: release 1.1's top with spare-cell clusters, on release 1.2's partition. The RTL is

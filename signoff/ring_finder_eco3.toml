@@ -1,4 +1,4 @@
-include = ["signoff/ring_finder.limits.toml", "signoff/ring_finder_common.toml"]
+include = ["signoff/ring_finder.limits.toml", "signoff/ring_finder_common.toml", "signoff/ring_finder_modes.toml"]
 design = "build/ring_finder_eco3/design.json"
 
 # Release 1.3: release 1.2's top with the ring wait flag made from its spare cells in metal and vias

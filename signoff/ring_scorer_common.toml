@@ -1,16 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/ring_scorer/func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/ring_scorer/scan_shift.sdc"]
-
-[[mode]]
-name = "scan_capture"
-sdc = ["constraints/ring_scorer/scan_capture.sdc"]
-
 # PORT BUDGETS
 # The top's share of the period at the partition pins.
 [[timing.port]]

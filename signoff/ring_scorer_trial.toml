@@ -1,4 +1,4 @@
-include = ["signoff/ring_scorer.limits.toml", "signoff/ring_scorer_common.toml"]
+include = ["signoff/ring_scorer.limits.toml", "signoff/ring_scorer_common.toml", "signoff/ring_scorer_modes.toml"]
 design = "designs/ring_scorer.json"
 
 # Trial metal-only fix on a copy of release 1.2's partition. The RTL is release 1.0's.

@@ -1,11 +1,15 @@
 # CLOCKS
 # In scan shift the tester runs both clocks on the same 40 ns edges, so they are timed as one
-# domain there, and their trees must be balanced against each other.
+# domain there, and their trees must be balanced against each other. A speed grade sets its clk
+# period for the other modes before it reads this file; the releases run at 12.5 ns.
+if {![info exists func_clk_period]} {
+  set func_clk_period 12.5
+}
 if {$timing_mode eq "scan_shift"} {
   set clk_period 40.0
   set ring_period 40.0
 } else {
-  set clk_period 12.5
+  set clk_period $func_clk_period
   set ring_period 50.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -27,11 +31,15 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 } else {
   set corner_role flow
 }
+# A speed grade may set a larger slow-corner ratio before it reads this file.
+if {![info exists sram_slow_ratio]} {
+  set sram_slow_ratio 2.1
+}
 switch $corner_role {
-  slow    { set sram_derates {0.9 2.1} }
+  slow    { set sram_derates [list 0.9 $sram_slow_ratio] }
   fast    { set sram_derates {0.6 1.1} }
   typical { set sram_derates {0.9 1.1} }
-  default { set sram_derates {0.6 2.1} }
+  default { set sram_derates [list 0.6 $sram_slow_ratio] }
 }
 set sram_cells [get_lib_cells {
   */sky130_sram_1kbyte_1rw1r_32x256_8

@@ -1,11 +1,15 @@
 # CLOCKS
 # In scan shift the tester runs both clocks on the same 40 ns edges, so they are timed as one
-# domain there, and their trees must be balanced against each other.
+# domain there, and their trees must be balanced against each other. A speed grade sets its clk
+# period for the other modes before it reads this file; the releases run at 12.5 ns.
+if {![info exists func_clk_period]} {
+  set func_clk_period 12.5
+}
 if {$timing_mode eq "scan_shift"} {
   set clk_period 40.0
   set ring_period 40.0
 } else {
-  set clk_period 12.5
+  set clk_period $func_clk_period
   set ring_period 50.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]

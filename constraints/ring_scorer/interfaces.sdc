@@ -9,15 +9,25 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk]
 set ring_reference [at_mean_arrival reg_ring_clk]
 
+# PARTITION BUDGETS
+# The top's share of the clk period at the partition's pins, in ns. A speed grade sets its own
+# before it reads this file; the releases leave the top 6.0 ns each way.
+if {![info exists top_input_share]} {
+  set top_input_share 6.0
+}
+if {![info exists top_output_share]} {
+  set top_output_share 6.0
+}
+
 # ROW BROADCAST
 # The top's share of the period covers its broadcast or control register and the wire from the
 # cluster centre to these pins. The quadrant number is tied at the top and takes the same budget.
 set row_inputs [get_ports {row_* hold quadrant*}]
-set_input_delay {*}$core_reference -max 6.0 $row_inputs
+set_input_delay {*}$core_reference -max $top_input_share $row_inputs
 set_input_delay {*}$core_reference -min 0.0 $row_inputs
 
 # CENTRE RESULTS
-set_output_delay {*}$core_reference -max 6.0 [get_ports center_*]
+set_output_delay {*}$core_reference -max $top_output_share [get_ports center_*]
 set_output_delay {*}$core_reference -min 0.0 [get_ports center_*]
 
 # RING LINK
@@ -28,7 +38,7 @@ set_output_delay {*}$ring_reference -min 0.0 [get_ports reg_ring_out_*]
 
 # RESETS
 # Both resets leave the top's synchronizers as registered signals and are used synchronously here.
-set_input_delay {*}$core_reference -max 6.0 [get_ports rst_n]
+set_input_delay {*}$core_reference -max $top_input_share [get_ports rst_n]
 set_input_delay {*}$core_reference -min 0.0 [get_ports rst_n]
 set_input_delay {*}$ring_reference -max 20.0 [get_ports reg_ring_rst_n]
 set_input_delay {*}$ring_reference -min 0.0 [get_ports reg_ring_rst_n]

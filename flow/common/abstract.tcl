@@ -14,7 +14,9 @@ if {$::clock_tree_built} {
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -library_name ${level}_$corner -cell_name $level $folder/${level}_$corner.lib
+# The views take the design's module name, which a speed grade's level shares with its release.
+set cell $::env(TOP)
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $folder/${cell}_$corner.lib
 if {$corner eq $setup_corner} {
-  write_abstract_lef -bloat_occupied_layers $folder/$level.lef
+  write_abstract_lef -bloat_occupied_layers $folder/$cell.lef
 }

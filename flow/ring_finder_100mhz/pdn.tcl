@@ -1,0 +1,2 @@
+# The 100 MHz grade takes release 1.3's step.
+source [file join [file dirname [info script]] .. ring_finder pdn.tcl]

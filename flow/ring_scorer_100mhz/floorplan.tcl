@@ -1,0 +1,2 @@
+# The 100 MHz grade takes release 1.0's step.
+source [file join [file dirname [info script]] .. ring_scorer floorplan.tcl]
