@@ -77,7 +77,7 @@ space := $(subst ,, )
 include tools/tools.mk
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan pdn scan place cts route eco final gds report abstract picture equivalence \
+.PHONY: synth floorplan pdn scan place cts route eco final gds report abstract picture equivalence path-classes \
   check-flow check-floorplan test-check-floorplan check-floorplan-top test-check-floorplan-top ci-flow clean-level FORCE
 .DELETE_ON_ERROR:
 
@@ -138,14 +138,14 @@ $(B)/6_cts.odb: $(B)/cts.stamp
 	$(call run_pnr,$(CTS_SCRIPT),$(B)/logs/6_cts.log)
 
 $(B)/route.stamp: $(B)/6_cts.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(ROUTE_SCRIPT)
+	@$(STAMP) $@ $< $(COMMON) $(ROUTE_SCRIPT) flow/common/antennas.tcl
 
 $(B)/7_route.odb: $(B)/route.stamp
 	$(call run_pnr,$(ROUTE_SCRIPT),$(B)/logs/7_route.log)
 
 # The ECO reads the routed layout's extracted parasitics, which a session of their own writes.
 $(B)/eco.stamp: $(B)/7_route.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) flow/common/extract.tcl $(ECO_SCRIPT)
+	@$(STAMP) $@ $< $(COMMON) flow/common/extract.tcl $(ECO_SCRIPT) flow/common/antennas.tcl
 
 $(B)/8_eco.odb: $(B)/eco.stamp
 	export EXTRACT_STAGE=7_route; $(call run_pnr,flow/common/extract.tcl,$(B)/logs/8_extract.log)
@@ -173,6 +173,17 @@ $(B)/summary.txt: $(B)/report.stamp
 	export REPORT_STAGE=1_synth; $(call run_pnr,flow/common/report.tcl,$(B)/logs/report_synth.log)
 	export REPORT_STAGE=$(LAST_STAGE); $(call run_pnr,flow/common/report.tcl,$(B)/logs/report_$(LAST_STAGE).log)
 	{ cat $(B)/reports/1_synth_summary.txt; echo; cat $(B)/reports/$(LAST_STAGE)_summary.txt; } > $@
+
+# PATH CLASSES
+# The worst func path of each class at ss, with both directions of every SRAM at the top, from the
+# stage that CLASS_STAGE names.
+CLASS_STAGE ?= final
+.PHONY: path-classes
+path-classes: $(B)/$(CLASS_STAGE).odb
+	@mkdir -p $(B)/reports
+	export CLASS_STAGE=$(CLASS_STAGE) SDC_FILE=constraints/$(LEVEL)/func.sdc SIGNOFF_ROLE=slow; \
+	  $(call run_pnr,scripts/path_classes.tcl,$(B)/logs/path_classes_$(CLASS_STAGE).log)
+	@grep '^path-classes' $(B)/logs/path_classes_$(CLASS_STAGE).log | tee $(B)/reports/path_classes_$(CLASS_STAGE).txt
 
 # ABSTRACT
 # Each corner's timing view is written in a session of its own, since a session with several
@@ -276,16 +287,17 @@ include flow/handoff.mk
 
 # SIGN-OFF
 # Every level from its sources to GDS, the partition first, then the ECOs of releases 1.1, 1.2 and
-# 1.3, the trial fix on release 1.2's partition and the hand-off views, then the sign-off command on
-# the partition and the top of every release, and the project's own checks on release 1.3's
-# netlists, with the mask layers of release 1.3's top against release 1.2's, and release 1.3's ECO
-# on its bad inputs.
+# 1.3, the trial fix on release 1.2's partition, the 100 MHz grade and the hand-off views, then the
+# sign-off command on the partition and the top of every release and of the grade, and the
+# project's own checks on release 1.3's netlists and on the grade's, with the mask layers of release
+# 1.3's top against release 1.2's, and release 1.3's ECO on its bad inputs.
 # Each configuration's run has its own folder. The trial is judged only by the checks that a
 # metal-only fix must pass.
 # SIGNOFF_FLAGS passes options to the command, such as --record or --release.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := ring_scorer ring_finder ring_finder_eco1 ring_scorer_eco2 ring_finder_eco2 ring_finder_eco3
+SIGNOFF_CONFIGS := ring_scorer ring_finder ring_finder_eco1 ring_scorer_eco2 ring_finder_eco2 ring_finder_eco3 \
+  ring_scorer_100mhz ring_finder_100mhz
 TRIAL_CHECKS := frozen,antenna,routing,drc
 RELEASE_CHECKS = CHECK_STAGE=final TOP_BUILD=$(ECO3) PARTITION_BUILD=$(ECO2_PARTITION) TOP_DESIGN=$(ECO3_DESIGN) \
   CHECK_TB=$(ECO3_SOURCES)/tb USED_SPARES=$(ECO3)/used_spares.txt \
@@ -296,6 +308,7 @@ signoff:
 	$(MAKE) LEVEL=ring_finder gds picture
 	$(MAKE) eco3
 	$(MAKE) LEVEL=ring_scorer eco2-trial
+	$(MAKE) grade
 	$(MAKE) handoff-views
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml --out $(SIGNOFF_DIR)/$$config -j $(NUM_THREADS) $(SIGNOFF_FLAGS) \
@@ -304,6 +317,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory signoff-trial || status=1; \
 	$(MAKE) checks $(RELEASE_CHECKS) || status=1; \
+	$(MAKE) checks-grade || status=1; \
 	$(MAKE) test-eco3 || status=1; \
 	exit $$status
 

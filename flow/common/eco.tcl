@@ -84,12 +84,23 @@ set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 filler_placement $fill_cells
 connect_supplies
-set route_report $reports/8_eco_route_drc.rpt
-foreach call {1 2 3} {
-  detailed_route -output_drc $route_report \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-  if {[file size $route_report] == 0} break
+proc route_eco {} {
+  set report $::reports/8_eco_route_drc.rpt
+  foreach call {1 2 3} {
+    detailed_route -output_drc $report \
+      -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer -verbose 1
+    if {[file size $report] == 0} {
+      return 1
+    }
+  }
+  return 0
 }
+route_eco
+
+# ANTENNAS
+# A buffer that the repair puts at the far end of a long wire can fail the rule with its small gate.
+source $::env(FLOW_DIR)/common/antennas.tcl
+antenna_rounds $reports/8_eco_antennas_before.rpt $reports/8_eco_antennas_round.rpt route_eco eco
 check_antennas -report_file $reports/8_eco_antennas.rpt
 
 # RESULT

@@ -40,6 +40,11 @@ global_route -start_incremental
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# A hold buffer can land at the near end of a long wire with a weak drive. A level's settings can ask
+# for slew and capacitance to be repaired once more behind the hold repair.
+if {[info exists route_repair_after_hold] && $route_repair_after_hold} {
+  repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+}
 detailed_placement
 connect_supplies
 global_route -end_incremental -congestion_report_file $reports/7_1_congestion_repair.rpt
@@ -78,62 +83,7 @@ proc route_details {} {
 route_details
 
 # ANTENNAS ON DETAILED ROUTES
-# Long met5 wires into small gates can break the rule only once routed, and on a wire across a
-# partition no diodes reach the ratio. Each round takes the fill and decap cells out, puts a strong
-# buffer, whose input is the larger gate, before each gate that fails, repairs the rest with diodes,
-# fills again and routes the changes, until no net fails, a round gains nothing or its route is not
-# clean. Only the new cells move in legalisation.
-proc failing_antenna_pins {report} {
-  set pins {}
-  set pin ""
-  set source [open $report]
-  foreach line [split [read $source] \n] {
-    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
-    if {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  close $source
-  return $pins
-}
-
-set antenna_buffer sky130_fd_sc_hd__buf_16
-set antenna_rounds 2
-set antenna_nets [check_antennas -report_file $reports/7_2_antennas_before.rpt]
-for {set round 1} {$round <= $antenna_rounds && $antenna_nets > 0} {incr round} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend placed $inst
-    }
-  }
-  set report [expr {$round == 1 ? "$reports/7_2_antennas_before.rpt" : "$reports/7_2_antennas_round.rpt"}]
-  foreach pin [failing_antenna_pins $report] {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell $antenna_buffer -load_pins [list $pin] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name antenna_gate -net_name antenna_net
-  }
-  detailed_placement
-  foreach inst $placed {
-    $inst setPlacementStatus PLACED
-  }
-  repair_antennas $diode_cell -ratio_margin 15
-  check_placement
-  filler_placement $fill_cells
-  connect_supplies
-  if {![route_details]} break
-  set left [check_antennas -report_file $reports/7_2_antennas_round.rpt]
-  puts "route: antenna round $round, $antenna_nets nets before and $left after"
-  if {$left >= $antenna_nets} break
-  set antenna_nets $left
-}
+source $::env(FLOW_DIR)/common/antennas.tcl
+antenna_rounds $reports/7_2_antennas_before.rpt $reports/7_2_antennas_round.rpt route_details route
 check_antennas -report_file $reports/7_2_antennas.rpt
 save_stage 7_route
