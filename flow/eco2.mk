@@ -46,7 +46,7 @@ eco2-layout: $(E2)/final.gds $(E2)/$(LEVEL).png $(E2)/$(LEVEL)_spares.png $(if $
 # ECO
 $(E2)/eco.stamp: $(E2_START) FORCE
 	@mkdir -p $(E2)
-	@$(STAMP) $@ $(E2_START) $(COMMON) flow/common/spares.tcl $(E2_MACRO_VIEWS)
+	@$(STAMP) $@ $(E2_START) $(COMMON) flow/common/spares.tcl flow/common/spare_cells.tcl $(E2_MACRO_VIEWS)
 
 $(E2)/8_eco.odb: $(E2)/eco.stamp
 	$(E2_ENV) export RESULTS_DIR=$(E2) ECO_START=$(E2_START); $(call run_pnr,flow/common/spares.tcl,$(E2)/logs/8_eco.log)

@@ -267,10 +267,12 @@ if {$stage eq "placed" && [info exists target_scan_chains]} {
   if {[llength $scan_in_ports] != $target_scan_chains} {
     fail "[llength $scan_in_ports] scan chains in the settings, target $target_scan_chains"
   }
-  if {$on_chains != [llength $flops]} {
-    fail "$on_chains of [llength $flops] flops on the scan chains"
+  # Spare flops stay off the chains until a metal change takes one.
+  set spares [llength [lmap flop $flops { expr {[string match spare_* [$flop getName]] ? 1 : [continue]} }]]
+  if {$on_chains != [llength $flops] - $spares} {
+    fail "$on_chains of [expr {[llength $flops] - $spares}] flops on the scan chains"
   }
-  lappend checked "chains of [join $lengths {, }] flops"
+  lappend checked "chains of [join $lengths {, }] flops" "$spares spare flops off the chains"
 }
 
 if {[llength $failures]} {

@@ -4,7 +4,6 @@ set map $::env(SPARE_MAP)
 file delete $map
 set clock_ports {clk reg_ring_clk}
 set distance_limit 150.0
-set leaf_limit 3                       ;# spare flops on one leaf net
 
 proc finish {status detail} {
   puts "RESULT $status $detail"
@@ -13,6 +12,17 @@ proc finish {status detail} {
 
 proc plain_name {name} {
   string map {\\ {}} $name
+}
+
+# A leaf takes at most three spare flops that join a built tree. Where the spares were placed before
+# the tree was built, the tree builder sized the leaves for them, and CHECK_LEAF_LIMIT may lift the
+# bound (0 for none).
+set leaf_limit 3                       ;# spare flops on one leaf net
+if {[info exists ::env(CHECK_LEAF_LIMIT)] && $::env(CHECK_LEAF_LIMIT) ne ""} {
+  set leaf_limit $::env(CHECK_LEAF_LIMIT)
+  if {![string is integer -strict $leaf_limit] || $leaf_limit < 0} {
+    finish FAIL "CHECK_LEAF_LIMIT is $leaf_limit, not a count"
+  }
 }
 
 # DATABASE
@@ -280,7 +290,7 @@ foreach key $cluster_keys {
   }
 }
 dict for {leaf names} $leaf_flops {
-  if {[llength $names] > $leaf_limit} {
+  if {$leaf_limit > 0 && [llength $names] > $leaf_limit} {
     lappend errors "leaf net $leaf has [llength $names] spare flops: [join $names {, }]"
   }
 }

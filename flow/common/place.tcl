@@ -29,6 +29,7 @@ foreach {master left right} $placement_padding {
 }
 detailed_placement
 improve_placement
+level_steps post_place
 check_placement
 puts "utilization: [format %.1f [expr {100 * [core_utilization]}]]%"
 save_stage 5_2_place
