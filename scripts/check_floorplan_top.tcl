@@ -1,6 +1,6 @@
 # Holds the top's layout (CHECK_DESIGN, a database or a DEF) and the flow's settings to the floorplan
-# targets in flow/ring_finder/targets.tcl.
-set level ring_finder
+# targets of its level (CHECK_LEVEL, ring_finder unless set), in flow/LEVEL/targets.tcl.
+set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : "ring_finder"}]
 source $::env(FLOW_DIR)/$level/settings.tcl
 source $::env(FLOW_DIR)/$level/targets.tcl
 set failures {}

@@ -1,4 +1,7 @@
-set level ring_finder
+# The settings and targets are those of the top's level (CHECK_LEVEL, ring_finder unless set), whose
+# module is ring_finder.
+set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : "ring_finder"}]
+set module ring_finder
 source $::env(FLOW_DIR)/$level/settings.tcl
 source $::env(FLOW_DIR)/$level/targets.tcl
 set lef $::env(CHECK_LEF)
@@ -40,17 +43,17 @@ foreach file [list $::env(TECH_LEF) $::env(SC_LEF) $lef] {
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 read_lef $lef
-set master [[ord::get_db] findMaster $level]
+set master [[ord::get_db] findMaster $module]
 if {$master eq "NULL"} {
   set summary ""
-  fail "$lef has no macro $level"
+  fail "$lef has no macro $module"
   finish
 }
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
 set width [$master getWidth]
 set height [$master getHeight]
-puts "handoff lef: $level [um $width] x [um $height] um, class [$master getType]"
+puts "handoff lef: $module [um $width] x [um $height] um, class [$master getType]"
 
 # PINS
 # Each signal pin's shapes must touch the edge that the floorplan targets give its port.

@@ -4,8 +4,8 @@ set corner $::env(CHECK_CORNER)
 set sdc $::env(CHECK_SDC)
 set partitions {u_scorer0 u_scorer1 u_scorer2 u_scorer3}
 
-# The SRAM late derate of 2.1 is the kit's own ratio of slow to typical cells, which the timer
-# calls large. No other message is expected while the hand-off SDC is read.
+# The SRAM late derate (2.1, or 2.25 in the 100 MHz grade) is the kit's own ratio of slow to typical
+# cells, which the timer calls large. No other message is expected while the hand-off SDC is read.
 set expected_warnings {STA-0469}
 
 proc finish {status detail} {

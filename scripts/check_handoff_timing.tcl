@@ -31,8 +31,8 @@ set pathless_ports {clk reg_ring_clk scan_en test_mode}
 # arrival, and the group is timed but not compared.
 set uncompared_groups {resets}
 
-# The SRAM late derate of 2.1 is the kit's own ratio of slow to typical cells, which the timer
-# calls large. No other message is expected while the constraints are read.
+# The SRAM late derate (2.1, or 2.25 in the 100 MHz grade) is the kit's own ratio of slow to typical
+# cells, which the timer calls large. No other message is expected while the constraints are read.
 set expected_warnings {STA-0469}
 
 proc finish {status detail} {

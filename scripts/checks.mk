@@ -16,12 +16,14 @@ checks:
 	if [ $$failed -ne 0 ]; then echo "checks: $$failed of $(words $(CHECKS)) checks failed"; exit 1; fi
 
 # INPUTS
-# TOP_BUILD, PARTITION_BUILD, TOP_DESIGN and CHECK_TB name the layouts of both levels and the top's
-# design description and benches, those of release 1.0 unless a make for a later release sets them.
+# TOP_BUILD, PARTITION_BUILD, TOP_DESIGN, CHECK_TB and CHECK_CONSTRAINTS name the layouts of both
+# levels, the top's design description and benches and the folder of its constraints by mode, those
+# of release 1.0 unless a make for a later release or a speed grade sets them.
 TOP_BUILD ?= build/ring_finder
 PARTITION_BUILD ?= build/ring_scorer
 TOP_DESIGN ?= design.json
 CHECK_TB ?= tb
+CHECK_CONSTRAINTS ?= constraints/ring_finder
 PARTITION_NETLIST = $(PARTITION_BUILD)/$(CHECK_STAGE).v
 TOP_NETLIST = $(TOP_BUILD)/$(CHECK_STAGE).v
 CHECK_NETLISTS = $(PARTITION_NETLIST) $(TOP_NETLIST)
@@ -78,10 +80,11 @@ check-scan-shift:
 	@tclsh scripts/check_result.tcl scan-shift connections=$(SCAN_DIR)/chains.log shift=$(SCAN_DIR)/shift.log
 
 # SRAM SLACK
-# Functional setup slack at every SRAM pin of the top, at the slow corner. Parasitics are the
+# Functional setup slack at every SRAM pin of the top, at the slow corner, into the input pins and
+# out of the dout pins, with the worst path of each direction for every macro. Parasitics are the
 # stage's SPEF where it has one, else placement estimates.
 SRAM_SLACK_DESIGN ?= $(TOP_BUILD)/$(CHECK_STAGE).odb
-SRAM_SLACK_SDC ?= constraints/ring_finder/func.sdc
+SRAM_SLACK_SDC ?= $(CHECK_CONSTRAINTS)/func.sdc
 SRAM_SLACK_SPEF ?= $(firstword $(wildcard $(TOP_BUILD)/$(CHECK_STAGE).spef $(TOP_BUILD)/$(CHECK_STAGE)_ss.spef))
 SRAM_SLACK_DIR = $(CHECK_DIR)/sram_slack
 
@@ -95,7 +98,7 @@ check-sram-slack:
 
 # TEST-MODE BYPASS
 # In scan capture the read-capture flops load the registered write data, so no path leaves an SRAM.
-BYPASS_SDC ?= constraints/ring_finder/scan_capture.sdc
+BYPASS_SDC ?= $(CHECK_CONSTRAINTS)/scan_capture.sdc
 BYPASS_DIR = $(CHECK_DIR)/test_bypass
 
 check-test-bypass:
@@ -124,7 +127,7 @@ check-flat-timing:
 	  CHECK_SPEF_TOP="$(FLAT_SPEF_TOP)" CHECK_SPEF_PARTITION="$(FLAT_SPEF_PARTITION)"; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	  SIGNOFF_MODE=$(mode) SIGNOFF_CORNER=$(corner_name.$(corner)) SIGNOFF_ROLE=$(corner_role.$(corner)) \
-	  CHECK_CORNER=$(corner) CHECK_SDC=$(or $(FLAT_SDC_$(mode)),constraints/ring_finder/$(mode).sdc) \
+	  CHECK_CORNER=$(corner) CHECK_SDC=$(or $(FLAT_SDC_$(mode)),$(CHECK_CONSTRAINTS)/$(mode).sdc) \
 	  CHECK_LIBERTY="$(LIB_DIR)/sky130_fd_sc_hd__$(corner_name.$(corner)).lib $(SRAM_LIBERTY)" \
 	  $(call check_pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/$(mode)_$(corner).log);))
 	@tclsh scripts/check_result.tcl flat-timing $(foreach run,$(flat_runs),$(FLAT_DIR)/$(run).log)
@@ -140,19 +143,34 @@ check-bist-netlist:
 	@tclsh scripts/check_result.tcl bist-netlist $(BIST_DIR)/bist.log
 
 # FLOORPLANS
-# Chains, utilization, keep-out, pin sides and channels, by the flow's own floorplan checks.
+# Chains, utilization, keep-out, pin sides and channels, by the flow's own floorplan checks on the
+# partition's floorplan and placement and on the top's placement. FLOORPLAN_PARTITION_LEVEL and
+# FLOORPLAN_TOP_LEVEL name the levels whose settings, targets and layouts are checked. The scripts
+# are run here, not through the levels' own check targets, which would first bring the layouts up
+# to date.
+FLOORPLAN_PARTITION_LEVEL ?= ring_scorer
+FLOORPLAN_TOP_LEVEL ?= ring_finder
+FLOORPLAN_PARTITION_BUILD ?= build/$(FLOORPLAN_PARTITION_LEVEL)
+FLOORPLAN_TOP_BUILD ?= build/$(FLOORPLAN_TOP_LEVEL)
 FLOORPLAN_DIR = $(CHECK_DIR)/floorplans
 floorplan_results = sed -n -e 's/^check_floorplan[_a-z]*: \(.*passes .*\)$$/RESULT PASS \1/p' \
   -e 's/^FAIL \(.*\)$$/RESULT FAIL \1/p' -e 's/^check_floorplan[_a-z]*: \(.*failures .*\)$$/RESULT FAIL \1/p' $(1)
 
+# $(1) log to write, $(2) runs' outputs
+floorplan_log = { $(call floorplan_results,$(2)); cat $(2); \
+  status=0; for run in $(2); do tail -1 $$run | grep -qx 'exit 0' || status=1; done; echo "exit $$status"; } > $(1)
+
 check-floorplans:
 	@rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
-	@$(CHECK_MAKE) LEVEL=ring_scorer check-floorplan > $(FLOORPLAN_DIR)/ring_scorer.out 2>&1; \
-	  status=$$?; $(call floorplan_results,$(FLOORPLAN_DIR)/ring_scorer.out) > $(FLOORPLAN_DIR)/ring_scorer.log; \
-	  cat $(FLOORPLAN_DIR)/ring_scorer.out >> $(FLOORPLAN_DIR)/ring_scorer.log; echo "exit $$status" >> $(FLOORPLAN_DIR)/ring_scorer.log
-	@$(CHECK_MAKE) LEVEL=ring_finder check-floorplan-top > $(FLOORPLAN_DIR)/ring_finder.out 2>&1; \
-	  status=$$?; $(call floorplan_results,$(FLOORPLAN_DIR)/ring_finder.out) > $(FLOORPLAN_DIR)/ring_finder.log; \
-	  cat $(FLOORPLAN_DIR)/ring_finder.out >> $(FLOORPLAN_DIR)/ring_finder.log; echo "exit $$status" >> $(FLOORPLAN_DIR)/ring_finder.log
+	@export LEVEL=$(FLOORPLAN_PARTITION_LEVEL); \
+	CHECK_DESIGN=$(FLOORPLAN_PARTITION_BUILD)/$(FLOORPLAN_STAGE).odb CHECK_STAGE=floorplan \
+	  $(call check_pnr,scripts/check_floorplan.tcl,$(FLOORPLAN_DIR)/ring_scorer_floorplan.out); \
+	CHECK_DESIGN=$(FLOORPLAN_PARTITION_BUILD)/$(LAST_STAGE).odb CHECK_STAGE=placed \
+	  $(call check_pnr,scripts/check_floorplan.tcl,$(FLOORPLAN_DIR)/ring_scorer_placed.out)
+	@CHECK_LEVEL=$(FLOORPLAN_TOP_LEVEL) CHECK_DESIGN=$(FLOORPLAN_TOP_BUILD)/$(LAST_STAGE).odb \
+	  $(call check_pnr,scripts/check_floorplan_top.tcl,$(FLOORPLAN_DIR)/ring_finder.out)
+	@$(call floorplan_log,$(FLOORPLAN_DIR)/ring_scorer.log,$(FLOORPLAN_DIR)/ring_scorer_floorplan.out $(FLOORPLAN_DIR)/ring_scorer_placed.out)
+	@$(call floorplan_log,$(FLOORPLAN_DIR)/ring_finder.log,$(FLOORPLAN_DIR)/ring_finder.out)
 	@status=0; \
 	tclsh scripts/check_result.tcl floorplan $(FLOORPLAN_DIR)/ring_scorer.log || status=1; \
 	tclsh scripts/check_result.tcl floorplan-top $(FLOORPLAN_DIR)/ring_finder.log || status=1; \
@@ -160,11 +178,11 @@ check-floorplans:
 
 # REGISTER RING HOP
 # Core A's ring output to core B's ring input, as two instances of the top's Liberty view on one
-# reg_ring_clk, with setup and hold at both corners. The views are make variables, so that those of
-# a later release can be checked in their own folder.
-RING_HOP_SS_LIBERTY ?= build/handoff/ring_finder_ss.lib
-RING_HOP_FF_LIBERTY ?= build/handoff/ring_finder_ff.lib
-RING_HOP_LEF ?= build/handoff/ring_finder.lef
+# reg_ring_clk, with setup and hold at both corners. The views are those of the hand-off folder
+# (HANDOFF_DIR), or others that the make variables name.
+RING_HOP_SS_LIBERTY ?= $(HANDOFF_DIR)/ring_finder_ss.lib
+RING_HOP_FF_LIBERTY ?= $(HANDOFF_DIR)/ring_finder_ff.lib
+RING_HOP_LEF ?= $(HANDOFF_DIR)/ring_finder.lef
 RING_HOP_DIR = $(CHECK_DIR)/ring_hop
 
 # The hop wire is allowed 5.0 ns and 0.02 pF on late paths, and nothing on early ones. Both ring
@@ -271,14 +289,18 @@ test-check-scan-shift:
 	$(call expect_failure,scan-shift,CHECK_STAGE=final TOP_BUILD=$(ECO2_TOP) PARTITION_BUILD=$(ECO2_PARTITION) \
 	  CHECK_TB=$(ECO_SOURCES)/tb USED_SPARES= SCAN_NETLISTS="$(ECO2_PARTITION)/final.v $(CASE_DIR)/scan-shift/ring_finder_spare.v",spare flop $(SCAN_CASE_SPARE) is on chain,release 1.2's top netlist with an unlisted spare flop on a chain (scripts/netlist_fault.tcl stitch-spare))
 
+# A clock too fast for the macros, then each direction alone: SRAM reads too slow for the flops
+# behind the dout pins, and a bound on the paths into the macros that none meets.
 test-check-sram-slack:
 	@rm -rf $(CASE_DIR)/sram-slack* && mkdir -p $(CASE_DIR)
 	$(call expect_failure,sram-slack,SRAM_SLACK_SDC=tests/cases/sram_slack_fast_clock.sdc,pin classes under 0.5 ns,tests/cases/sram_slack_fast_clock.sdc)
+	$(call expect_failure,sram-slack,SRAM_SLACK_SDC=tests/cases/sram_slack_slow_read.sdc,pin classes under 0.5 ns .0 into the macros,tests/cases/sram_slack_slow_read.sdc)
+	$(call expect_failure,sram-slack,SRAM_SLACK_SDC=tests/cases/sram_slack_write_bound.sdc,pin classes under 0.5 ns .[1-9][0-9]* into the macros. 0 out,tests/cases/sram_slack_write_bound.sdc)
 
 # The functional constraints leave test mode low, so the SRAM read paths are timed there.
 test-check-test-bypass:
 	@rm -rf $(CASE_DIR)/test-bypass* && mkdir -p $(CASE_DIR)
-	$(call expect_failure,test-bypass,BYPASS_SDC=constraints/ring_finder/func.sdc,timed paths leave the SRAM outputs,constraints/ring_finder/func.sdc)
+	$(call expect_failure,test-bypass,BYPASS_SDC=$(CHECK_CONSTRAINTS)/func.sdc,timed paths leave the SRAM outputs,$(CHECK_CONSTRAINTS)/func.sdc)
 
 test-check-flat-timing: test-check-flat-timing-clear
 	@rm -rf $(CASE_DIR)/flat-timing && mkdir -p $(CASE_DIR)/flat-timing
@@ -298,14 +320,31 @@ test-check-bist-netlist:
 	@patch -s -d $(CASE_DIR)/bist-netlist/models -p1 < tests/cases/bist_stuck_bit.patch
 	$(call expect_failure,bist-netlist,SRAM_MODELS="$(addprefix $(CASE_DIR)/bist-netlist/models/,$(SRAM_MODELS))",clean run reports failing macros,tests/cases/bist_stuck_bit.patch)
 
+# The partition's check must fail on a placed partition with a pin on the west edge and on a
+# floorplan with cells added past the utilization tolerance, and the top's check on a floorplan with
+# one bank in the wrong orientation, each for that reason and with the settings of the levels that
+# check-floorplans checks. A DEF of the top is read with the partition's views of PARTITION_BUILD.
+FLOORPLAN_CASE_DIR = $(CASE_DIR)/floorplans
+
+# $(1) case, $(2) environment and script, $(3) text of the expected failure, $(4) the bad input in words
+define expect_floorplan_failure
+	@if $(2) > $(FLOORPLAN_CASE_DIR)/$(1).log 2>&1; then echo "CHECK test-$(1) FAIL passed $(4)"; exit 1; fi
+	@grep -q '$(3)' $(FLOORPLAN_CASE_DIR)/$(1).log || { tail -20 $(FLOORPLAN_CASE_DIR)/$(1).log; \
+	  echo "CHECK test-$(1) FAIL failed on $(4), but not with '$(3)'"; exit 1; }
+	@echo "CHECK test-$(1) PASS fails on $(4): $$(grep -m 1 '$(3)' $(FLOORPLAN_CASE_DIR)/$(1).log)"
+endef
+
 test-check-floorplans:
-	@mkdir -p $(CASE_DIR)
-	@$(CHECK_MAKE) LEVEL=ring_scorer test-check-floorplan > $(CASE_DIR)/floorplan.log 2>&1 \
-	  && echo "CHECK test-floorplan PASS $$(tail -1 $(CASE_DIR)/floorplan.log)" \
-	  || { echo "CHECK test-floorplan FAIL $$(tail -1 $(CASE_DIR)/floorplan.log)"; exit 1; }
-	@$(CHECK_MAKE) LEVEL=ring_finder test-check-floorplan-top > $(CASE_DIR)/floorplan-top.log 2>&1 \
-	  && echo "CHECK test-floorplan-top PASS $$(tail -1 $(CASE_DIR)/floorplan-top.log)" \
-	  || { echo "CHECK test-floorplan-top FAIL $$(tail -1 $(CASE_DIR)/floorplan-top.log)"; exit 1; }
+	@rm -rf $(FLOORPLAN_CASE_DIR) && mkdir -p $(FLOORPLAN_CASE_DIR)
+	$(call expect_floorplan_failure,floorplan,LEVEL=$(FLOORPLAN_PARTITION_LEVEL) CHECK_DESIGN=tests/cases/ring_scorer_west_pin.def \
+	  CHECK_STAGE=placed $(PNR) scripts/check_floorplan.tcl,FAIL pin row_data\[0\]: on the west edge,tests/cases/ring_scorer_west_pin.def)
+	@CASE_DESIGN=$(FLOORPLAN_PARTITION_BUILD)/$(FLOORPLAN_STAGE).odb CASE_OUTPUT=$(FLOORPLAN_CASE_DIR)/extra_cells.odb CASE_SHARE=0.06 \
+	  $(PNR) tests/cases/floorplan_extra_cells.tcl > $(FLOORPLAN_CASE_DIR)/extra_cells.log 2>&1 \
+	  || { tail -5 $(FLOORPLAN_CASE_DIR)/extra_cells.log; echo "CHECK test-floorplan-utilization FAIL no bad input made"; exit 1; }
+	$(call expect_floorplan_failure,floorplan-utilization,LEVEL=$(FLOORPLAN_PARTITION_LEVEL) CHECK_DESIGN=$(FLOORPLAN_CASE_DIR)/extra_cells.odb \
+	  CHECK_STAGE=floorplan $(PNR) scripts/check_floorplan.tcl,FAIL utilization .* +- 3 points,the partition's floorplan with cells of 6% of its core added (tests/cases/floorplan_extra_cells.tcl))
+	$(call expect_floorplan_failure,floorplan-top,CHECK_LEVEL=$(FLOORPLAN_TOP_LEVEL) PARTITION_VIEWS=$(PARTITION_LIBERTY) \
+	  CHECK_DESIGN=tests/cases/ring_finder_bank_rotated.def $(PNR) scripts/check_floorplan_top.tcl,FAIL macro u_bank1.u_macro: orientation R0$(comma) planned MX,tests/cases/ring_finder_bank_rotated.def)
 
 # Release 1.0's top answers a frame for its node whatever the core field, so a second core answers
 # again every frame that the first one answered.

@@ -111,6 +111,8 @@ read_sdc $::env(CHECK_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+set periods [lmap clock [all_clocks] { format "%s %.1f ns" [get_name $clock] [get_property $clock period] }]
+puts "flat-timing: $mode $corner: [join $periods {, }] from $::env(CHECK_SDC)"
 
 # SLACK
 set setup [sta::worst_slack -max]

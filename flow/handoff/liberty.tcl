@@ -7,4 +7,6 @@ set ::clock_tree_built 1
 open_stage $results/final.odb [list $corner]
 set_propagated_clock [all_clocks]
 read_spef $results/final_$corner.spef
-write_timing_model -library_name ${level}_$corner -cell_name $level $liberty
+# The view takes the design's module name, which a speed grade's level shares with its release.
+set cell $::env(TOP)
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $liberty

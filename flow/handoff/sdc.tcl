@@ -2,11 +2,14 @@ source $::env(FLOW_DIR)/common/stage.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set sdc $::env(HANDOFF_SDC)
+# LEVEL names the constraints and settings, HANDOFF_MODULE the design, which a speed grade's level
+# shares with its release.
+set module [expr {[info exists ::env(HANDOFF_MODULE)] ? $::env(HANDOFF_MODULE) : $level}]
 
-# Reading the constraints may warn of the SRAM late derate of 2.1, the kit's own ratio of slow to
-# typical cells (STA-0469), and at the top of the partition views' quadrant pins, which are tied
-# (STA-3793). Any other warning or error stops the writer, since it would leave a constraint out of
-# the written file.
+# Reading the constraints may warn of the SRAM late derate (2.1, or 2.25 in the 100 MHz grade), the
+# kit's own ratio of slow to typical cells (STA-0469), and at the top of the partition views' quadrant
+# pins, which are tied (STA-3793). Any other warning or error stops the writer, since it would leave
+# a constraint out of the written file.
 set expected_warnings {STA-0469 STA-3793}
 
 # FINAL NETLIST
@@ -17,7 +20,7 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 read_verilog $results/final.v
-link_design $level
+link_design $module
 
 # CONSTRAINTS
 # The budgets count from the mean clock arrival at the registers, so the parasitics are read and
