@@ -62,12 +62,15 @@ HANDOFF_FILES += $(HANDOFF_PARTITION_FILES) $(HANDOFF_TABLES)
 
 .PHONY: handoff handoff-views check-handoff test-check-handoff test-check-handoff-lef spare-map-docs mask-layer-docs
 
-# Both layouts are brought up to date first, the partition's before the top's, which merges it. The
-# views are made by a make for the partition, where no file of the top has a rule and the partition's
-# netlist and parasitics have none either, so handoff-views alone takes the layouts as they stand.
+# Release 1.3's views, then the 100 MHz grade's. Both layouts of each are brought up to date first,
+# the partition's before the top's, which merges it. The views are made by a make for the partition,
+# where no file of the top has a rule and the partition's netlist and parasitics have none either,
+# so handoff-views alone takes the layouts as they stand.
 handoff:
 	$(MAKE) eco3
 	@$(MAKE) --no-print-directory handoff-views
+	$(MAKE) grade
+	@$(MAKE) --no-print-directory handoff-grade
 
 handoff-views:
 	@$(MAKE) --no-print-directory LEVEL=ring_scorer $(HANDOFF_FILES)
