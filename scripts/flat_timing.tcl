@@ -122,6 +122,10 @@ if {$setup > 1e29 || $hold > 1e29} {
 }
 puts "flat-timing: $mode $corner: setup WNS [format %.3f $setup] ns, hold WNS [format %.3f $hold] ns"
 
+# WORST PATHS
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew}
+report_checks -path_delay min -format full_clock_expanded
+
 # PATHS ACROSS THE BOUNDARY
 # Outside scan shift the scan outputs carry only the last flop of each chain, so the scan pins are
 # left out there and the crossings shown are the functional ones.

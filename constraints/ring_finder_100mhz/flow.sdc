@@ -5,3 +5,9 @@ set port_drivers 1
 set constraints [file dirname [info script]]
 source [file join $constraints clocks.sdc]
 source [file join $constraints interfaces.sdc]
+
+# RING INPUT HOLD
+# Flat timing across both levels counts the ring inputs from a mean reg_ring_clk arrival that takes
+# in the partitions' ring nodes, which the top alone cannot see, and read the inputs into u_node
+# 24 ps short of hold at ff where the top alone had 0.1 ns. The flow repairs them with 0.15 ns more.
+set_input_delay {*}$ring_reference -min -0.15 [get_ports reg_ring_in_*]

@@ -98,12 +98,7 @@ while {[llength $nets]} {
 # TIMING REPAIR
 # Hold is repaired at both corners with a margin, since the router's wires still move the early
 # arrivals that sign-off reads from the extracted layout.
-# A level's settings can ask for a larger margin.
-if {[info exists hold_repair_margin]} {
-  set hold_margin $hold_repair_margin
-} else {
-  set hold_margin 0.1
-}
+set hold_margin 0.1
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

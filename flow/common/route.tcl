@@ -34,12 +34,7 @@ global_route -congestion_report_file $reports/7_1_congestion.rpt -verbose
 if {![info exists route_repair_margin]} {
   set route_repair_margin 0
 }
-# A level's settings can ask for a larger margin.
-if {[info exists hold_repair_margin]} {
-  set hold_margin $hold_repair_margin
-} else {
-  set hold_margin 0.1
-}
+set hold_margin 0.1
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin

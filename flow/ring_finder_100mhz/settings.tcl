@@ -7,10 +7,3 @@ source [file join [file dirname [info script]] .. ring_finder settings.tcl]
 # which the ECO stage could only split near its far end, where the new buffer's gate then failed the
 # antenna rule. Slew and capacitance are therefore repaired again behind the hold repair.
 set route_repair_after_hold 1
-
-# HOLD
-# The partitions' timing views do not carry the reg_ring_clk registers inside them into the mean
-# clock arrival that the register ring's port budget counts from, so flat timing across both levels
-# read the ring input into u_node 24 ps short of hold at ff where the top alone had 0.1 ns. The top
-# repairs hold with 0.2 ns in hand.
-set hold_repair_margin 0.2
