@@ -52,8 +52,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $ordered $start $end-1]
   set start $end
 
-  # A synchronizer's first stage must not end a chain.
-  if {[string match $synchronizer_first_stage [[lindex $members end 2] getName]]} {
+  # A synchronizer's first stage must not end a chain. The settings give the stages' name patterns.
+  set last [[lindex $members end 2] getName]
+  if {[llength [lmap pattern $synchronizer_first_stage { expr {[string match $pattern $last] ? 1 : [continue]} }]]} {
     set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
   }
 

@@ -7,3 +7,8 @@ source [file join [file dirname [info script]] .. ring_finder settings.tcl]
 # which the ECO stage could only split near its far end, where the new buffer's gate then failed the
 # antenna rule. Slew and capacitance are therefore repaired again behind the hold repair.
 set route_repair_after_hold 1
+
+# SCAN
+# The reset synchronizers' first stages must not end a chain either, since a chain's last flop also
+# drives its scan output. In the grade's placement the ring reset's first stage came last on chain 15.
+set synchronizer_first_stage [list {*capture*} {*release_stage*\[0*}]
