@@ -602,3 +602,114 @@ C1 case, the sustained workload at up to 255 rings an event, the preload gap,
 refused writes, reads, ``CONTROL`` writes with ``bist_start`` set, two cores
 on one ring, and the method and sign-off text against the plan apart from
 C15 to C17.
+
+Release 2.0
+-----------
+
+The 100 MHz grade (:doc:`spec`, section "Release 2.0: the 100 MHz grade")
+was reviewed from the requirements, the plan and the grade's limits, with the
+path classes, the SRAM views and the kit's cell views worked through at
+10.0 ns. D1 to D4 are that review's findings. D5 to D11 are those of a second
+review, of the grade's section of :doc:`spec` as written, against the same
+documents, the grade's constraints and settings and the kit's Liberty views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The partition could grow in height past 53% utilization while a
+       die-area goal of 366,000 um2 allowed only about 6.9% of height, so a
+       floorplan at 57% (a core about 889 um high) failed ``goals``. Each
+       partition's growth also makes the cluster twice as much taller in a
+       die that must not change, and no bound was set.
+     - serious
+     - The bound comes from the top's die: core 1,878.24 um, 14 um tap
+       distance at each end, 38.08 um channel, so at most 906 um a partition
+       die, 383,400 um2. The grade's die-area goal is 383,000 um2. Cells are
+       recovered at synthesis before anything else moves.
+     - the grade's partition floorplan check (51.6%, release 1.0's
+       outline), ``goals`` at ``ring_scorer_100mhz``, the top's floorplan
+       check, the top's ``[frozen]`` outline and pins against release 1.3
+   * - D2
+     - The sign-off command lets synthesis hold 1.5 times ``cells``, so
+       ceilings of 23,000 and 28,000 admit three times the corrected plan.
+       A partition swollen to 30,000 cells would pass ``size``.
+     - moderate
+     - Not changed: the ceilings stay at twice each level's estimate. The
+       partition's floorplan check holds its area to its cells, and the
+       run record gives the cells after synthesis against the plan.
+     - the partition's floorplan check; the cells row of the README's table
+       (11,528 and 13,965 against about 11,400 and 13,300)
+   * - D3
+     - The plan quoted the read at 0.7 to 1.0 ns after the falling edge,
+       leaving out the 32 x 512 macros, and took the kit's ss ratio as at
+       most 2.1, while ``mux2_1`` reaches 2.23.
+     - minor
+     - The grade derates the macros' typical views late by x2.25 at ss and
+       quotes 0.76 to 1.19 ns and about 1.1 ns of ``dout`` slack.
+     - the SRAM slack check at 10.0 ns on the grade, both directions of
+       every macro, with the x2.25 derate
+   * - D4
+     - An event-rate goal from ``period_ns`` takes the first clock in the
+       design file, which for ``reg_ring_clk`` first gives 0.078 and fails a
+       design that meets the rate.
+     - minor
+     - The goal uses ``period_clk_ns``.
+     - ``goals`` at ``ring_finder_100mhz`` (``event_rate_mhz`` 0.39062)
+   * - D5
+     - At the one slew and load that the kit's typical and slow libraries
+       share, ``mux2_1`` reaches 2.32, not 2.23, and 108 of 401 cells exceed
+       2.25, up to 2.65 (``a311oi_1``), so x2.25 does not bound the kit.
+     - moderate
+     - :doc:`spec` quotes the measured ratios, keeps x2.25 as planned for the
+       macros' read path, which no one cell stands for, and gives the
+       ``dout`` slack at x2.65 (about 0.21 ns less).
+     - the SRAM slack check on the grade (0.88 ns at x2.25); the x2.65 figure
+       is computed from it, not run
+   * - D6
+     - The section let the partition grow in height while its settings fix
+       release 1.0's die and its ``[frozen]`` table keeps the outline, so any
+       growth would fail ``frozen``.
+     - moderate
+     - :doc:`spec` says that growth would take a new die size, a
+       ``[frozen]`` table without the outline and the cluster placed again;
+       the grade's partition reads 51.6% and keeps the outline.
+     - the partition's floorplan check, ``frozen`` at ``ring_scorer_100mhz``
+   * - D7
+     - The output side of the partition budget took a 2.06 ns partition
+       tree where the input side took 2.25 ns, giving 2.88 ns for the top's
+       use instead of 3.07 ns.
+     - minor
+     - Both sides count 2.25 ns; the margin is 2.9 ns.
+     - flat timing across both levels on the grade
+   * - D8
+     - The crossing argument counted two ``reg_ring_clk`` edges as 20 ns; the
+       request side is two ``clk`` periods (20 ns) and the response side two
+       ``reg_ring_clk`` periods (100 ns).
+     - minor
+     - :doc:`spec` corrected.
+     - sign-off ``crossings`` and ``exceptions`` at both grade levels
+   * - D9
+     - "see Closure" named no section.
+     - minor
+     - :doc:`spec` has a "Closure" section with the runs.
+     - runs 29 to 32
+   * - D10
+     - The section left out the IR split among the checks, the scan budgets
+       of 5.0 and 6.0 ns in scan capture, which leave the top 1.0 ns from its
+       scan pin to a partition's, and the reset bound of 10.0 ns.
+     - minor
+     - :doc:`spec` states all three.
+     - sign-off ``ir`` at both levels, ``slack`` in ``scan_capture``
+   * - D11
+     - The interface specification and the integration notes said nothing of
+       the grade.
+     - minor
+     - Both have a section on the grade.
+     - the hand-off read-back on the grade's views

@@ -687,3 +687,16 @@ word of centre i in cycle P + L + i, with the latency L fixed by its pipeline
 (the peak decision waits for the centre row below). All four partitions run in
 lockstep. A partition is idle when it holds no preload row and no centre of an
 event is still in its pipeline.
+
+Release 2.0: 100 MHz grade
+--------------------------
+
+The 100 MHz grade has release 1.3's ports, register map, pin positions and
+behaviour, and every latency above is the same number of ``clk`` cycles. With
+``clk`` at 10.0 ns an event is scored every 2.56 us (0.39 events a
+microsecond), each latency in nanoseconds is 0.8 times release 1.3's, and
+March C- takes the same 5,125 cycles, 51.25 us. ``reg_ring_clk`` stays at
+20 MHz, so register-ring frames take as long as before. The stream ports keep
+their budgets in nanoseconds (5.0 ns on the hit streams, 6.0 ns on the ring
+stream), and the chip's scan shift stays at 25 MHz. A host written for
+release 1.3 needs no change beyond the faster ``clk``.

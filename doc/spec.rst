@@ -1004,3 +1004,222 @@ nets whose pins changed and to two released neighbours.
    and 5_5 in magenta, the other spares in yellow, the new nets in cyan, the
    released nets with new pins in orange and the two rerouted released nets
    in white, with cluster 6_5 three times larger in the inset.
+
+Release 2.0: the 100 MHz grade
+------------------------------
+
+Release 2.0 is a faster speed grade of release 1.3: ``clk`` at 10.0 ns
+(100 MHz), one event every 2.56 us, with release 1.3's function, ports,
+register map, outline and pin positions, so that the chip takes it in place
+of release 1.3 without a change to its floorplan. Releases 1.0 to 1.3 stay as
+they are.
+
+Levels and sources
+~~~~~~~~~~~~~~~~~~
+
+The grade has two levels of its own, ``ring_scorer_100mhz`` (module
+``ring_scorer``, four copies) and ``ring_finder_100mhz`` (module
+``ring_finder``), each with its own flow settings, constraints, build folder
+and sign-off configuration. Clocks, modes, instance names and port prefixes
+are release 1.3's.
+
+The sources are a copy of release 1.0's with release 1.1's and release 1.3's
+patches applied by make (``make grade-sources``), so ``ring_wait`` is an
+ordinary register here, built by synthesis. A patch for timing,
+``eco/ring_finder_100mhz_*.patch``, would be applied after those, but the
+trial found no path that the flow could not close (see "Closure" below), so
+the grade has none. Cycles per event stay 256, the row path stays four cycles from
+bank read to window load, and every latency in cycles is release 1.3's. The
+bench and its release 1.1 and release 1.3 patches run unchanged, with
+``+period_ns=10.0``.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``, ``scan_capture``, ``mbist``
+     - ``scan_shift``
+   * - ``clk``
+     - 10.0 ns
+     - 40 ns
+   * - ``reg_ring_clk``
+     - 50 ns, asynchronous
+     - 40 ns, in phase with ``clk``
+
+Uncertainty (0.4 ns setup, 50 ps hold), 5% OCV and the corners are release
+1.3's. Scan capture and BIST run at the grade's clock. The constraints in
+``constraints/ring_scorer_100mhz`` and ``constraints/ring_finder_100mhz`` set
+the grade's period and derate and then read release 1.3's clock and
+interface files, so every exception and its reason is shared with the
+release. The crossings' held data is bounded by one ``clk`` period, now
+10.0 ns. A request is taken by a core register after the two ``clk`` flops of
+its synchronizer and one more ``clk`` edge, at least 20 ns after it is
+posted, and a response after two ``reg_ring_clk`` periods, at least 100 ns,
+so the 10 ns bound keeps its margin on both sides. The resets are bounded by
+one ``clk`` period, now 10.0 ns, and the scan ports by half of it in scan
+capture (5.0 ns at the top, 6.0 ns at the partition's pins), which leaves the
+top 1.0 ns from its scan pin to a partition's. In scan shift both are taken
+at 40 ns, as before.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets are the neighbours' own delays (an adjacent receiver, the
+wire across the die to the serializer), which do not shrink with the period.
+They stay in nanoseconds, counted from the mean clock arrival at the core's
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside at 10.0 ns
+   * - hit streams
+     - 5.0 ns
+     - 4.6 ns
+   * - ring stream
+     - 6.0 ns
+     - 3.6 ns
+   * - register ring
+     - 20 ns of 50 ns
+     - 29.6 ns
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The partition's pin budgets are derived again from release 1.3's routed top
+at ss (run 28's layout). The worst row broadcast bit arrives at its
+partition pin 8.69 ns after the clock edge at ``clk``'s port. That
+partition's ``clk`` pin sees the edge at 1.97 ns, and the partition's own
+tree adds 2.25 ns on average (release 1.2's partition), so the bit arrives
+4.47 ns after the mean clock arrival at the partition's registers. On the
+output side, ``center_score`` leaves the partition at 5.80 ns and the top
+needs 2.42 ns to the ``boundary_veto`` register, whose required time is
+16.07 ns. The pin may therefore switch up to 13.65 ns, and the partition's
+next mean clock arrival is at 16.72 ns (1.97 + 2.25 + 12.5), so the top uses
+3.07 ns after the pin. Both figures are wires and the top's own registers,
+which do not shrink with the period, so the top keeps its 6.0 ns share each
+way, with 1.5 ns and 2.9 ns of margin over the measured use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top's share
+     - Partition's share at 10.0 ns
+   * - row broadcast register to partition input register
+     - 6.0 ns (input delay)
+     - 3.6 ns less setup
+   * - partition output register to ``boundary_veto``
+     - 6.0 ns (output delay)
+     - 3.6 ns less clock-to-output
+   * - ring hop (``reg_ring_clk``)
+     - 20 ns
+     - 29.6 ns
+
+Inside the partition a row input passes one buffer and a wire to its input
+register, and a centre output leaves a register through one buffer, so 3.6 ns
+is ample. The grade's own top is measured again by the flat timing check
+across both levels.
+
+SRAM paths
+~~~~~~~~~~
+
+At the one slew and load that the kit's typical and slow libraries share
+(0.01 ns, 0.5 fF), the ratio of slow to typical delay is 2.32 for ``mux2_1``,
+2.19 for ``nand2_1`` and 2.10 for ``dfxtp_1``'s clock to output, and 108 of
+401 cells exceed 2.25, up to 2.65 (``a311oi_1``). All are above the 2.1 that
+releases 1.0 to 1.3 take. The grade derates the macros' typical views late
+by x2.25 at ss, as planned, and keeps the other derates (early x0.9 at ss,
+late x1.1 and early x0.6 at ff, 10% each way at typical). The macros' read
+path is a sense amplifier and output driver, which no single cell of the kit
+stands for, so the derate remains an estimate. At x2.65 the 32 x 512 read
+would take 1.40 ns, 0.21 ns more than at x2.25, which the ``dout`` paths'
+slack (see "Closure") covers with room above the 0.5 ns floor. Read data leaves the
+macro after the falling edge at 5.0 ns, 0.339 to 0.484 ns later in the
+typical view of the 32 x 256 macro and 0.383 to 0.529 ns in that of the
+32 x 512 macro, so 0.76 to 1.19 ns later at ss. The first flop behind each
+``dout`` pin therefore gets about 1.25 ns less than at 80 MHz, and release
+1.3's worst ``dout`` slack of 2.53 ns would become about 1.1 ns against the
+0.5 ns floor. Macro inputs are launched at the rising edge and lose the whole
+2.5 ns. Both directions of every macro are reported by the SRAM slack check.
+
+Outline and footprint
+~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps release 1.3's die, core, pins, keep-out, power grid, macro
+places and cluster. Its signal pins are placed from a table of release 1.3's
+final pins (``flow/ring_finder_100mhz/pins.txt``, written by
+``make grade-pin-table``), since the pin placer's result follows the
+placement. The partition keeps release 1.0's outline and pins (die 423.2 x
+837.76 um, 354,540 um2), with one abstract for all four placements, while the
+floorplan utilization stays within 50% +- 3 points. It reads 51.6%, so the
+outline holds. Had it missed, the partition would have grown in height alone
+with the pins kept at the inner corner, which takes a new die size in its
+settings, a ``[frozen]`` table without the outline and the cluster placed
+again in the same top die. The top's core is 1,878.24 um high and the cluster
+needs 14 um (the tap distance) to the core edge at each end and a 38.08 um
+channel, so a partition die may be at most 906 um high, 383,400 um2, and the
+grade's die-area goal is 383,000 um2.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare clusters by release 1.2's rules (cell mix, names,
+ties, every register within 150 um of a cluster centre). The flow places them
+at the end of placement, before clock-tree synthesis, and joins each spare
+flop to the clock net of the nearest ungated registers of its clock, so the
+tree builder balances the spare flops with the rest. The spare cells stay
+movable, since the tree builder gave up its buffer tree for one of inverters
+when fixed cells stood in the partition's rows. Release 1.2's bound of three
+spare flops on one leaf does not apply, because the tree builder sizes the
+leaves with the spare flops on them, and the sign-off bound on clock slew
+still holds every leaf. Each level has its spare-cell map.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power rises with the clock, to about 1.25 times release 1.3's
+115.6 mW, about 145 mW on the workload. Each macro is taken at 6.25 mW, the
+80 MHz figure of 5 mW scaled to 100 MHz. The static drop keeps the split of
+2.0% for the top and 1.0% for a partition.
+
+Closure
+~~~~~~~
+
+The trial at placement (run 29) met every path class of both levels at 10.0 ns
+with synthesis at the new target and the flow's sizing and buffering, so no
+RTL change and no pipeline stage was needed. On the routed layouts three
+changes to the top's flow closed it, each found from the paths and reports
+of runs 30 to 32 (:doc:`../runs/14_release_2_0`):
+
+* The signal pins are placed from release 1.3's pin table, since the pin
+  placer's result follows the placement.
+* The ECO stage runs the route stage's antenna rounds, and slew is repaired
+  once more behind the route's hold repair, after a hold buffer at the near
+  end of a long wire led to a small gate failing the antenna rule.
+* The flow keeps 0.15 ns more hold on the register ring's inputs. Flat
+  timing across both levels counts their budget from a mean ``reg_ring_clk``
+  arrival that includes the partitions' ring nodes, which the top alone does
+  not see, and found them 24 ps short at ff. A larger hold margin
+  everywhere instead padded the hit streams' ready outputs, which are
+  combinational from the ingest state and use about 4.2 ns of their 4.6 ns.
+
+The ``dout`` paths keep 0.88 ns at ss against the 0.5 ns floor, about
+0.67 ns at x2.65, and the macro inputs more than 5 ns.
+
+Test
+~~~~
+
+Sixteen chains of at most 1,500 flops shift at 25 MHz, no SRAM output reaches
+a capture flop in scan capture, and March C- runs at 100 MHz within 12,000
+cycles (5,125 measured). The project's checks run on the grade's final
+netlists and views: scan shift through every chain, four-state reset, BIST on
+the netlist, flat timing across both levels at 10.0 ns, SRAM slack both ways,
+the test bypass, ``ring-hop``, ``ring-chain``, the spare maps and the
+floorplan checks. The IR split is held by the sign-off command's ``ir`` check
+at each level, against 2.0% at the top and 1.0% in a partition.

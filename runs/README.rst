@@ -355,3 +355,52 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - as run 25
      - :doc:`13_release_1_3`
+   * - 29
+     - ``ring_scorer_100mhz``, ``ring_finder_100mhz``
+     - ``bd8108f``
+     - grade trial: synthesis at 10.0 ns and placement with repair, paths by
+       class, ideal clocks
+     - +0.499 and +0.617 (every class met)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 176,880 and 2,932,901 with macros
+     - :doc:`14_release_2_0`
+   * - 30
+     - both grade levels
+     - ``bd8108f``
+     - GDS without spares, sign-off command: partition 29 passed, top fails
+       ``frozen`` (207 pins moved)
+     - +0.441 and +0.260
+     - 0
+     - +0.077 and +0.096
+     - none
+     - 0
+     - 182,840 and 198,630
+     - :doc:`14_release_2_0`
+   * - 31
+     - ``ring_finder_100mhz``
+     - ``bd8108f`` to ``4cf05ef``
+     - pins from release 1.3's table, antenna rounds in the ECO stage, spare
+       clusters before the clock trees
+     - +0.162 (flow)
+     - 0
+     - +0.115 (flow)
+     - none
+     - 0
+     - not recorded
+     - :doc:`14_release_2_0`
+   * - 32
+     - both grade levels
+     - ``4c4a5c2`` and the chain-end fix
+     - flat-timing attempts, project checks, sign-off with ``--record``:
+       partition SIGNOFF PASS, top 13 ps short on a scan input, flat 12 ps
+       short
+     - +0.321 and -0.013
+     - 0
+     - +0.058 and see record
+     - none
+     - 0
+     - 185,590 and see record
+     - :doc:`14_release_2_0`

@@ -14,6 +14,22 @@ ring_finder,setup_slack_ns,1.17172
 ring_finder,synth_cells,13287
 ring_finder,timed_endpoints,32746
 ring_finder,wire_length_um,1.54147e+06
+ring_finder_100mhz,bench_bist_cycles,5125
+ring_finder_100mhz,bench_cycles_per_event,256
+ring_finder_100mhz,cell_area_um2,209214
+ring_finder_100mhz,core_area_um2,4.85967e+06
+ring_finder_100mhz,die_area_um2,4.9582e+06
+ring_finder_100mhz,event_rate_mhz,0.390625
+ring_finder_100mhz,excepted_endpoints,3634
+ring_finder_100mhz,exceptions,14
+ring_finder_100mhz,hold_slack_ns,0.12725
+ring_finder_100mhz,max_delays_ns,50
+ring_finder_100mhz,period_ns,10
+ring_finder_100mhz,power_mw,142.842
+ring_finder_100mhz,setup_slack_ns,-0.012821
+ring_finder_100mhz,synth_cells,13793
+ring_finder_100mhz,timed_endpoints,32944
+ring_finder_100mhz,wire_length_um,1.56665e+06
 ring_finder_eco1,bench_bist_cycles,5125
 ring_finder_eco1,bench_cycles_per_event,256
 ring_finder_eco1,cell_area_um2,193706
@@ -74,6 +90,21 @@ ring_scorer,setup_slack_ns,2.28353
 ring_scorer,synth_cells,11360
 ring_scorer,timed_endpoints,25296
 ring_scorer,wire_length_um,698312
+ring_scorer_100mhz,bench_bist_cycles,5125
+ring_scorer_100mhz,bench_cycles_per_event,256
+ring_scorer_100mhz,cell_area_um2,185592
+ring_scorer_100mhz,core_area_um2,342328
+ring_scorer_100mhz,die_area_um2,354540
+ring_scorer_100mhz,excepted_endpoints,6692
+ring_scorer_100mhz,exceptions,12
+ring_scorer_100mhz,hold_slack_ns,0.057563
+ring_scorer_100mhz,max_delays_ns,10
+ring_scorer_100mhz,period_ns,10
+ring_scorer_100mhz,power_mw,13.3035
+ring_scorer_100mhz,setup_slack_ns,0.320842
+ring_scorer_100mhz,synth_cells,11528
+ring_scorer_100mhz,timed_endpoints,25296
+ring_scorer_100mhz,wire_length_um,677638
 ring_scorer_eco2,bench_bist_cycles,5125
 ring_scorer_eco2,bench_cycles_per_event,256
 ring_scorer_eco2,cell_area_um2,185220
