@@ -419,3 +419,18 @@ Not covered:
   next edge. Every offset after the posting edge in ``ring_wait_ring_write``
   found the write executed, and the outcome with the flag left set comes only
   from a frame dropped before its node posted it.
+
+Release 2.0 grade
+-----------------
+
+The 100 MHz grade runs the bench and its release 1.1 and release 1.3 patches
+unchanged, with ``+period_ns=10.0``, on its RTL and on its netlists, through
+the sign-off command at both grade levels. The grade's partition has three
+chains of 1,375 to 1,376 flops and the top's sixteen chains hold 19,903 scan
+flops in all, with 294 spare flops off the chains. The reset synchronizers'
+first stages are kept off the chain ends, since a chain's last flop also
+drives its scan output. March C- takes 5,125 cycles, 51.25 us at 100 MHz.
+The project's check benches (scan shift, four-state reset, BIST on the
+netlist, two chained cores) run at their own 12.5 ns period, since they take
+no period option. They simulate with unit delays, where the period does not
+change what they check.
