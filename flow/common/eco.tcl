@@ -21,7 +21,15 @@ proc electrical_violations {report} {
 
 set before [electrical_violations $reports/8_eco_before.rpt]
 puts "eco: $before slew and capacitance violations on the extracted routes"
-if {$before == 0} {
+
+# A level's settings can ask for setup to be repaired here too, to a margin, since sign-off's own
+# extraction can read a path that the routed layout meets narrowly as short.
+set setup_short 0
+if {[info exists eco_setup_margin]} {
+  set setup_short [expr {[sta::worst_slack -max] < $eco_setup_margin}]
+  puts [format "eco: worst setup %.3f ns on the extracted routes, margin %.3f ns" [sta::worst_slack -max] $eco_setup_margin]
+}
+if {$before == 0 && !$setup_short} {
   save_stage 8_eco
   exit
 }
@@ -50,6 +58,9 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design
+if {$setup_short} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED

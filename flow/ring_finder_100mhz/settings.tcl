@@ -12,3 +12,8 @@ set route_repair_after_hold 1
 # The reset synchronizers' first stages must not end a chain either, since a chain's last flop also
 # drives its scan output. In the grade's placement the ring reset's first stage came last on chain 15.
 set synchronizer_first_stage [list {*capture*} {*release_stage*\[0*}]
+
+# ECO
+# Sign-off's extraction read a scan input feedthrough 13 ps short at ss where the flow's own read it
+# 0.05 ns clear, so the ECO stage repairs setup on the routed layout to 0.2 ns.
+set eco_setup_margin 0.2
