@@ -670,7 +670,7 @@ documents, the grade's constraints and settings and the kit's Liberty views.
      - :doc:`spec` quotes the measured ratios, keeps x2.25 as planned for the
        macros' read path, which no one cell stands for, and gives the
        ``dout`` slack at x2.65 (about 0.21 ns less).
-     - the SRAM slack check on the grade (0.88 ns at x2.25); the x2.65 figure
+     - the SRAM slack check on the grade (1.25 ns at x2.25); the x2.65 figure
        is computed from it, not run
    * - D6
      - The section let the partition grow in height while its settings fix

@@ -1193,15 +1193,19 @@ Closure
 
 The trial at placement (run 29) met every path class of both levels at 10.0 ns
 with synthesis at the new target and the flow's sizing and buffering, so no
-RTL change and no pipeline stage was needed. On the routed layouts three
+RTL change and no pipeline stage was needed. On the routed layouts four
 changes to the top's flow closed it, each found from the paths and reports
-of runs 30 to 32 (:doc:`../runs/14_release_2_0`):
+of runs 30 to 34 (:doc:`../runs/14_release_2_0`):
 
 * The signal pins are placed from release 1.3's pin table, since the pin
   placer's result follows the placement.
 * The ECO stage runs the route stage's antenna rounds, and slew is repaired
   once more behind the route's hold repair, after a hold buffer at the near
   end of a long wire led to a small gate failing the antenna rule.
+* The ECO stage repairs setup on the routed layout's extraction to 0.2 ns,
+  since the sign-off command's own extraction read a scan input feedthrough
+  from the south edge to the north-west partition 13 ps short where the
+  flow read it 0.05 ns clear.
 * The flow keeps 0.15 ns more hold on the register ring's inputs. Flat
   timing across both levels counts their budget from a mean ``reg_ring_clk``
   arrival that includes the partitions' ring nodes, which the top alone does
@@ -1209,8 +1213,8 @@ of runs 30 to 32 (:doc:`../runs/14_release_2_0`):
   everywhere instead padded the hit streams' ready outputs, which are
   combinational from the ingest state and use about 4.2 ns of their 4.6 ns.
 
-The ``dout`` paths keep 0.88 ns at ss against the 0.5 ns floor, about
-0.67 ns at x2.65, and the macro inputs more than 5 ns.
+The ``dout`` paths keep 1.25 ns at ss against the 0.5 ns floor, about
+1.04 ns at x2.65, and the macro inputs more than 5 ns.
 
 Test
 ~~~~

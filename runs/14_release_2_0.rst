@@ -275,14 +275,12 @@ the south edge to the north-west partition. Timing the scan inputs 0.3 ns
 stricter in the flow made the longest one worse (-0.252 ns on ``scan_in[4]``
 to ``u_scorer1``), as the stricter outputs had, so that was dropped as well.
 
-Both misses stand in ``signoff/pending`` with these figures. Each of the
-three flow-wide attempts moved the port paths by more than the miss, in the
-wrong direction, which we read as the repair spending the placement's room
-on the stricter paths and pushing their neighbours out. What limits them is
-the difference between the partitions' clock arrival and the top's (about
-0.5 ns) on paths that leave or enter through a port, which the top's flow
-cannot see with the partitions as views. The release goes on from this
-layout (``cf0c2be0`` is the md5 of its final DEF).
+Both misses were listed in ``signoff/pending`` with these figures at
+``f689c8d``. Each of the three flow-wide attempts moved the port paths by
+more than the miss, in the wrong direction, which we read as the repair
+spending the placement's room on the stricter paths and pushing their
+neighbours out. Run 34 below closed both on the routed layout instead
+(``cf0c2be0`` is the md5 of run 32's final DEF).
 
 The project's checks on this layout (``make checks-grade``):
 
@@ -307,12 +305,54 @@ spares, the constraints' settings), gave final DEFs equal to those built
 from ``de9678f`` before any change (``db2bb1f7`` and ``26596251``), with
 release 1.0's top taking the ECO stage's repair path.
 
+Closure by the ECO stage (runs 33 and 34)
+-----------------------------------------
+
+Run 33, ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` from a clean
+clone of ``f689c8d``, built every level of releases 1.0 to 1.3 and the grade
+in about ten minutes and was stopped in its first sign-off run, when run 34
+found the fix below.
+
+The sign-off command's ``slack`` read the scan input feedthrough
+``scan_in[2]`` to ``u_scorer0`` 13 ps short, where the flow's own timing of
+the same routed layout read it 0.05 ns clear: the command extracts the
+layout itself. The flow's ECO stage, which already repairs slew and
+capacitance on the routed layout's extraction with only new cells free to
+move, now also repairs setup to a margin where a level's settings give one
+(``eco_setup_margin``), and the grade's top gives 0.2 ns. Run 34 took the
+working build's top through that stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO setup margin
+     - Nets rerouted by the ECO
+     - Flow, ss setup
+     - Sign-off ``slack``, ss setup
+     - Flat ``func`` ss setup
+   * - none (run 32)
+     - 2
+     - +0.051 ns
+     - -0.013 ns, ``scan_in[2]`` to ``u_scorer0``
+     - -0.012 ns
+   * - 0.1 ns
+     - 363
+     - +0.116 ns
+     - -0.012 ns, ``ring_ready`` to ``u_result_buffer.unread[1]``
+     - +0.053 ns
+   * - 0.2 ns
+     - 475
+     - +0.139 ns
+     - met in every mode and corner
+     - +0.139 ns
+
+With 0.2 ns both misses are gone, so the rows in ``signoff/pending`` were
+removed, and the top's whole sign-off run was recorded again with
+``--record``.
+
 Open
 ----
 
-* Flat timing across both levels misses by 12 ps at ss on a hit stream
-  input, and the top's own sign-off by 13 ps on a scan input feedthrough
-  (``signoff/pending``). The grade is not signed off.
 * The x2.25 derate does not bound every cell of the kit (up to 2.65); the
   ``dout`` slack at x2.65 is computed from the check's figure, not run.
 * The hit streams' ready outputs are combinational from the ingest and fill
@@ -321,3 +361,6 @@ Open
 * The check benches run at their fixed 12.5 ns period, since they take no
   period option; in unit-delay simulation the period does not change what
   they check.
+* The flow's timing and the sign-off command's differ by up to about 0.1 ns
+  on the top's long port paths, because each extracts the layout itself; the
+  ECO stage's 0.2 ns margin covers that difference here.

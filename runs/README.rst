@@ -404,3 +404,27 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - 185,590 and see record
      - :doc:`14_release_2_0`
+   * - 33
+     - all eight
+     - ``f689c8d``
+     - release run from a clean clone: every level built, stopped in the
+       first sign-off run for run 34's fix
+     - not reached
+     - not reached
+     - not reached
+     - none
+     - not reached
+     - not recorded
+     - :doc:`14_release_2_0`
+   * - 34
+     - ``ring_finder_100mhz``
+     - the commit of this row
+     - setup repair to 0.2 ns in the ECO stage, project checks, sign-off
+       with ``--record``: SIGNOFF PASS, flat timing met
+     - +0.039, flat +0.139
+     - 0
+     - +0.127, flat +0.113
+     - none
+     - 0
+     - 210,700
+     - :doc:`14_release_2_0`

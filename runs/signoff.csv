@@ -16,20 +16,20 @@ ring_finder,timed_endpoints,32746
 ring_finder,wire_length_um,1.54147e+06
 ring_finder_100mhz,bench_bist_cycles,5125
 ring_finder_100mhz,bench_cycles_per_event,256
-ring_finder_100mhz,cell_area_um2,209214
+ring_finder_100mhz,cell_area_um2,210696
 ring_finder_100mhz,core_area_um2,4.85967e+06
 ring_finder_100mhz,die_area_um2,4.9582e+06
 ring_finder_100mhz,event_rate_mhz,0.390625
-ring_finder_100mhz,excepted_endpoints,3634
+ring_finder_100mhz,excepted_endpoints,3638
 ring_finder_100mhz,exceptions,14
-ring_finder_100mhz,hold_slack_ns,0.12725
+ring_finder_100mhz,hold_slack_ns,0.12723
 ring_finder_100mhz,max_delays_ns,50
 ring_finder_100mhz,period_ns,10
-ring_finder_100mhz,power_mw,142.842
-ring_finder_100mhz,setup_slack_ns,-0.012821
+ring_finder_100mhz,power_mw,142.907
+ring_finder_100mhz,setup_slack_ns,0.038935
 ring_finder_100mhz,synth_cells,13793
-ring_finder_100mhz,timed_endpoints,32944
-ring_finder_100mhz,wire_length_um,1.56665e+06
+ring_finder_100mhz,timed_endpoints,32946
+ring_finder_100mhz,wire_length_um,1.57066e+06
 ring_finder_eco1,bench_bist_cycles,5125
 ring_finder_eco1,bench_cycles_per_event,256
 ring_finder_eco1,cell_area_um2,193706
