@@ -350,6 +350,44 @@ With 0.2 ns both misses are gone, so the rows in ``signoff/pending`` were
 removed, and the top's whole sign-off run was recorded again with
 ``--record``.
 
+Release run (run 35)
+--------------------
+
+Run 35 is ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` from a clean
+clone of ``ca203ea`` beside the locked limits, followed by ``make handoff``,
+``make check-handoff``, ``make check-handoff-grade``, ``make test-checks
+CHECK_STAGE=final`` and ``make test-checks-grade``. The sign-off took 6,274 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS ring_scorer: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS ring_finder: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ring_finder_eco1: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS ring_scorer_eco2: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS ring_finder_eco2: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS ring_finder_eco3: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS ring_scorer_100mhz: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS ring_finder_100mhz: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PARTIAL ring_scorer_trial (not signed off): 4 passed (frozen, antenna, routing, drc)
+   figures: ... power_mw=142.91 period_ns=10 setup_slack_ns=0.038935 hold_slack_ns=0.12723 ... event_rate_mhz=0.39062   (ring_finder_100mhz)
+   figures: ... synth_cells=11528 die_area_um2=3.5454e+05 power_mw=13.303 period_ns=10 setup_slack_ns=0.32084 hold_slack_ns=0.057563   (ring_scorer_100mhz)
+   CHECK flat-timing PASS func ss: setup 0.139 ns, hold 0.447 ns, ...   (grade)
+   CHECK sram-slack PASS worst 1.253 ns at u_bank1.u_macro/dout1[25], limit 0.5 ns ... (into the macros worst 5.774 ns ...)   (grade)
+
+``lock`` and ``record`` passed at every configuration, so releases 1.0 to
+1.3 built with their recorded figures and the grade with run 34's. Release
+1.3's figures are run 28's (setup +1.1531 ns, hold +0.10255 ns, power
+115.59 mW). Every final DEF of releases 1.0 to 1.3 equals the one built from
+``de9678f`` before this work, byte for byte (``db2bb1f7``, ``26596251``,
+``4ead4000``, ``3527a6e1``, ``e8978430``, ``4262dc1c``), and the grade's
+partition DEF equals the working build's (``c0cf64f4``). All twelve project
+checks passed on release 1.3's netlists, with the same figures as run 28, and
+all eleven of the grade's passed on its netlists, flat timing at +0.139 ns
+setup and +0.113 ns hold. The ECO of release 1.3 failed on each of its four
+bad inputs. Both hand-offs were built and read back. CI on ``ca203ea`` (clean
+clone, empty HOME, four threads) passed 17 of 17 steps in 727 s beside the
+release run.
+
 Open
 ----
 

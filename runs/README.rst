@@ -428,3 +428,16 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - 210,700
      - :doc:`14_release_2_0`
+   * - 35
+     - all eight
+     - ``ca203ea``
+     - release run from a clean clone beside the locked limits: SIGNOFF PASS
+       with the release bars at all eight configurations, the project checks
+       on release 1.3 and on the grade, both hand-offs read back
+     - release 1.3 as run 26; grade +0.321 and +0.039, flat +0.139
+     - 0
+     - grade +0.058 and +0.127, flat +0.113
+     - none
+     - 0
+     - as run 34
+     - :doc:`14_release_2_0`
