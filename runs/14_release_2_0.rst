@@ -384,7 +384,9 @@ partition DEF equals the working build's (``c0cf64f4``). All twelve project
 checks passed on release 1.3's netlists, with the same figures as run 28, and
 all eleven of the grade's passed on its netlists, flat timing at +0.139 ns
 setup and +0.113 ns hold. The ECO of release 1.3 failed on each of its four
-bad inputs. Both hand-offs were built and read back. CI on ``ca203ea`` (clean
+bad inputs. Both hand-offs were built and read back, and ``make
+test-checks`` and ``make test-checks-grade`` saw every check fail on its bad
+inputs (6,560 s for the whole run). CI on ``ca203ea`` (clean
 clone, empty HOME, four threads) passed 17 of 17 steps in 727 s beside the
 release run.
 
