@@ -283,6 +283,10 @@ include flow/eco2.mk
 include flow/eco3.mk
 include flow/trial.mk
 include flow/grade.mk
+include flow/grade_derate.mk
+include flow/low_power.mk
+include flow/low_power_checks.mk
+include scripts/port_edges.mk
 include flow/handoff.mk
 
 # SIGN-OFF
@@ -297,7 +301,7 @@ include flow/handoff.mk
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := ring_scorer ring_finder ring_finder_eco1 ring_scorer_eco2 ring_finder_eco2 ring_finder_eco3 \
-  ring_scorer_100mhz ring_finder_100mhz
+  ring_scorer_100mhz ring_finder_100mhz ring_scorer_low_power ring_finder_low_power
 TRIAL_CHECKS := frozen,antenna,routing,drc
 RELEASE_CHECKS = CHECK_STAGE=final TOP_BUILD=$(ECO3) PARTITION_BUILD=$(ECO2_PARTITION) TOP_DESIGN=$(ECO3_DESIGN) \
   CHECK_TB=$(ECO3_SOURCES)/tb USED_SPARES=$(ECO3)/used_spares.txt \
@@ -309,6 +313,7 @@ signoff:
 	$(MAKE) eco3
 	$(MAKE) LEVEL=ring_scorer eco2-trial
 	$(MAKE) grade
+	$(MAKE) low-power
 	$(MAKE) handoff-views
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml --out $(SIGNOFF_DIR)/$$config -j $(NUM_THREADS) $(SIGNOFF_FLAGS) \

@@ -62,6 +62,8 @@ proc connect_supplies {} {
 }
 
 proc save_stage {stage} {
+  set ::saving_stage $stage
+  level_steps pre_save
   write_db $::results/$stage.odb
   write_def $::results/$stage.def
   write_verilog $::results/$stage.v

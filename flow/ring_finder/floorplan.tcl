@@ -374,6 +374,8 @@ foreach stages $chains {
 puts [format "floorplan: %d address driver chains fixed, final stages within %.1f um of their pins" \
   [llength $chains] $longest]
 
+level_steps post_floorplan
+
 # PINS
 source $::env(FLOW_DIR)/$level/pins.tcl
 

@@ -1,0 +1,5 @@
+set timing_mode func
+set port_drivers 1
+set constraints [file dirname [info script]]
+source [file join $constraints clocks.sdc]
+source [file join $constraints interfaces.sdc]
