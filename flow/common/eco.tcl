@@ -29,7 +29,8 @@ if {[info exists eco_setup_margin]} {
   set setup_short [expr {[sta::worst_slack -max] < $eco_setup_margin}]
   puts [format "eco: worst setup %.3f ns on the extracted routes, margin %.3f ns" [sta::worst_slack -max] $eco_setup_margin]
 }
-if {$before == 0 && !$setup_short} {
+set recover [info exists recover_power_margin]
+if {$before == 0 && !$setup_short && !$recover} {
   save_stage 8_eco
   exit
 }
@@ -60,6 +61,10 @@ global_route -start_incremental
 repair_design
 if {$setup_short} {
   repair_timing -setup -setup_margin $eco_setup_margin
+}
+# Power recovery as after placement, on the extracted routes.
+if {$recover} {
+  repair_timing -recover_power 100 -setup_margin $recover_power_margin
 }
 detailed_placement
 foreach inst $placed {

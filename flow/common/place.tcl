@@ -21,6 +21,14 @@ repair_design
 if {$setup_repair} {
   repair_timing -setup
 }
+
+# POWER RECOVERY
+# A level that sets recover_power_margin downsizes cells on every path whose setup slack exceeds the
+# margin, down to it. The margins are derived in the level's run record. The fixed address drivers
+# and clock gates are kept.
+if {[info exists recover_power_margin]} {
+  repair_timing -recover_power 100 -setup_margin $recover_power_margin
+}
 connect_supplies
 
 # DETAILED PLACEMENT
