@@ -180,6 +180,120 @@ foreach {master orientations} [list $bank_master $target_bank_orientations $ring
 }
 lappend checked "macro orientations"
 
+# SRAM CLOCK GATES
+# Where a level gates its SRAM clocks (CHECK_GATED_CLOCKS), each clock pin must be driven by a gate
+# that drives that pin alone, is fixed within gate_reach of it, and takes its clock from a clock port
+# through buffers and inverter pairs alone. A pin wired back to an ungated clock net fails here,
+# which no timing check would show.
+proc clock_source {net} {
+  set cells 0
+  set inversions 0
+  while {$cells < 64} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $cells $inversions]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set inputs [lmap iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $inputs] != 1 || ![regexp {__(clk)?(buf|inv|dlybuf)} $master]} {
+      return [list "" $cells $inversions [$inst getName]]
+    }
+    if {[string match *inv* $master]} {
+      incr inversions
+    }
+    incr cells
+    set net [[lindex $inputs 0] getNet]
+    if {$net eq "NULL"} break
+  }
+  return [list "" $cells $inversions]
+}
+
+proc pin_center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+if {[info exists ::env(CHECK_GATED_CLOCKS)] && $::env(CHECK_GATED_CLOCKS) ne ""} {
+  set gate_count 0
+  set farthest_gate 0
+  set gate_depths {}
+  if {![info exists gate_cells] || ![info exists gate_reach]} {
+    fail "SRAM clock gates: no gate_cells or gate_reach in the settings of $level"
+    set srams {}
+  } else {
+    set srams [concat {*}[lmap master $sram_masters { instances_of $master }]]
+  }
+  foreach sram $srams {
+    foreach pin_name $sram_clock_pin_names {
+      set what "[$sram getName]/$pin_name"
+      set iterm [$sram findITerm $pin_name]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        fail "SRAM clock pin $what: not connected"
+        continue
+      }
+      set drivers [lmap driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set driver
+      }]
+      if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+        fail "SRAM clock pin $what: net [$net getName] has [llength $drivers] cell drivers and [llength [$net getBTerms]] ports"
+        continue
+      }
+      set gate [[lindex $drivers 0] getInst]
+      set gate_name [$gate getName]
+      set cell [[$gate getMaster] getName]
+      if {![string match $gate_cells $cell]} {
+        fail "SRAM clock pin $what: driven by $gate_name ($cell), not a clock gate"
+        continue
+      }
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$loads != 1} {
+        fail "clock gate $gate_name: drives $loads pins on [$net getName], not $what alone"
+      }
+
+      set gate_clock [$gate findITerm CLK]
+      set clock_net [expr {$gate_clock eq "NULL" ? "NULL" : [$gate_clock getNet]}]
+      if {$clock_net eq "NULL"} {
+        fail "clock gate $gate_name: clock input not connected"
+      } else {
+        lassign [clock_source $clock_net] port cells inversions stop
+        if {$port ni $scan_clocks} {
+          set where [expr {$stop ne "" ? "stops at $stop" : "reaches no clock port"}]
+          fail "clock gate $gate_name: clock input on [$clock_net getName], which $where"
+        } elseif {$inversions % 2} {
+          fail "clock gate $gate_name: clock input inverted from $port through $cells cells"
+        } else {
+          dict lappend gate_depths $port $cells
+        }
+      }
+
+      if {[$gate getPlacementStatus] ni {FIRM LOCKED}} {
+        fail "clock gate $gate_name: [$gate getPlacementStatus], not fixed"
+      }
+      lassign [pin_center [$gate getBBox]] gate_x gate_y
+      lassign [pin_center [$iterm getBBox]] pin_x pin_y
+      set distance [expr {abs($gate_x - $pin_x) + abs($gate_y - $pin_y)}]
+      if {$distance > $gate_reach * $dbu} {
+        fail "clock gate $gate_name: [um $distance] um from $what, at most $gate_reach um"
+      }
+      set farthest_gate [expr {max($farthest_gate, $distance)}]
+      incr gate_count
+    }
+  }
+  lappend checked "$gate_count SRAM clock pins on gates of their own within [um $farthest_gate] um"
+  dict for {port depths} $gate_depths {
+    set depths [lsort -integer $depths]
+    lappend checked "[llength $depths] gate clocks [lindex $depths 0] to [lindex $depths end] cells from $port"
+  }
+}
+
 # PARTITIONS
 set partitions [instances_of $partition_master]
 if {[llength $partitions] != [dict size $target_partition_places]} {
@@ -336,8 +450,9 @@ foreach bterm [$block getBTerms] {
 }
 lappend checked "$count signal pins"
 
+set layout [expr {[info exists ::env(CHECK_TOP_STAGE)] ? "$::env(CHECK_TOP_STAGE) " : ""}]
 if {[llength $failures]} {
-  puts "check_floorplan_top: [llength $failures] failures ([join $checked {, }])"
+  puts "check_floorplan_top: $layout[llength $failures] failures ([join $checked {, }])"
   exit 1
 }
-puts "check_floorplan_top: passes ([join $checked {, }])"
+puts "check_floorplan_top: ${layout}passes ([join $checked {, }])"

@@ -53,16 +53,24 @@ corner_name.ff := ff_n40C_1v95
 corner_role.ff := fast
 
 # RESET
-# Control outputs after both resets, on the RTL and on the netlist.
+# Control outputs after both resets, on the RTL and on the netlist. The bench's list holds the top's
+# ports alone, so a top with SRAM port clock gates (RESET_X_GATES=1) has a monitor bound into the
+# bench for the gates' enables, and a run without its report fails.
 RESET_X_RTL ?= $(TOP_RTL)
+RESET_X_GATES ?=
 RESET_X_DIR = $(CHECK_DIR)/reset_x
+reset_x_monitor = $(if $(RESET_X_GATES),scripts/reset_x_gates.sv)
+reset_x_report = $(if $(RESET_X_GATES),grep -q 'RESULT [A-Z]* .*clock gate enables' $(1) \
+  || echo 'RESULT FAIL no report on the clock gate enables' >> $(1))
 
 check-reset-x:
 	@rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
-	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(RESET_X_RTL) $(CHECK_TB)/checks/reset_x_tb.sv,$(RESET_X_DIR)/rtl.f)
-	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(CHECK_NETLISTS) $(CHECK_TB)/checks/reset_x_tb.sv,$(RESET_X_DIR)/netlist.f)
+	@$(call sim_file_list,$(SIM_DEFINES),$(SIM_LIBRARIES),$(RESET_X_RTL) $(CHECK_TB)/checks/reset_x_tb.sv $(reset_x_monitor),$(RESET_X_DIR)/rtl.f)
+	@$(call sim_file_list,$(SIM_DEFINES) RESET_X_NETLIST,$(SIM_LIBRARIES),$(CHECK_NETLISTS) $(CHECK_TB)/checks/reset_x_tb.sv $(reset_x_monitor),$(RESET_X_DIR)/netlist.f)
 	@$(call check_sim,$(RESET_X_DIR)/rtl.f,reset_x_tb,$(RESET_X_DIR)/rtl.log)
 	@$(call check_sim,$(RESET_X_DIR)/netlist.f,reset_x_tb,$(RESET_X_DIR)/netlist.log)
+	@$(call reset_x_report,$(RESET_X_DIR)/rtl.log)
+	@$(call reset_x_report,$(RESET_X_DIR)/netlist.log)
 	@tclsh scripts/check_result.tcl reset-x rtl=$(RESET_X_DIR)/rtl.log $(CHECK_STAGE)=$(RESET_X_DIR)/netlist.log
 
 # SCAN SHIFT
@@ -153,6 +161,11 @@ FLOORPLAN_TOP_LEVEL ?= ring_finder
 FLOORPLAN_PARTITION_BUILD ?= build/$(FLOORPLAN_PARTITION_LEVEL)
 FLOORPLAN_TOP_BUILD ?= build/$(FLOORPLAN_TOP_LEVEL)
 FLOORPLAN_DIR = $(CHECK_DIR)/floorplans
+
+# A top whose SRAM clocks are gated (FLOORPLAN_GATED_CLOCKS=1) is also checked on its final layout,
+# where every SRAM clock pin must still be driven by its own gate after the clock trees.
+FLOORPLAN_GATED_CLOCKS ?=
+FLOORPLAN_TOP_STAGES = $(LAST_STAGE) $(if $(FLOORPLAN_GATED_CLOCKS),final)
 floorplan_results = sed -n -e 's/^check_floorplan[_a-z]*: \(.*passes .*\)$$/RESULT PASS \1/p' \
   -e 's/^FAIL \(.*\)$$/RESULT FAIL \1/p' -e 's/^check_floorplan[_a-z]*: \(.*failures .*\)$$/RESULT FAIL \1/p' $(1)
 
@@ -167,10 +180,11 @@ check-floorplans:
 	  $(call check_pnr,scripts/check_floorplan.tcl,$(FLOORPLAN_DIR)/ring_scorer_floorplan.out); \
 	CHECK_DESIGN=$(FLOORPLAN_PARTITION_BUILD)/$(LAST_STAGE).odb CHECK_STAGE=placed \
 	  $(call check_pnr,scripts/check_floorplan.tcl,$(FLOORPLAN_DIR)/ring_scorer_placed.out)
-	@CHECK_LEVEL=$(FLOORPLAN_TOP_LEVEL) CHECK_DESIGN=$(FLOORPLAN_TOP_BUILD)/$(LAST_STAGE).odb \
-	  $(call check_pnr,scripts/check_floorplan_top.tcl,$(FLOORPLAN_DIR)/ring_finder.out)
+	@export CHECK_LEVEL=$(FLOORPLAN_TOP_LEVEL) CHECK_GATED_CLOCKS=$(FLOORPLAN_GATED_CLOCKS); \
+	$(foreach stage,$(FLOORPLAN_TOP_STAGES),CHECK_DESIGN=$(FLOORPLAN_TOP_BUILD)/$(stage).odb CHECK_TOP_STAGE=$(stage) \
+	  $(call check_pnr,scripts/check_floorplan_top.tcl,$(FLOORPLAN_DIR)/ring_finder_$(stage).out);)
 	@$(call floorplan_log,$(FLOORPLAN_DIR)/ring_scorer.log,$(FLOORPLAN_DIR)/ring_scorer_floorplan.out $(FLOORPLAN_DIR)/ring_scorer_placed.out)
-	@$(call floorplan_log,$(FLOORPLAN_DIR)/ring_finder.log,$(FLOORPLAN_DIR)/ring_finder.out)
+	@$(call floorplan_log,$(FLOORPLAN_DIR)/ring_finder.log,$(foreach stage,$(FLOORPLAN_TOP_STAGES),$(FLOORPLAN_DIR)/ring_finder_$(stage).out))
 	@status=0; \
 	tclsh scripts/check_result.tcl floorplan $(FLOORPLAN_DIR)/ring_scorer.log || status=1; \
 	tclsh scripts/check_result.tcl floorplan-top $(FLOORPLAN_DIR)/ring_finder.log || status=1; \
@@ -271,11 +285,23 @@ test-checks:
 	for check in $(CHECKS); do $(CHECK_MAKE) test-check-$$check || failed=$$((failed + 1)); done; \
 	if [ $$failed -ne 0 ]; then echo "test-checks: $$failed of $(words $(CHECKS)) bad inputs not caught"; exit 1; fi
 
+# The patches are made against the released sources, so a later release's copy is patched in the
+# folder that holds its rtl/. With RESET_X_GATES the monitor must also fail on RTL whose trailing
+# select register of a ring bank's port 1 has no reset and loads only while its gate is open.
+# $(1) patch, $(2) folder of the copy
+reset_x_patched = mkdir -p $(2) && cp --parents $(TOP_RTL) $(2) && first=$(firstword $(TOP_RTL)) && \
+  patch -s -d $(2)/$${first%%rtl/*} -p1 < $(1)
+
 test-check-reset-x:
-	@rm -rf $(CASE_DIR)/reset-x* && mkdir -p $(CASE_DIR)/reset-x/rtl
-	@cp --parents $(TOP_RTL) $(CASE_DIR)/reset-x/rtl
-	@patch -s -d $(CASE_DIR)/reset-x/rtl -p1 < tests/cases/reset_x_ring_valid.patch
+	@rm -rf $(CASE_DIR)/reset-x*
+	@$(call reset_x_patched,tests/cases/reset_x_ring_valid.patch,$(CASE_DIR)/reset-x/rtl)
 	$(call expect_failure,reset-x,RESET_X_RTL="$(addprefix $(CASE_DIR)/reset-x/rtl/,$(TOP_RTL))",unknown after reset: ring_valid,tests/cases/reset_x_ring_valid.patch)
+	$(if $(RESET_X_GATES),$(reset_x_gate_case))
+
+define reset_x_gate_case
+	@$(call reset_x_patched,tests/cases/reset_x_gate_enable.patch,$(CASE_DIR)/reset-x/gates_rtl)
+	$(call expect_failure,reset-x,RESET_X_RTL="$(addprefix $(CASE_DIR)/reset-x/gates_rtl/,$(TOP_RTL))",clock gate enables unknown after reset: u_ring_bank0.u_port1_gate,tests/cases/reset_x_gate_enable.patch)
+endef
 
 # A spare flop of release 1.2's top, on no used-spare list, is stitched into a chain in front of
 # the top's first scan flop with a reset.
@@ -345,6 +371,21 @@ test-check-floorplans:
 	  CHECK_STAGE=floorplan $(PNR) scripts/check_floorplan.tcl,FAIL utilization .* +- 3 points,the partition's floorplan with cells of 6% of its core added (tests/cases/floorplan_extra_cells.tcl))
 	$(call expect_floorplan_failure,floorplan-top,CHECK_LEVEL=$(FLOORPLAN_TOP_LEVEL) PARTITION_VIEWS=$(PARTITION_LIBERTY) \
 	  CHECK_DESIGN=tests/cases/ring_finder_bank_rotated.def $(PNR) scripts/check_floorplan_top.tcl,FAIL macro u_bank1.u_macro: orientation R0$(comma) planned MX,tests/cases/ring_finder_bank_rotated.def)
+	$(if $(FLOORPLAN_GATED_CLOCKS),$(floorplan_gate_case))
+
+# With gated SRAM clocks, the top's check must also fail on its final layout with one SRAM clock pin
+# wired past its gate, onto the net of the gate's clock input.
+FLOORPLAN_CASE_SRAM := u_ring_bank0.u_macro
+FLOORPLAN_CASE_PIN := clk1
+
+define floorplan_gate_case
+	@CASE_DESIGN=$(FLOORPLAN_TOP_BUILD)/final.odb CASE_OUTPUT=$(FLOORPLAN_CASE_DIR)/gate_bypass.odb \
+	  CASE_SRAM=$(FLOORPLAN_CASE_SRAM) CASE_PIN=$(FLOORPLAN_CASE_PIN) \
+	  $(PNR) tests/cases/floorplan_gate_bypass.tcl > $(FLOORPLAN_CASE_DIR)/gate_bypass.log 2>&1 \
+	  || { tail -5 $(FLOORPLAN_CASE_DIR)/gate_bypass.log; echo "CHECK test-floorplan-gates FAIL no bad input made"; exit 1; }
+	$(call expect_floorplan_failure,floorplan-gates,CHECK_LEVEL=$(FLOORPLAN_TOP_LEVEL) CHECK_GATED_CLOCKS=1 \
+	  CHECK_DESIGN=$(FLOORPLAN_CASE_DIR)/gate_bypass.odb $(PNR) scripts/check_floorplan_top.tcl,FAIL SRAM clock pin $(FLOORPLAN_CASE_SRAM)/$(FLOORPLAN_CASE_PIN): driven by .* not a clock gate,the final top with $(FLOORPLAN_CASE_SRAM)/$(FLOORPLAN_CASE_PIN) wired past its gate (tests/cases/floorplan_gate_bypass.tcl))
+endef
 
 # Release 1.0's top answers a frame for its node whatever the core field, so a second core answers
 # again every frame that the first one answered.
