@@ -4,7 +4,7 @@
 # HANDOFF_PARTITION_BUILD with another HANDOFF_DIR give an earlier release's: build/ring_finder_eco2
 # and build/ring_scorer_eco2 for release 1.2, build/ring_finder_eco1 and build/ring_scorer for
 # release 1.1, build/ring_finder and build/ring_scorer for release 1.0. The 100 MHz grade's views
-# have a folder of their own (make handoff-grade).
+# and release 3.0's have folders of their own (make handoff-grade, make handoff-low-power).
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP_BUILD ?= $(ECO3)
 HANDOFF_PARTITION_BUILD ?= $(ECO2_PARTITION)
@@ -62,15 +62,17 @@ HANDOFF_FILES += $(HANDOFF_PARTITION_FILES) $(HANDOFF_TABLES)
 
 .PHONY: handoff handoff-views check-handoff test-check-handoff test-check-handoff-lef spare-map-docs mask-layer-docs
 
-# Release 1.3's views, then the 100 MHz grade's. Both layouts of each are brought up to date first,
-# the partition's before the top's, which merges it. The views are made by a make for the partition,
-# where no file of the top has a rule and the partition's netlist and parasitics have none either,
-# so handoff-views alone takes the layouts as they stand.
+# Release 1.3's views, then the 100 MHz grade's and release 3.0's. Both layouts of each are brought up
+# to date first, the partition's before the top's, which merges it. The views are made by a make for
+# the partition, where no file of the top has a rule and the partition's netlist and parasitics have
+# none either, so handoff-views alone takes the layouts as they stand.
 handoff:
 	$(MAKE) eco3
 	@$(MAKE) --no-print-directory handoff-views
 	$(MAKE) grade
 	@$(MAKE) --no-print-directory handoff-grade
+	$(MAKE) low-power
+	@$(MAKE) --no-print-directory handoff-low-power
 
 handoff-views:
 	@$(MAKE) --no-print-directory LEVEL=ring_scorer $(HANDOFF_FILES)
