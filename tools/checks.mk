@@ -10,6 +10,10 @@ sim_file_list = { $(foreach define,$(1),echo '-D$(define)';) $(foreach library,$
 check_sim = timeout $(CHECK_TIMEOUT) $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps > $(3) 2>&1; \
   echo "exit $$?" >> $(3)
 
+# The same with the build and the run held to NUM_THREADS threads, for benches that run long.
+check_sim_pinned = timeout $(CHECK_TIMEOUT) $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps \
+  --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) > $(3) 2>&1; echo "exit $$?" >> $(3)
+
 # Timing and netlist scripts run in the router.
 check_pnr = timeout $(CHECK_TIMEOUT) $(PNR) $(1) > $(2) 2>&1; echo "exit $$?" >> $(2)
 
