@@ -1,0 +1,412 @@
+Release 3.0: power recovery at 80 MHz
+=====================================
+
+Release 3.0 builds release 1.3's function again at 12.5 ns, as the levels
+``ring_scorer_low_power`` and ``ring_finder_low_power``, with a clock gate on
+every SRAM port, and must bring the top's sustained-workload power from
+115.59 mW to at most 104.0 mW.
+
+Trial
+-----
+
+The trial builds nothing. It reads release 1.3's power from the outputs of
+run 35 (sign-off of ``ring_finder_eco3`` and of its partition
+``ring_scorer_eco2``, typical corner, the workload's activity over
+290,578.1 ns), and counts each SRAM port's selected cycles in our own
+simulations of the same workload. Every power figure below is from run 35
+and rests on the SRAMs' typical views, so it is an estimate. Every count is
+from the simulations.
+
+Power by part
+~~~~~~~~~~~~~
+
+The sign-off command's figures at the top are internal 36.05 mW, switching 5.97 mW
+and leakage 0.07 mW, which add up to the top's per-instance table
+(42.09 mW), and by group clock 7.87 mW, sequential 11.58 mW, combinational
+1.45 mW and macro 94.69 mW. The macro group holds the four partitions, the
+six SRAMs' views and the 30 mW that the limits add (5 mW a macro). The
+per-instance table lists the four partition instances at 0 W, and the top's
+figure counts each copy at ``power_mw`` of the partition's own run,
+10.875 mW.
+
+.. list-table:: Release 1.3 by part (run 35, mW)
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Share
+   * - four partitions
+     - 43.50
+     - 37.6%
+   * - six SRAMs, from their views
+     - 21.19
+     - 18.3%
+   * - six SRAMs, added by the limits
+     - 30.00
+     - 26.0%
+   * - the top's own cells
+     - 20.90
+     - 18.1%
+   * - total (``power_mw``)
+     - 115.59
+     - 100%
+
+``scripts/power_units.py`` sums a run's ``power/instances.tsv`` by unit. It
+takes the unit from the first level of each instance's hierarchical name,
+the clock trees, spares and address drivers by their names, and places the
+cells that synthesis and repair named themselves (13,187 at the top, 8,123
+in the partition) in the unit of their nearest named loads, or drivers, in
+the run's final netlist. At the top, 286 such cells reach only partitions,
+macros and ports. The script stops with a message on a missing file or
+column, or on a line it cannot read, as it did on a copy of the top's table
+cut short at 200,000 bytes (``instances.tsv:2208: 5 fields, header has
+6``). We ran::
+
+   python3 scripts/power_units.py SIGNOFF/ring_finder_eco3/power/instances.tsv \
+     --partition ring_scorer=SIGNOFF/ring_scorer_eco2/report.json \
+     --netlist build/ring_finder_eco3/final.v \
+     --activity SIGNOFF/ring_finder_eco3/activity/activity.tcl
+   python3 scripts/power_units.py SIGNOFF/ring_scorer_eco2/power/instances.tsv \
+     --netlist build/ring_scorer_eco2/final.v
+
+where ``SIGNOFF`` is run 35's sign-off folder. The top's own cells, from
+the first run with units gathered into parts:
+
+.. list-table:: The top's own cells (run 35)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - mW
+   * - clock tree of ``clk`` (``clkbuf_*_clk``)
+     - 267
+     - 7.50
+   * - clock tree of ``reg_ring_clk``
+     - 42
+     - 0.20
+   * - SRAM clock pin drivers (``clkbuf_sram_*``)
+     - 12
+     - 0.17
+   * - boundary veto (``u_boundary_veto``)
+     - 4,246
+     - 3.56
+   * - hit capture and bitmap fill (``u_ingest``, ``g_fill``)
+     - 3,182
+     - 2.26
+   * - bank collars, without macros and address drivers (``u_bank0`` to
+       ``u_bank3``, ``u_ring_bank0`` and ``u_ring_bank1``)
+     - 3,061
+     - 2.27
+   * - event tracker (``u_tracker``)
+     - 2,356
+     - 1.59
+   * - result buffer (``u_result_buffer``)
+     - 1,025
+     - 0.81
+   * - row scheduler (``u_row_scheduler``)
+     - 923
+     - 0.55
+   * - spare cells
+     - 1,120
+     - 0.47
+   * - address drivers
+     - 799
+     - 0.45
+   * - ring node (``u_node``)
+     - 480
+     - 0.34
+   * - BIST controller (``u_mbist``)
+     - 263
+     - 0.23
+   * - core control (``u_control``)
+     - 320
+     - 0.20
+   * - buffers between partitions, macros and ports
+     - 286
+     - 0.18
+   * - top-level registers and ECO cells
+     - 201
+     - 0.14
+   * - reset synchronizers
+     - 11
+     - 0.01
+   * - total
+     - 18,594
+     - 20.90
+
+The fill, tap and antenna cells (160,838) add nothing. One partition copy,
+from the second run:
+
+.. list-table:: One partition copy (run 35)
+   :header-rows: 1
+
+   * - Unit
+     - mW
+   * - clock tree of ``clk``
+     - 3.67
+   * - radius scorers (``g_radius``)
+     - 3.50
+   * - peak veto
+     - 1.30
+   * - window shifter
+     - 1.17
+   * - mask bank, with its 114 clock gates (0.25 mW)
+     - 0.28
+   * - partition-level registers
+     - 0.25
+   * - best radius, ring node, spares, row store
+     - 0.63
+   * - ``reg_ring_clk`` tree and the gated clocks' trees
+     - 0.08
+   * - total
+     - 10.88
+
+SRAM port cycles
+~~~~~~~~~~~~~~~~
+
+The counts come from the monitor of the SRAM port clock-edge check (``make
+check-port-edges``), bound to both ports of every macro in the workload
+bench at 12.5 ns, seed 1, the test and length of the sign-off power
+run. The monitor counts from the first falling edge of ``clk`` after the
+reset at which the chip select is known: 23,245 cycles, the same count of
+``clk`` edges as run 35's activity. We ran it on release 1.3's RTL and final
+netlists (those of run 35) and on release 3.0's RTL and on the first final
+netlists of its flow (the top's ``final.v`` with MD5 prefix
+``6733ad7428bb``, the partition's ``2340fd12555b``). Both releases give the
+same selected cycles and runs on every port, and the bench passed in all
+four runs. The release 1.3 runs set ``PORT_EDGES_NETLISTS`` to the RTL files
+of ``designs/ring_finder_100mhz.json``, whose sources are release 1.3's, or
+``TOP_BUILD`` and ``PARTITION_BUILD`` to ``build/ring_finder_eco3`` and
+``build/ring_scorer_eco2``.
+
+.. list-table:: Selected cycles and clock edges per port (workload, 23,245 cycles)
+   :header-rows: 1
+
+   * - Macro
+     - Port
+     - Selected
+     - Share
+     - Runs
+     - Edges, release 1.3
+     - Edges, release 3.0
+   * - ``u_bank0.u_macro``
+     - 0
+     - 2,638
+     - 11.35%
+     - 584
+     - 23,245
+     - 3,222
+   * - ``u_bank0.u_macro``
+     - 1
+     - 792
+     - 3.41%
+     - 648
+     - 23,245
+     - 1,440
+   * - ``u_bank1.u_macro``
+     - 0
+     - 2,648
+     - 11.39%
+     - 610
+     - 23,245
+     - 3,258
+   * - ``u_bank1.u_macro``
+     - 1
+     - 720
+     - 3.10%
+     - 576
+     - 23,245
+     - 1,296
+   * - ``u_bank2.u_macro``
+     - 0
+     - 2,792
+     - 12.01%
+     - 537
+     - 23,245
+     - 3,329
+   * - ``u_bank2.u_macro``
+     - 1
+     - 792
+     - 3.41%
+     - 576
+     - 23,245
+     - 1,368
+   * - ``u_bank3.u_macro``
+     - 0
+     - 2,646
+     - 11.38%
+     - 582
+     - 23,245
+     - 3,228
+   * - ``u_bank3.u_macro``
+     - 1
+     - 792
+     - 3.41%
+     - 576
+     - 23,245
+     - 1,368
+   * - ``u_ring_bank0.u_macro``
+     - 0
+     - 173
+     - 0.74%
+     - 173
+     - 23,245
+     - 346
+   * - ``u_ring_bank0.u_macro``
+     - 1
+     - 173
+     - 0.74%
+     - 173
+     - 23,245
+     - 346
+   * - ``u_ring_bank1.u_macro``
+     - 0
+     - 173
+     - 0.74%
+     - 173
+     - 23,245
+     - 346
+   * - ``u_ring_bank1.u_macro``
+     - 1
+     - 173
+     - 0.74%
+     - 173
+     - 23,245
+     - 346
+
+Port 1 of a bitmap bank reads 11 rows an event (792 is 72 events times 11),
+as the plan expects, but the run's share is lower than the plan's 4.2%
+because the run also holds bring-up and the drain (72 events of 256 cycles
+are 18,432 of its 23,245 cycles). The ring banks take 173 words each, half
+of the 274 rings and 72 end words, and every access is a run of its own, so
+the trailing edges double their clock edges. Port 0 of a bitmap bank is
+selected in 11.4% to 12.0% of cycles, against the plan's 16%.
+
+Estimated savings
+~~~~~~~~~~~~~~~~~
+
+The macros' typical views charge 9.589466 pJ on each rising and each
+falling edge of ``clk0`` and ``clk1`` (32 x 256) and 13.80840 pJ (32 x 512),
+selected or not. A cycle without an edge therefore saves 19.18 pJ or
+27.62 pJ, and a port clocked on every cycle of the workload takes 1.534 mW
+or 2.209 mW, which with leakage is run 35's 3.079 mW and 4.437 mW a macro.
+Each saving below is the cycles without an edge times that energy over
+290,578.1 ns.
+
+.. list-table:: Measure 1, macro port clock gates (estimates)
+   :header-rows: 1
+
+   * - Ports
+     - Release 1.3 (mW)
+     - Saving with trailing edges (mW)
+     - Saving without (mW)
+   * - port 1 of the four bitmap banks
+     - 6.14
+     - 5.78
+     - 5.93
+   * - port 0 of the four bitmap banks
+     - 6.14
+     - 5.28
+     - 5.43
+   * - both ports of the two ring banks
+     - 8.84
+     - 8.70
+     - 8.77
+   * - all twelve ports
+     - 21.11
+     - 19.76
+     - 20.13
+
+The trailing edges cost 0.38 mW. The gates bring 12 ``sdlclkp_1`` cells
+(2.16 uW each with the enable low, as the partition's mask-bank gates in
+run 35) and 24 flops for the delayed selects (about 3.8 uW each, as the
+banks' ``compare_stage`` flops), about 0.12 mW. The top should then take
+about 115.59 - 19.76 + 0.12 = 95.95 mW, against the goal of 104.0 mW. The
+saving is above the plan's 17 to 19 mW because port 0 is selected less often
+than the plan assumed.
+
+Measure 2, sizing recovery, can only lower the power of the cells it
+resizes, which is mostly the combinational group: 1.45 mW at the top and
+0.46 mW a partition copy, 3.30 mW over the core, with some of the flops'
+output switching. The flops are already mostly the smallest size (3,236 of
+the top's 3,534 flops). The plan's upper figure of 4 mW is therefore out of
+reach, and only a recovered layout can tell which part of the 3.30 mW comes
+back.
+
+Measure 3, the clock trees, has the following share. The top's trees take
+7.87 mW, 6.8% of the total: the ``clk`` tree 7.50 mW (159 leaf buffers
+5.12 mW, the 108 buffers above them 2.38 mW), the ``reg_ring_clk`` tree
+0.20 mW and the SRAM pin drivers 0.17 mW. Of the ``clk`` tree's 7.50 mW,
+4.58 mW is switching on the wires and the 3,394 sink pins, and 2.93 mW is
+the buffers' internal power. Each partition copy's clock group is 4.00 mW
+(its tree 3.67 mW, its clock gates 0.25 mW and the rest 0.08 mW), 15.98 mW
+over four. All trees together take 23.85 mW, 20.6% of the total. The data
+gives no saving for a change of tree settings, which must be measured on a
+clock-tree layout.
+
+Measure 4 applies. Synthesis names the flops that it built with an enable,
+and run 35's pin activity gives each flop's output changes a cycle, so a
+group holds its value in at least one less the sum of its flops' changes.
+Nineteen groups of 16 flops or more hold theirs in at least 90% of the
+workload's cycles, 1,137 flops in all. The largest:
+
+.. list-table:: Enable register groups of the top (run 35)
+   :header-rows: 1
+
+   * - Register
+     - Flops
+     - Flops' mW
+     - Holds at least
+   * - ``u_boundary_veto.store_score``
+     - 256
+     - 0.814
+     - 99.7%
+   * - ``u_tracker.order``
+     - 160
+     - 0.509
+     - 99.7%
+   * - ``u_boundary_veto.store_radius``
+     - 128
+     - 0.407
+     - 99.9%
+   * - ``u_result_buffer.queue_data``
+     - 128
+     - 0.407
+     - 100.0%
+   * - ``u_boundary_veto.late_entry``
+     - 112
+     - 0.356
+     - 98.1%
+   * - ``u_tracker.released``
+     - 32
+     - 0.121
+     - 99.4%
+   * - ``u_boundary_veto.store_peak``
+     - 32
+     - 0.102
+     - 99.9%
+
+The others are ``u_tracker.passed`` (96 flops, 90.3%),
+``u_boundary_veto.held_score`` (32, 97.5%) and ten registers of 16 or 17
+flops in the boundary veto, core control, BIST controller and ring node,
+each holding in at least 98% of cycles. The nineteen groups' flops take
+3.68 mW, and all but 16 of them are on ``clk``, a third of its tree's 3,394
+sinks. If each group were gated in every cycle in which it holds, the flops'
+power and their share of the tree's switching would save at most about
+5.1 mW, less the gates' own power. This is an upper bound, not an estimate.
+What the data lacks:
+
+- The enables' duty on the workload. Synthesis merged each enable mux into
+  the flop's D logic, so no pin in run 35's activity carries an enable, and
+  an enable can be high in a cycle where the value does not change.
+- The flops behind each enable. The store registers of the boundary veto
+  share one enable for each column select (26 flops), but ``u_tracker.order``
+  is loaded five flops an entry, so a gate there must take the OR of its
+  entries' enables.
+
+The partition has four such groups (17, 16, 25 and 16 flops, about
+0.14 mW a copy), so measure 4 concerns the top alone.
+
+Not checked by the trial: the gates' delay and the timing of their enables,
+the effect of the gates on the tree, and any figure on a routed layout of
+release 3.0.
