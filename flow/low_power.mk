@@ -29,3 +29,31 @@ $(LOW_POWER)/sources.done: $(LOW_POWER)/sources.stamp
 ifneq ($(filter $(LOW_POWER_LEVELS),$(LEVEL)),)
 $(B)/synth.stamp: $(LOW_POWER)/sources.done
 endif
+
+# KEPT CELLS
+# The check that every stage makes of the kept address drivers and clock gates must stop on a placed
+# layout with one address driver resized. The layout comes from make low-power, which this target
+# does not run.
+LOW_POWER_TOP := build/ring_finder_low_power
+
+.PHONY: test-protected
+test-protected:
+	@mkdir -p $(LOW_POWER_TOP)/logs
+	@if FAULT_DESIGN=$(LOW_POWER_TOP)/5_2_place.odb FAULT_RECORD=$(LOW_POWER_TOP)/protected.txt FLOW_DIR=flow \
+	  $(PNR) scripts/protected_fault.tcl > $(LOW_POWER_TOP)/logs/test_protected.log 2>&1; then \
+	  echo "the kept cells' check passed a resized address driver"; exit 1; fi
+	@grep -q 'resized to sky130_fd_sc_hd__clkinv_8' $(LOW_POWER_TOP)/logs/test_protected.log \
+	  && grep -q 'protected: 1 of [0-9]* don.t-touch cells and nets changed by fault' $(LOW_POWER_TOP)/logs/test_protected.log \
+	  || { tail -20 $(LOW_POWER_TOP)/logs/test_protected.log; echo "the kept cells' check failed for another reason"; exit 1; }
+	@grep 'protected:' $(LOW_POWER_TOP)/logs/test_protected.log
+	@echo "the kept cells' check stops on a resized address driver as it should"
+
+# PICTURE
+# The top with its twelve SRAM port clock gates ringed on a picture of the whole die.
+.PHONY: low-power-picture
+low-power-picture: $(LOW_POWER_TOP)/ring_finder_low_power_gates.png
+
+$(LOW_POWER_TOP)/ring_finder_low_power_gates.png: $(LOW_POWER_TOP)/final.odb flow/common/picture.tcl flow/common/gate_picture.py
+	export LEVEL=ring_finder_low_power PICTURE_DEF=$(LOW_POWER_TOP)/final.def PICTURE_PNG=$(LOW_POWER_TOP)/ring_finder_die.png \
+	  PICTURE_WHOLE_DIE=1; $(call run_picture,flow/common/picture.tcl,$(LOW_POWER_TOP)/logs/picture_die.log)
+	python3 flow/common/gate_picture.py $(LOW_POWER_TOP)/final.def $(LOW_POWER_TOP)/ring_finder_die.png $@ --count 12

@@ -16,7 +16,11 @@ level_steps pre_cts
 # CLOCK TREES
 # The skew bound keeps the tree builder from spending skew on timing, which would move the
 # registers on port paths away from the mean arrival that the port budgets count from.
-clock_tree_synthesis -max_skew 0.15
+# A level's settings can add options of the tree builder (cts_options).
+if {![info exists cts_options]} {
+  set cts_options {}
+}
+clock_tree_synthesis -max_skew 0.15 {*}$cts_options
 report_cts -out_file $results/reports/6_cts_tree.rpt
 
 # A clock of few registers can be left without a tree, its port driving the sinks directly.
