@@ -57,3 +57,11 @@ $(LOW_POWER_TOP)/ring_finder_low_power_gates.png: $(LOW_POWER_TOP)/final.odb flo
 	export LEVEL=ring_finder_low_power PICTURE_DEF=$(LOW_POWER_TOP)/final.def PICTURE_PNG=$(LOW_POWER_TOP)/ring_finder_die.png \
 	  PICTURE_WHOLE_DIE=1; $(call run_picture,flow/common/picture.tcl,$(LOW_POWER_TOP)/logs/picture_die.log)
 	python3 flow/common/gate_picture.py $(LOW_POWER_TOP)/final.def $(LOW_POWER_TOP)/ring_finder_die.png $@ --count 12
+
+# FLAT TIMING BEFORE ROUTING
+# Flat timing across both levels on the placed netlists of release 3.0, with ideal clocks and no
+# parasitics, into a folder of its own.
+.PHONY: flat-timing-low-power-placed
+flat-timing-low-power-placed:
+	@$(MAKE) --no-print-directory check-flat-timing $(LOW_POWER_CHECKS) CHECK_STAGE=5_2_place \
+	  CHECK_DIR=build/checks_low_power_placed
