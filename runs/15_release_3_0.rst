@@ -6,8 +6,8 @@ Release 3.0 builds release 1.3's function again at 12.5 ns, as the levels
 every SRAM port, and must bring the top's sustained-workload power from
 115.59 mW to at most 104.0 mW.
 
-Trial
------
+Run 36: trial
+-------------
 
 The trial builds nothing. It reads release 1.3's power from the outputs of
 run 35 (sign-off of ``ring_finder_eco3`` and of its partition
@@ -410,3 +410,151 @@ The partition has four such groups (17, 16, 25 and 16 flops, about
 Not checked by the trial: the gates' delay and the timing of their enables,
 the effect of the gates on the tree, and any figure on a routed layout of
 release 3.0.
+
+Run 37: the port clock gates alone
+----------------------------------
+
+Both levels were built from sources to GDS with the port clock gates and
+nothing else that saves power (commit ``d84a303``, the same flow steps as
+the 100 MHz grade at 12.5 ns). The floorplan fixed the twelve gates each
+within 7.4 um of its clock pin, and recorded 824 kept cells and nets: 100
+address driver chains of four cells and four nets, and the twelve gates
+with the nets they drive. Every later stage found them as recorded. After
+the trees, each gate's clock input took a copy of the nearest register leaf
+driver, eleven of them 12 to 70 um away and one 216 um away (the gate of
+``u_ring_bank0`` port 0, at the bank's south-west corner).
+
+Power is from ``signoff run --only power`` on each level, with the
+workload's activity at the typical corner. A run with ``--only`` into a
+folder of its own does not find the partition's run, so the top's figure
+leaves the partitions out, and the table adds them.
+
+.. list-table:: Power with the port gates alone (run 37) against release 1.3 (run 35), mW
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3
+     - Run 37
+   * - Four partitions
+     - 43.50
+     - 43.81
+   * - SRAMs, from their views
+     - 21.19
+     - 1.43
+   * - SRAMs, added by the limits
+     - 30.00
+     - 30.00
+   * - The top's own cells
+     - 20.90
+     - 21.10
+   * - Total
+     - 115.59
+     - 96.34
+
+The gates take 19.76 mW off the SRAMs, the trial's estimate,
+and cost the top's cells 0.20 mW (the gates, the second select registers
+and the copies of the leaf drivers). The partition is the grade's steps at
+12.5 ns and takes 10.953 mW against release 1.3's 10.875 mW. Sign-off's
+slack, electrical and clocks checks passed on the top: setup +1.363 ns,
+hold +0.082 ns. The flow's own report left one slew and one capacitance
+miss on a buffer that the ECO stage's antenna round put at the far end of a
+218 um wire (1.563 ns against 1.512 ns), which sign-off's extraction did
+not find.
+
+Run 38: sizing recovery alone
+-----------------------------
+
+The recovery margins come from gaps measured in earlier runs:
+
+.. list-table:: Recovery margins
+   :header-rows: 1
+
+   * - Paths
+     - Margin
+     - Derivation
+   * - Inside a level
+     - 0.16 ns
+     - flow against sign-off extraction, release 2.0's top (runs 31 to 34)
+   * - Ports and paths into a partition
+     - 0.31 ns
+     - the level-to-flat gap of release 1.3's top (+1.153 against
+       +0.917 ns, 0.236 ns), larger than the extraction gap, plus the
+       0.066 ns of setup that release 2.0's later hold repair took
+   * - SRAM endpoints
+     - 0.66 ns
+     - the 0.5 ns floor plus the extraction gap
+
+The flow takes one margin a level, the largest of its path classes: 0.31 ns
+for the partition, whose ports are all cross-level paths, and 0.66 ns for
+the top. Both levels were built again from the floorplan in a worktree of
+commit ``e87f5f7`` with ``recover_power_margin`` set, and measured as in
+run 37.
+
+.. list-table:: Sizing recovery (run 38) against run 37, mW
+   :header-rows: 1
+
+   * - Figure
+     - Run 37
+     - Run 38
+   * - Partition, power
+     - 10.953
+     - 10.673
+   * - Partition, combinational
+     - 0.458
+     - 0.452
+   * - Partition, clock
+     - 4.078
+     - 3.805
+   * - Partition, worst setup in the flow
+     - 2.267 ns
+     - 1.093 ns
+   * - Top without the partitions, power
+     - 52.532
+     - 52.935
+
+Recovery resized 111 cells down and removed 21 buffers in the partition
+(area -0.2%). The combinational power, on which sizing acts, moved by
+6 uW. The 0.27 mW that the clock group lost comes from a tree built on a
+changed placement, not from the resizing, and at the top the same step
+added 0.40 mW. The partition's worst setup fell by 1.17 ns, to a clock gate
+enable in ``u_row_store``, whose gate is clocked early once the tree is
+built. Measure 2 saves nothing that can be told from a changed placement
+and costs margin, so it is dropped. The step stays in the flow as a level
+setting, unset in both levels of release 3.0.
+
+Run 39: clock-tree settings alone
+---------------------------------
+
+The trial puts 23.85 mW in the trees (20.6% of the total), 4.08 mW a
+partition copy and 7.87 mW at the top, most of it in the leaf nets into
+the flops, which no tree setting removes. The one setting that can cut the
+leaf wires is the sink clustering, so the partition was built again on run
+37's placement with clusters of up to 40 sinks within 80 um
+(``cts_options``, the tree step of commit ``03e93ab`` on ``e87f5f7``).
+
+.. list-table:: Sink clusters of 40 within 80 um (run 39) against run 37
+   :header-rows: 1
+
+   * - Figure
+     - Run 37
+     - Run 39
+   * - Tree buffers
+     - 426
+     - 836
+   * - Partition, power
+     - 10.953 mW
+     - 10.815 mW
+   * - Partition, clock group
+     - 4.078 mW
+     - 3.939 mW
+   * - Hold at ff in the flow
+     - 0.097 ns
+     - 0.074 ns
+   * - Setup at ss in the flow
+     - 2.267 ns
+     - 2.077 ns
+
+The 0.14 mW a copy is half of what a changed placement alone moved the
+clock group in run 38, and it costs 23 ps of hold at ff. Measure 3 is
+dropped, and the release keeps release 1.0's tree settings. The top was not
+tried.
