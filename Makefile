@@ -291,10 +291,11 @@ include flow/handoff.mk
 
 # SIGN-OFF
 # Every level from its sources to GDS, the partition first, then the ECOs of releases 1.1, 1.2 and
-# 1.3, the trial fix on release 1.2's partition, the 100 MHz grade and the hand-off views, then the
-# sign-off command on the partition and the top of every release and of the grade, and the
-# project's own checks on release 1.3's netlists and on the grade's, with the mask layers of release
-# 1.3's top against release 1.2's, and release 1.3's ECO on its bad inputs.
+# 1.3, the trial fix on release 1.2's partition, the 100 MHz grade, release 3.0 and the hand-off
+# views, then the sign-off command on the partition and the top of every release and of the grade,
+# and the project's own checks on release 1.3's netlists, on the grade's and on release 3.0's, with
+# the mask layers of release 1.3's top against release 1.2's, release 1.3's ECO on its bad inputs
+# and release 3.0's kept-cell check on its bad input.
 # Each configuration's run has its own folder. The trial is judged only by the checks that a
 # metal-only fix must pass.
 # SIGNOFF_FLAGS passes options to the command, such as --record or --release.
@@ -323,6 +324,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-trial || status=1; \
 	$(MAKE) checks $(RELEASE_CHECKS) || status=1; \
 	$(MAKE) checks-grade || status=1; \
+	$(MAKE) checks-low-power || status=1; \
+	$(MAKE) test-protected || status=1; \
 	$(MAKE) test-eco3 || status=1; \
 	exit $$status
 
