@@ -1213,8 +1213,10 @@ of runs 30 to 34 (:doc:`../runs/14_release_2_0`):
   everywhere instead padded the hit streams' ready outputs, which are
   combinational from the ingest state and use about 4.2 ns of their 4.6 ns.
 
-The ``dout`` paths keep 1.25 ns at ss against the 0.5 ns floor, about
-1.04 ns at x2.65, and the macro inputs more than 5 ns.
+The ``dout`` paths keep 1.253 ns at ss against the 0.5 ns floor. With the
+macros' late derate raised to x2.65 (``make grade-sram-derate``, on the
+grade's final top and its sign-off SPEF) they keep 1.115 ns, at ``u_bank1``
+``dout1[25]``, and the macro inputs keep 5.774 ns at both derates.
 
 Test
 ~~~~
@@ -1227,3 +1229,386 @@ the netlist, flat timing across both levels at 10.0 ns, SRAM slack both ways,
 the test bypass, ``ring-hop``, ``ring-chain``, the spare maps and the
 floorplan checks. The IR split is held by the sign-off command's ``ir`` check
 at each level, against 2.0% at the top and 1.0% in a partition.
+
+Release 3.0: power recovery at 80 MHz
+-------------------------------------
+
+The chip's power budget leaves at most 104.0 mW a core on the sustained
+workload at 80 MHz, and release 1.3 takes 115.59 mW (run 35, an estimate on
+the SRAMs' typical views). Release 3.0 is release 1.3's function at 12.5 ns,
+built again from the sources with that power recovered, as a drop-in for
+release 1.3: the same ports, register map, cycle counts, outline, pins, pin
+order and budgets. Releases 1.0 to 2.0 stay as they are. The runs are
+recorded in :doc:`../runs/15_release_3_0`.
+
+Levels and sources
+~~~~~~~~~~~~~~~~~~
+
+The release has two levels, ``ring_scorer_low_power`` (module
+``ring_scorer``, four copies) and ``ring_finder_low_power`` (module
+``ring_finder``), each with its own flow settings, constraints, build folder
+and sign-off configuration. Clocks, modes, periods, corners, derates (late
+x2.1 on the SRAMs at ss), instance names and port prefixes are release
+1.3's. The constraints in ``constraints/ring_scorer_low_power`` read release
+1.0's partition files, and those in ``constraints/ring_finder_low_power``
+read release 1.3's top files.
+
+The sources are release 1.0's with release 1.1's and release 1.3's patches
+and then ``eco/ring_finder_low_power_rtl.patch``, applied by make to a copy
+in ``build/low_power/src`` (``make low-power-sources``). The patch changes the
+two SRAM wrappers, ``bitmap_bank`` and ``ring_bank``, and passes ``scan_en``
+to them from ``ring_finder``. The partition's RTL is release 1.0's. The bench
+and its release 1.1 and release 1.3 patches run unchanged.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The trial (run 36) read release 1.3's power by part from the sign-off run of
+run 35, at the typical corner with the workload's activity. Run 37 is the
+first build of both levels, with the port clock gates and no other measure.
+
+.. list-table:: Power on the workload by part (mW, estimates)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3 (run 35)
+     - Share
+     - Release 3.0 (run 37)
+   * - four partitions
+     - 43.50
+     - 37.6%
+     - 43.81
+   * - six SRAMs, from their views
+     - 21.19
+     - 18.3%
+     - 1.43
+   * - six SRAMs, added by the limits (5 mW a macro)
+     - 30.00
+     - 26.0%
+     - 30.00
+   * - the top's own cells
+     - 20.90
+     - 18.1%
+     - 21.10
+   * - total
+     - 115.59
+     - 100%
+     - 96.34
+
+The 30 mW that the limits add is counted in every release and cannot be
+recovered. The macros' views charge energy on the clock pins alone, on every
+rising and falling edge, whether the port is selected or not: 9.59 pJ an
+edge for the 32 x 256 macro and 13.81 pJ for the 32 x 512 macro. A port
+clocked in every cycle thus takes 1.534 mW or 2.209 mW at 80 MHz, while the
+ports are selected in few cycles of the workload (23,245 cycles, counted in
+simulation for run 36):
+
+.. list-table:: SRAM ports on the workload (run 36)
+   :header-rows: 1
+
+   * - Ports
+     - Selected cycles
+     - Release 1.3 (mW)
+     - Saving with gates, estimate (mW)
+   * - port 1 of the four bitmap banks
+     - 3.1% to 3.4%
+     - 6.14
+     - 5.78
+   * - port 0 of the four bitmap banks
+     - 11.4% to 12.0%
+     - 6.14
+     - 5.28
+   * - both ports of the two ring banks
+     - 0.74%
+     - 8.84
+     - 8.70
+   * - all twelve ports
+     -
+     - 21.11
+     - 19.76
+
+The saving counts one trailing edge after each run of selected cycles (see
+"Port clock gates"), which costs 0.38 mW. The clock trees take 23.85 mW
+(20.6%), 7.87 mW at the top and 4.00 mW in each partition copy, most of it in
+the leaf nets and the flops' clock pins. Combinational cells take 1.45 mW at
+the top and 0.46 mW in a partition copy, 3.30 mW over the core, which bounds
+what sizing can recover.
+
+Measures
+~~~~~~~~
+
+Each measure was built and measured alone with the workload's activity, and
+is kept only where its saving stands clear of what a changed placement alone
+moves.
+
+*Port clock gates.* Every SRAM port's clock comes through its own clock gate,
+described below. In run 37 the gates took 19.76 mW off the SRAMs, as the
+trial estimated, and added 0.20 mW to the top's cells (the gates, the delayed
+select registers and the clock cells that feed the gates). The release keeps
+them.
+
+*Sizing recovery.* After placement's repair, and again on the routed layout
+in the ECO stage, the flow can downsize cells on paths whose setup slack
+exceeds a recovery margin (``recover_power_margin``, a level setting derived
+below). In run 38 the partition fell from 10.953 to 10.673 mW, but its
+combinational power moved only from 0.458 to 0.452 mW. The rest came from
+the clock group (4.078 to 3.805 mW), which recovery does not size, through a
+tree built on a changed placement. At the top the step added 0.40 mW. It also
+took the partition's worst setup in the flow from 2.267 to 1.093 ns, at a
+clock gate enable in ``u_row_store``. The measure is dropped, and the step
+stays in the flow, unset in both levels.
+
+*Clock trees.* No tree setting removes the leaf nets and clock pins, and the
+one setting that can shorten the leaf wires is sink clustering. With clusters
+of up to 40 sinks within 80 um (run 39, the partition on run 37's placement)
+the tree grew from 426 to 836 buffers, and the partition fell by 0.14 mW (its
+clock group from 4.078 to 3.939 mW), half of what a changed placement alone
+moved in run 38. Hold at ff fell from 0.097 to 0.074 ns. The measure is
+dropped, the top was not tried, and both levels keep release 1.0's tree
+settings.
+
+The spare flops stay on ungated leaves by release 1.2's rule, since a spare
+behind a gate would run only while that gate is open. They cost 1.45 mW over
+the core in run 18.
+
+Port clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper holds two ``clock_gate`` wrappers (``u_port0_gate`` and
+``u_port1_gate``, on the kit's ``sdlclkp_1``), which drive the macro's
+``clk0`` and ``clk1``. A gate's enable is the port's select register
+(``port0_select_q`` or ``port1_select_q``, which drives the chip select) OR a
+second register that holds the select one cycle later (``port0_select_qq``
+or ``port1_select_qq``). Its test enable is ``scan_en``, as on the
+partitions' mask-bank gates. The twelve delayed select registers are reset
+by the core reset, as the select registers are, and are scan flops on the
+top's chains.
+
+The macro registers its chip select, write enable, address and data on its
+own clock. A port whose clock stopped right after an access would keep that
+access in its registers, and the bench's SRAM models return unknown data for
+a port 1 read of the word that port 0 last wrote. That read comes on every
+event of the workload, when the end word is written to a ring bank and read
+on port 1 one cycle later (finding F1 in :doc:`design_review`). The delayed
+select gives the port one trailing edge, at which the macro registers the
+deselect, and no cycle is added. For a single access that the macro takes at
+edge e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Select register
+     - Delayed select
+     - Gate
+     - Macro port
+   * - e
+     - 1
+     - 0
+     - open
+     - registers the access
+   * - e + 1
+     - 0
+     - 1
+     - open
+     - registers the deselect
+   * - e + 2
+     - 0
+     - 0
+     - closed
+     - no edge
+
+The register values are those in the cycle before the edge. A run of n
+selected cycles gets n + 1 edges. BIST drives the same select registers
+through the collar's multiplexers, so the ports see the same clocks in BIST
+and March C- keeps its 5,125 cycles.
+
+.. list-table:: The gates by mode
+   :header-rows: 1
+
+   * - Mode or state
+     - Gate
+     - Macros
+   * - ``func``
+     - enabled by the select registers
+     - clocked in the selected cycles and once after each run
+   * - ``mbist``
+     - enabled by the select registers, which BIST drives
+     - as in ``func``
+   * - ``scan_shift``
+     - held open by ``scan_en``
+     - clocked at every edge, with the chip selects held off by
+       ``test_mode``
+   * - ``scan_capture``
+     - enabled by the shifted values of the select registers
+     - chip selects held off, and the read-capture flops load the bypass, so
+       no captured value depends on a macro edge
+   * - core reset asserted
+     - closes at the next falling edge of ``clk``, without a glitch
+     - no edge
+
+A core reset clears both registers at once, so a port whose access it cuts
+gets no trailing edge and keeps that access in its registers until its next
+access. Only a held write matters, and only to a port 1 read of the same
+word. After a core reset, port 0 of every bank is accessed, with its trailing
+edge, before port 1 reads a word that port 0 wrote: the bitmap banks are
+cleared on port 0 first, and the ring banks are read only at words written
+since the reset. Both registers are reset, so every enable is known after
+reset, and the four-state reset check takes the twelve enables as control
+outputs.
+
+Timing of the gates
+~~~~~~~~~~~~~~~~~~~
+
+*Clock tree.* The floorplan fixes each gate at the free site nearest its
+macro clock pin, within 30 um, and keeps the gate and the net it drives from
+every repair (see "Kept cells"). Releases 1.0 to 2.0 take every macro clock
+pin off the tree while it is built and then give it a copy of the nearest
+register leaf driver, found by the clock on the pin's net. Behind a gate that
+net is the gate's output, so the step would stop, or, matched more widely,
+would wire the pin to an ungated copy and lose the saving without an error
+(F4). Here the gate's clock input takes the pin's place: it is held off the
+tree and then gets the copy, and the gate still drives the pin. In run 37 the
+gates stand within 7.4 um of their pins, eleven copies stand 12 to 70 um from
+their gates, and one 216 um, from the gate of ``u_ring_bank0`` port 0 at the
+bank's south-west corner. The floorplan checks of the placed and final top
+fail if a macro clock pin is not driven by a gate of its own within that
+reach, or if a gate's clock does not come from ``clk`` through buffers and
+inverters alone.
+
+*Read data.* The gate adds its delay to the macro's clock. Read data leaves
+the macro after the falling edge of that clock, while the read-capture flop
+beside the pins is clocked from a register leaf, so the gate's delay comes
+off the half-cycle ``dout`` path, which must keep 0.5 ns in ``func``. In run
+37 the worst ``dout`` slack is 2.259 ns (``u_bank2`` ``dout0[10]``), against
+release 1.3's 2.533 ns (run 26).
+
+*Inputs.* A later macro clock adds setup to the macro inputs (7.929 ns at
+worst in run 37, ``u_ring_bank0`` ``din0[8]``) and takes hold at ff. The
+address drivers leave no room for a hold buffer after the final stage and
+are kept from repair, so hold repair on an address path adds its delay ahead
+of the pre-driver.
+
+*Enable.* The enable comes from two registers of the same wrapper through one
+OR gate, a full-cycle path to the gate's latch. The timer takes the enable's
+setup and hold checks from the gate cell's view in every mode and corner, so
+the gated clocks need no definitions of their own.
+
+Sign-off's slack check passed on the top of run 37, with +1.363 ns of setup
+and +0.082 ns of hold.
+
+Recovery margins
+~~~~~~~~~~~~~~~~
+
+Sizing recovery was dropped, but a level that sets ``recover_power_margin``
+must keep margins that cover the gaps between the flow's timing and the
+timing that signs the design off (F3). They were derived from gaps measured
+in earlier runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Margin
+     - Derivation
+   * - inside a level
+     - 0.16 ns
+     - the flow's extraction against the sign-off command's, up to 0.16 ns
+       on release 2.0's top (runs 31 to 34)
+   * - ports and paths into a partition
+     - 0.31 ns
+     - the larger of that and the gap from the level's own timing to flat
+       timing across both levels, 0.236 ns at release 1.3's top (+1.153
+       against +0.917 ns), plus 0.066 ns of setup that release 2.0's later
+       hold repair took
+   * - SRAM endpoints
+     - 0.66 ns
+     - the 0.5 ns floor plus the extraction gap
+
+The flow takes one margin a level, the largest of its path classes: 0.31 ns
+for the partition, whose ports are all cross-level paths, and 0.66 ns for
+the top. The address drivers and the gates are kept from recovery as from
+every repair. Flat timing across both levels runs on the placed layout before
+routing (``make flat-timing-low-power-placed``). On run 37's placed netlists,
+with ideal clocks and no parasitics, every mode passes at both corners, with
+2.186 ns of setup and 0.055 ns of hold at ff. On run 37's final layouts the
+gap from the top's own timing to flat timing is 0.559 ns (+1.363 against
++0.804 ns, at the hit stream output ``hit2_ready``), more than twice release
+1.3's, so a level that sets the margin again must take this gap from its own
+layouts.
+
+Kept cells
+~~~~~~~~~~
+
+The address paths have about 8 ns of setup slack, and the flow's copies of
+the macro views leave out the 0.04 ns slew limit of the address pins, so
+sizing recovery would downsize the address drivers first and the worst pin
+(0.0386 ns in release 1.3) would exceed the limit at sign-off (F2). Hold
+repair would also put its buffer after the final stage. The floorplan
+therefore marks as don't-touch, before any repair, every cell and net of the
+100 address driver chains (the ``buf_12`` pre-driver and the three
+inverters, with the four nets they drive) and the twelve gates with the nets
+they drive, 824 cells and nets in all. It records the master, place and
+orientation of each cell and the pins on each net in ``protected.txt`` in
+the level's build folder. Every later stage compares the layout it saves
+with the record and stops with the count of don't-touch cells and nets that
+changed. In run 37 every stage found them as recorded. On a placed top with
+one final stage resized to ``clkinv_8`` the check stops with "1 of 824
+don't-touch cells and nets changed" (``make test-protected``).
+
+Footprint
+~~~~~~~~~
+
+The top keeps release 1.3's die (2609.58 x 1900.00 um), core, keep-out,
+power grid, macro places and cluster. Its signal pins are placed from the
+100 MHz grade's table of release 1.3's final pins. The partition keeps
+release 1.0's outline and pins (die 423.2 x 837.76 um, 354,540 um2) with one
+abstract for all four placements, and its floorplan utilization is 51.6% in
+run 37, within 50% +- 3 points. The ``[frozen]`` tables start from release
+1.3's final top and release 1.0's final partition and keep ports, pins, pin
+order and outline. The top's LEF of run 37 has release 1.3's outline, pins
+and obstructions, and differs only in the pins' antenna figures.
+
+Both levels carry spare clusters by release 1.2's rules, placed at the end of
+placement before the clock trees, as in the 100 MHz grade. In run 37 each
+partition copy has 18 clusters (288 cells) and the top 71 (1,136 cells), and
+each level has its spare-cell map.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Run 37 gives 96.34 mW on the workload against the goal of at most 104.0 mW
+and release 1.3's 115.59 mW (estimates on the SRAMs' typical views). That
+figure adds the top's run without the partitions (52.532 mW) to four times
+the partition's own run (10.953 mW), since a power run in a folder of its
+own does not find the partition's figure. The partition, built again with the 100 MHz grade's steps at
+12.5 ns, takes 10.953 mW against release 1.3's 10.875 mW.
+
+The static drop keeps the split of 2.0% for the top and 1.0% for a
+partition. Release 1.3's drop was 0.35% at the top and 0.005% in a
+partition (run 26). Run 37 did not run the ``ir`` check, so release 3.0's drop has
+not been measured. It should fall with the current, since the grid is
+release 1.3's.
+
+Sign-off and tests
+~~~~~~~~~~~~~~~~~~
+
+``signoff/ring_scorer_low_power.toml`` and
+``signoff/ring_finder_low_power.toml`` include their locked limits, the
+80 MHz limits of each level, with the partition's die-area goal of
+366,000 um2 and, at the top, a goal of at most 104.0 mW on ``power_mw``. The
+partition has no power goal, because the top counts each partition copy at
+its own run's power. The top names ``ring_scorer_low_power`` as its
+partition, and ``equiv`` and ``rtl`` compare with the patched RTL. The bench
+is locked as at release 1.3, so the power figure comes from the same
+workload as release 1.3's.
+
+A gate whose enable is stuck on changes no function, only power, so neither
+the bench nor the mutant check can see it (F5). The SRAM port clock-edge
+check (``make check-port-edges``) runs the workload on the final netlists
+with a monitor on both ports of every macro, and fails unless each port's
+clock pin sees its selected cycles and one trailing edge after each run. It
+passes on run 37's final netlists (23,245 cycles) and fails on a top netlist
+with the enable of ``u_ring_bank1.u_port0_gate`` tied high (23,245 edges
+against 346). Every other project check runs on the release's netlists and
+views (``make checks-low-power``), as listed in :doc:`test`.
