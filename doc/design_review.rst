@@ -669,9 +669,9 @@ documents, the grade's constraints and settings and the kit's Liberty views.
      - moderate
      - :doc:`spec` quotes the measured ratios, keeps x2.25 as planned for the
        macros' read path, which no one cell stands for, and gives the
-       ``dout`` slack at x2.65 (about 0.21 ns less).
-     - the SRAM slack check on the grade (1.25 ns at x2.25); the x2.65 figure
-       is computed from it, not run
+       ``dout`` slack at x2.65 as well.
+     - the SRAM slack check on the grade, 1.253 ns at x2.25 and 1.115 ns at
+       x2.65 (``make grade-sram-derate``)
    * - D6
      - The section let the partition grow in height while its settings fix
        release 1.0's die and its ``[frozen]`` table keeps the outline, so any
@@ -713,3 +713,94 @@ documents, the grade's constraints and settings and the kit's Liberty views.
      - minor
      - Both have a section on the grade.
      - the hand-off read-back on the grade's views
+
+Release 3.0
+-----------
+
+Release 3.0 (:doc:`spec`, section "Release 3.0: power recovery at 80 MHz")
+was reviewed from the requirements and the plan, with the released RTL, the
+bench's SRAM models, the flow's clock-tree and macro-view scripts, the run
+records of releases 1.3 and 2.0 and the Liberty views of the macros and the
+kit. Nothing was run for the review. F1 to F5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The macro registers its select, write enable and address on its own
+       clock. The end word is written to a ring bank at edge c + 2 and read
+       on port 1 at c + 3 with port 0's clock gated off, so the bench's model
+       still holds the write, flags a collision and returns unknown
+       ``ring_data`` on every event of the workload. In release 1.3 the
+       ungated edge at c + 3 loaded the deselect.
+     - serious
+     - Each gate is enabled by the select register OR that register one
+       cycle later, so the port gets one trailing edge that registers the
+       deselect. The bench and its models stay unchanged.
+     - the bench's workload on the patched RTL and both netlists (every event
+       writes and then reads a ring-bank word), passed on run 37's final
+       netlists in the port edge check; BIST on run 37's final netlists,
+       5,125 cycles
+   * - F2
+     - The flow's copies of the macro views leave out the 0.04 ns slew limit
+       of the address pins, and nothing kept the three inverters of each
+       address driver. With about 8 ns of setup slack these are the first
+       cells that sizing recovery downsizes, and the worst pin (0.0386 ns in
+       release 1.3) would exceed the limit at sign-off. Hold repair would put
+       its buffer after the final stage.
+     - serious
+     - The address driver chains and the gates, with the nets they drive, are
+       don't-touch from the floorplan on, 824 cells and nets, and every
+       later stage stops if one changed. Hold repair on a macro input goes
+       ahead of the pre-driver.
+     - sign-off ``electrical`` at ``ring_finder_low_power`` (passed in run
+       37); ``make test-protected``, which stops on a placed top with one
+       final stage resized to ``clkinv_8``
+   * - F3
+     - The recovery margin covered only the gap between the flow's extraction
+       and the sign-off command's (about 0.16 ns). Flat timing reads port and
+       cross-level paths lower than the top alone (+0.917 against +1.153 ns
+       at release 1.3), so paths recovered to that margin fail flat timing by
+       up to about 0.24 ns. The margin was also below the 0.5 ns SRAM floor.
+     - serious
+     - Port and cross-level paths keep the larger of the extraction gap and
+       the level-to-flat gap, plus the setup that hold repair takes (0.31 ns).
+       SRAM endpoints keep 0.5 ns plus the extraction gap (0.66 ns). Flat
+       timing runs on the recovered layout before routing. Recovery was then
+       dropped for saving nothing that a changed placement does not move.
+     - flat timing on the placed netlists (``make
+       flat-timing-low-power-placed``, 2.186 ns setup, 0.055 ns hold);
+       the SRAM slack check both ways (2.259 ns out, 7.929 ns in, run 37);
+       the margins' derivation in run 38's record
+   * - F4
+     - After the clock trees the flow gives each macro clock pin a copy of the
+       nearest register leaf driver, matched by the pin's net to a clock
+       port's net. Behind a gate that net is the gate's output, so the stage
+       stops with no clock found, or, matched more widely, wires the pin to
+       an ungated copy and loses the saving without an error.
+     - moderate
+     - The gate's clock input takes the leaf copy and the gate drives the
+       macro pin. The placed and final floorplan checks fail if a macro clock
+       pin is not driven by a gate of its own.
+     - the floorplan checks of the placed and final top (run 37, gates within
+       7.370 um), failing on the final top with ``u_ring_bank0.u_macro/clk1``
+       wired past its gate
+   * - F5
+     - A gate whose enable is stuck on changes no function. The mutant check
+       leaves out assertions and drops a mutant that costs only power as
+       equivalent, and the planned assertion was vacuous, since the enable
+       was the select register. One ring bank left open costs 2.2 mW and the
+       total still meets 104 mW, so every check passes.
+     - moderate
+     - No claim is made for the mutants. A project check counts each macro
+       port's clock edges in the workload on the final netlist against its
+       selected cycles, with one trailing edge for each run of them.
+     - ``make check-port-edges`` on run 37's final netlists (23,245 cycles),
+       failing on a top netlist with the enable of
+       ``u_ring_bank1.u_port0_gate`` tied high (23,245 edges against 346)

@@ -700,3 +700,14 @@ March C- takes the same 5,125 cycles, 51.25 us. ``reg_ring_clk`` stays at
 their budgets in nanoseconds (5.0 ns on the hit streams, 6.0 ns on the ring
 stream), and the chip's scan shift stays at 25 MHz. A host written for
 release 1.3 needs no change beyond the faster ``clk``.
+
+Release 3.0: low-power build
+----------------------------
+
+Release 3.0 has release 1.3's ports, register map, pin positions and
+behaviour at the same ``clk`` of 12.5 ns, and every latency and cycle count
+above is unchanged, March C- included at 5,125 cycles. The SRAM port clock
+gates are inside the core and add no port, register or cycle. A host and a
+testbench written for release 1.3 need no change. Only the power on the
+workload differs (:doc:`spec`, section "Release 3.0: power recovery at
+80 MHz").

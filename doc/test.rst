@@ -434,3 +434,78 @@ The project's check benches (scan shift, four-state reset, BIST on the
 netlist, two chained cores) run at their own 12.5 ns period, since they take
 no period option. They simulate with unit delays, where the period does not
 change what they check.
+
+Release 3.0
+-----------
+
+Release 3.0 runs the bench and its release 1.1 and release 1.3 patches
+unchanged, on the patched RTL and on both levels' netlists, through the
+sign-off command at both levels. Its workload writes the end word of every
+event to a ring bank and reads it on port 1 in the next cycle, so every event
+depends on the SRAM ports' trailing edges (:doc:`spec`, section "Port clock
+gates").
+
+Scan and BIST
+~~~~~~~~~~~~~
+
+On run 37's final netlists the scan check traced sixteen chains with 19,915
+scan flops: three of 1,375 to 1,376 flops in each partition, and four of 851
+to 852 at the top, which gains the twelve delayed select registers of the
+gates. All sixteen shifted a random pattern intact, and 286 spare flops are
+off the chains. In scan shift the gates are held open by ``scan_en`` and the
+macros' chip selects are held off, so the macros take no access. In scan
+capture the gates follow the shifted select registers, and the test-bypass
+check finds no timed path from any of the 384 SRAM output pins under the
+scan-capture constraints, so no captured value depends on whether a macro
+was clocked. BIST on run 37's final netlists took 5,125 cycles and reported
+the injected macro 2 alone (``000100``).
+
+Checks of the gates
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Result on run 37
+     - Bad input that fails it
+   * - SRAM port clock edges (``make check-port-edges``)
+     - every port clocked in its selected cycles and once after each run
+       on the final netlists, 23,245 cycles (346 to 3,329 edges a port)
+     - the top's netlist with the enable of ``u_ring_bank1.u_port0_gate``
+       tied high (``tests/cases/port_edges/tie_gate_enable.tcl``): 23,245
+       edges against 346
+   * - four-state reset, with the gate enables (``RESET_X_GATES=1``)
+     - the twelve enables known for 399 ``clk`` cycles after both resets, on
+       the RTL and on the final netlist
+     - the RTL with the port 1 delayed select register of the ring banks
+       left without its reset (``tests/cases/reset_x_gate_enable.patch``)
+   * - floorplan checks of the placed and final top
+     - twelve SRAM clock pins on gates of their own within 7.370 um, each
+       gate's clock from ``clk`` through buffers and inverters alone
+     - the final top with ``u_ring_bank0.u_macro/clk1`` wired past its gate
+       (``tests/cases/floorplan_gate_bypass.tcl``)
+   * - kept cells at every stage
+     - the 824 don't-touch cells and nets as recorded at the floorplan
+     - the placed top with one address driver's final stage resized to
+       ``clkinv_8`` (``make test-protected``)
+
+The edge check runs the workload with a monitor bound to both ports of every
+macro. The monitor counts from the first falling edge of ``clk`` after the
+reset at which the chip select is known, and a port passes only with no
+unknown chip select or clock edge and with as many clock edges as selected
+cycles plus one for each run of them, less one if the simulation ends
+inside a run.
+The check exists because a gate stuck open changes no function, so the bench
+and the mutant check cannot see it. The other bad inputs of release 3.0's
+checks are run by ``make test-checks-low-power``.
+
+Not covered:
+
+* A core reset that cuts a port 0 write leaves that write in the macro's
+  registers until the port's next access. No run sets up a port 1 read of
+  that word before then, and the design gives none, since port 0 of every
+  bank is accessed first after a core reset.
+* No pattern generation has been run, as in the earlier releases, so there
+  is no fault coverage figure for the gates or the delayed select registers.
