@@ -120,3 +120,18 @@ ring_scorer_eco2,setup_slack_ns,2.28074
 ring_scorer_eco2,synth_cells,11360
 ring_scorer_eco2,timed_endpoints,25296
 ring_scorer_eco2,wire_length_um,701367
+ring_scorer_low_power,bench_bist_cycles,5125
+ring_scorer_low_power,bench_cycles_per_event,256
+ring_scorer_low_power,cell_area_um2,185224
+ring_scorer_low_power,core_area_um2,342328
+ring_scorer_low_power,die_area_um2,354540
+ring_scorer_low_power,excepted_endpoints,6692
+ring_scorer_low_power,exceptions,12
+ring_scorer_low_power,hold_slack_ns,0.089534
+ring_scorer_low_power,max_delays_ns,12.5
+ring_scorer_low_power,period_ns,12.5
+ring_scorer_low_power,power_mw,10.953
+ring_scorer_low_power,setup_slack_ns,2.32714
+ring_scorer_low_power,synth_cells,11360
+ring_scorer_low_power,timed_endpoints,25296
+ring_scorer_low_power,wire_length_um,702557
