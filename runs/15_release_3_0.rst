@@ -558,3 +558,94 @@ The 0.14 mW a copy is half of what a changed placement alone moved the
 clock group in run 38, and it costs 23 ps of hold at ff. Measure 3 is
 dropped, and the release keeps release 1.0's tree settings. The top was not
 tried.
+
+Run 40: enable register groups alone
+------------------------------------
+
+The trial found nineteen enable register groups of 16 flops or more that
+hold on at least 90% of the workload's cycles, all at the top. The patch
+was extended in a worktree of commit ``03e93ab`` with gates on the largest
+of them, each enabled by exactly the condition under which its group
+loaded, and the top was built again on run 37's partition and measured as
+in run 37.
+
+.. list-table:: Gates on enable register groups (run 40)
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Flops a gate
+     - Enable
+   * - ``u_boundary_veto`` store, entries c and c+16
+     - 16
+     - 26
+     - ``first_row && column_select[c]``
+   * - ``u_boundary_veto.late_entry``
+     - 4
+     - 28
+     - first or second push into the entry
+   * - ``u_boundary_veto`` held candidate
+     - 4
+     - 16
+     - ``candidate[q]``
+   * - ``u_result_buffer.queue_data``
+     - 4
+     - 32
+     - push into the entry
+   * - ``u_tracker.order``
+     - 1
+     - 160
+     - ``open_event``
+   * - ``u_tracker.released``
+     - 1
+     - 32
+     - release, clear or soft reset
+   * - ``u_tracker`` stream counts of bank b
+     - 4
+     - 24
+     - marker of bank b or soft reset
+
+The rest (16 and 17 flop registers with mixed enables) were left as they
+were.
+
+.. list-table:: Enable register gates (run 40) against run 37, mW
+   :header-rows: 1
+
+   * - Figure
+     - Run 37
+     - Run 40
+   * - Top without the partitions, power
+     - 52.532
+     - 48.085
+   * - Sequential
+     - 11.628
+     - 8.395
+   * - Clock
+     - 7.897
+     - 6.827
+   * - Combinational
+     - 1.575
+     - 1.432
+
+The 34 gates take 0.075 mW and save 4.45 mW, near the trial's upper bound
+of 5.1 mW. Synthesis gave 12,301 cells against 13,335, with the same 3,407
+registers. Sign-off's slack, electrical and clocks checks passed (setup
++1.570 ns, hold +0.093 ns); the worst enable of a new gate keeps 2.717 ns
+of setup at ss and 0.506 ns of hold at ff. The bench passed on the patched
+RTL, coverage stayed at 100% of lines and branches, and mutants reached
+96.7% (29 of 30) and 95% of control (19 of 20). The survivors:
+
+- ``boundary_veto.sv:47``, ``!soft_reset`` stuck at 1 in ``stage_valid``,
+  the survivor of release 1.3, in logic the patch does not touch.
+- ``bitmap_bank.sv:117``, ``u_bank2.port1_select_qq`` inverted. This is the
+  trailing register of a bitmap bank's port 1 gate, whose loss the bench
+  can't see, since port 1 only reads. The locked bench can't take a better
+  test. The SRAM port clock-edge check counts that port's edges, so it is
+  the test for this fault class; it was not run on this mutant.
+
+Equivalence of the placed and final netlists with the patched RTL was
+proved by hand-written jobs (scan outputs left out), and a placed netlist
+with one queue gate's enable tied high was found not equivalent. The
+project's ``make equivalence`` target does not run on the top: its
+reference has no SRAM views and it can't take off the ``scan_out`` bus.
+Sign-off's own ``equiv`` check covers the top. Measure 4 is kept.
