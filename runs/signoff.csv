@@ -75,6 +75,21 @@ ring_finder_eco3,setup_slack_ns,1.15312
 ring_finder_eco3,synth_cells,13272
 ring_finder_eco3,timed_endpoints,32946
 ring_finder_eco3,wire_length_um,1.55556e+06
+ring_finder_low_power,bench_bist_cycles,5125
+ring_finder_low_power,bench_cycles_per_event,256
+ring_finder_low_power,cell_area_um2,202701
+ring_finder_low_power,core_area_um2,4.85967e+06
+ring_finder_low_power,die_area_um2,4.9582e+06
+ring_finder_low_power,excepted_endpoints,3694
+ring_finder_low_power,exceptions,14
+ring_finder_low_power,hold_slack_ns,0.092929
+ring_finder_low_power,max_delays_ns,52.5
+ring_finder_low_power,period_ns,12.5
+ring_finder_low_power,power_mw,91.8975
+ring_finder_low_power,setup_slack_ns,1.57017
+ring_finder_low_power,synth_cells,12291
+ring_finder_low_power,timed_endpoints,33278
+ring_finder_low_power,wire_length_um,1.51453e+06
 ring_scorer,bench_bist_cycles,5125
 ring_scorer,bench_cycles_per_event,256
 ring_scorer,cell_area_um2,182405

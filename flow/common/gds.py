@@ -20,6 +20,17 @@ lefdef.macro_resolution_mode = 2
 
 layout = pya.Layout()
 layout.read(input_def, options)
+
+# The macros' own layouts are left as they are.
+block_names = set()
+for path in lefdef.lef_files:
+    macro = None
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["MACRO"]:
+            macro = words[1]
+        elif words[:2] == ["CLASS", "BLOCK"] and macro:
+            block_names.add(macro)
 top = layout.top_cell()
 
 empty = [cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.is_empty()]
@@ -41,6 +52,34 @@ for index in layout.layer_indexes():
             top.shapes(target).insert(shape)
             copied += 1
 print(f"gds: {copied} pin shapes copied to datatype {drawing_datatype}")
+
+# METAL HOLES
+# The router does not see the kit's least enclosed area, and a wire that turns back beside a via's
+# landing can close a hole below it. Each such hole outside the macros is filled, unless another
+# shape stands inside it: a hole's edge is one piece of metal, so the fill joins nothing new.
+hole_rules = {69: 0.14, 70: 0.2, 71: 0.2, 72: 0.14}   # met2 to met5, least hole area in um2
+blocks = pya.Region([instance.bbox() for instance in top.each_inst() if instance.cell.name in block_names])
+filled = 0
+for layer_number, least_area in hole_rules.items():
+    index = layout.find_layer(layer_number, drawing_datatype)
+    if index is None:
+        continue
+    metal = pya.Region(top.begin_shapes_rec(index))
+    metal.merge()
+    holes = pya.Region()
+    for polygon in metal.each():
+        for hole in range(polygon.holes()):
+            outline = pya.Polygon(list(polygon.each_point_hole(hole)))
+            if outline.area() * layout.dbu * layout.dbu < least_area:
+                holes.insert(outline)
+    holes = holes.outside(blocks)
+    for outline in holes.each():
+        if not (metal & pya.Region(outline)).is_empty():
+            raise RuntimeError(f"gds: a shape stands in a hole on layer {layer_number} at {outline.bbox()}")
+        top.shapes(index).insert(outline)
+        filled += 1
+        print(f"gds: hole of {outline.area() * layout.dbu * layout.dbu:.3f} um2 filled on layer {layer_number} at {outline.bbox().to_dtype(layout.dbu)}")
+print(f"gds: {filled} metal holes filled")
 
 # A layout written twice from one database is the same file, with no time stamp in it.
 save_options = pya.SaveLayoutOptions()
