@@ -649,3 +649,73 @@ with one queue gate's enable tied high was found not equivalent. The
 project's ``make equivalence`` target does not run on the top: its
 reference has no SRAM views and it can't take off the ``scan_out`` bus.
 Sign-off's own ``equiv`` check covers the top. Measure 4 is kept.
+
+Run 41: sign-off of both levels and the project checks
+------------------------------------------------------
+
+Both levels were built with the patch of commit ``c960a7f`` at eight
+threads. The partition came out as in run 37 (its sources did not change),
+and the top with the 46 gates. The sign-off command ran with ``--record``
+on the partition and then on the top, and the project's checks ran on
+release 3.0's final netlists and layouts.
+
+::
+
+  SIGNOFF PASS ring_scorer_low_power: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+  figures: ... power_mw=10.953 period_ns=12.5 setup_slack_ns=2.3271 hold_slack_ns=0.089534 ...
+  FAIL  drc    fail rule/m4.7: 1 of 'm4.7 : min. m4 holes area : 0.2um²' at (828.56, 1177.08) in ring_finder
+  FAIL  levels fail ring_scorer: build/signoff/ring_scorer_low_power/report.json says PASS, but changed since: ...
+  figures: ... power_mw=91.898 period_ns=12.5 setup_slack_ns=1.5702 hold_slack_ns=0.092929 ...
+  SIGNOFF FAIL ring_finder_low_power (not signed off): 29 passed; failed: drc, levels
+
+The ``levels`` failure is the order of the runs: the partition's report was
+written before the top's patched sources, which its bench reads. The DRC
+fault is a hole of 0.131 um2 in met4 at the west edge of ``u_scorer0``. A
+signal net (``net1381``) comes up to met5 through a via at (828.25,
+1176.28), turns back through a met3 jog 1.2 um above it, and goes down
+again 0.6 um to the east, so the via's landing, the two met4 wires and the
+jog's via landings close a hole below the rule. The router does not see
+the rule. The GDS merge now fills every hole on met2 to met5 below the
+kit's least enclosed area outside the macros, which can only widen one
+piece of metal, and stops if any shape stands inside such a hole. It
+filled this one hole and nothing on release 1.0's top, whose GDS came out
+byte for byte the same as run 35's; release 1.0's partition and top, built
+again with every change to the common stage scripts, gave run 35's final
+DEFs.
+
+.. list-table:: Project checks on release 3.0's final netlists (run 41)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - reset-x
+     - 46 gate enables and 6 control outputs known after both resets, RTL
+       and netlist
+   * - scan-shift
+     - 16 chains, 19,915 scan flops, longest 1,376, shifted intact
+   * - sram-slack
+     - 2.416 ns out of ``dout`` (``u_bank1`` ``dout1[21]``), 8.975 ns into
+       the macros
+   * - flat-timing
+     - setup +1.732 ns (``func`` ss), hold +0.097 ns at ff; on the placed
+       netlists +2.662 and +0.057 ns
+   * - bist-netlist
+     - 5,125 cycles, injected macro 2 reported
+   * - floorplans
+     - 12 SRAM clock pins each on its own gate within 7.370 um, placed and
+       final
+   * - handoff
+     - 43 files; LEF outline and 212 pins equal to release 1.3's
+   * - ring-hop
+     - setup 31.1 ns at ss, hold 0.823 ns at ff
+   * - ring-chain, spare-map, test-bypass
+     - pass; 18 and 76 clusters
+   * - port-edges
+     - 12 SRAM ports clocked only in their selected cycles and one after
+       each run (23,245 cycles)
+
+Every check failed on its bad input, and ``make test-protected`` stopped on
+a resized address driver. The grade's SRAM slack with the macros' late
+derate at x2.65 (``make grade-sram-derate``, on the grade's final top and
+sign-off SPEF): 1.115 ns out of ``dout`` at ``u_bank1`` ``dout1[25]``
+against 1.253 ns at x2.25, 5.774 ns into the macros at both.

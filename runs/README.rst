@@ -441,3 +441,75 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - as run 34
      - :doc:`14_release_2_0`
+   * - 36
+     - ``ring_finder_eco3``
+     - ``02f1cdf``
+     - trial of release 3.0: release 1.3's power by part from run 35 and
+       each SRAM port's selected cycles in simulation
+     - as run 35
+     - 0
+     - as run 35
+     - none
+     - 0
+     - as run 35
+     - :doc:`15_release_3_0`
+   * - 37
+     - ``ring_scorer_low_power``, ``ring_finder_low_power``
+     - ``d84a303``
+     - both levels to GDS with the SRAM port clock gates alone, power,
+       slack, electrical and clocks: 96.34 mW
+     - +2.267 (flow), +1.363
+     - 0
+     - +0.097 (flow), +0.082
+     - none
+     - 0
+     - 185,222 and not recorded
+     - :doc:`15_release_3_0`
+   * - 38
+     - ``ring_scorer_low_power``, ``ring_finder_low_power``
+     - ``e87f5f7``
+     - sizing recovery alone: no saving that a changed placement does not
+       give, 1.17 ns of the partition's setup, dropped
+     - +1.093 (flow)
+     - 0
+     - +0.096 (flow)
+     - none
+     - 0
+     - not recorded
+     - :doc:`15_release_3_0`
+   * - 39
+     - ``ring_scorer_low_power``
+     - ``03e93ab``
+     - sink clusters of 40 within 80 um alone: -0.14 mW a copy, 23 ps of
+       hold, dropped
+     - +2.077 (flow)
+     - 0
+     - +0.074 (flow)
+     - none
+     - 0
+     - not recorded
+     - :doc:`15_release_3_0`
+   * - 40
+     - ``ring_finder_low_power``
+     - ``03e93ab``
+     - gates on 1,008 flops of enable register groups alone: -4.45 mW,
+       every bar met, kept
+     - +1.570
+     - 0
+     - +0.093
+     - none
+     - 0
+     - not recorded
+     - :doc:`15_release_3_0`
+   * - 41
+     - ``ring_scorer_low_power``, ``ring_finder_low_power``
+     - ``c960a7f``, GDS merge of ``dabc0f9``
+     - sign-off with ``--record`` on both levels, the project checks on
+       release 3.0, the grade's SRAM slack at x2.65: 91.90 mW
+     - +2.327 and +1.570, flat +1.732
+     - 0
+     - +0.090 and +0.093, flat +0.097
+     - none
+     - 0 after the hole fill
+     - 185,222 and 202,701
+     - :doc:`15_release_3_0`
