@@ -1238,8 +1238,8 @@ workload at 80 MHz, and release 1.3 takes 115.59 mW (run 35, an estimate on
 the SRAMs' typical views). Release 3.0 is release 1.3's function at 12.5 ns,
 built again from the sources with that power recovered, as a drop-in for
 release 1.3: the same ports, register map, cycle counts, outline, pins, pin
-order and budgets. Releases 1.0 to 2.0 stay as they are. The runs are
-recorded in :doc:`../runs/15_release_3_0`.
+order and budgets. It takes 91.90 mW in run 41 (an estimate). Releases 1.0
+to 2.0 stay as they are. The runs are recorded in :doc:`../runs/15_release_3_0`.
 
 Levels and sources
 ~~~~~~~~~~~~~~~~~~
@@ -1255,17 +1255,20 @@ read release 1.3's top files.
 
 The sources are release 1.0's with release 1.1's and release 1.3's patches
 and then ``eco/ring_finder_low_power_rtl.patch``, applied by make to a copy
-in ``build/low_power/src`` (``make low-power-sources``). The patch changes the
-two SRAM wrappers, ``bitmap_bank`` and ``ring_bank``, and passes ``scan_en``
-to them from ``ring_finder``. The partition's RTL is release 1.0's. The bench
-and its release 1.1 and release 1.3 patches run unchanged.
+in ``build/low_power/src`` (``make low-power-sources``). The patch puts a
+clock gate on every port of the two SRAM wrappers, ``bitmap_bank`` and
+``ring_bank``, and on the enable register groups of ``boundary_veto``,
+``event_tracker`` and ``result_buffer``, and passes ``scan_en`` to all five
+from ``ring_finder``. The partition's RTL is release 1.0's. The bench and its
+release 1.1 and release 1.3 patches run unchanged.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
 The trial (run 36) read release 1.3's power by part from the sign-off run of
 run 35, at the typical corner with the workload's activity. Run 37 is the
-first build of both levels, with the port clock gates and no other measure.
+first build of both levels, with the port clock gates alone, and run 41 is
+the release as built.
 
 .. list-table:: Power on the workload by part (mW, estimates)
    :header-rows: 1
@@ -1273,27 +1276,33 @@ first build of both levels, with the port clock gates and no other measure.
    * - Part
      - Release 1.3 (run 35)
      - Share
-     - Release 3.0 (run 37)
+     - Port gates alone (run 37)
+     - Release 3.0 (run 41)
    * - four partitions
      - 43.50
      - 37.6%
+     - 43.81
      - 43.81
    * - six SRAMs, from their views
      - 21.19
      - 18.3%
      - 1.43
+     - 1.43
    * - six SRAMs, added by the limits (5 mW a macro)
      - 30.00
      - 26.0%
+     - 30.00
      - 30.00
    * - the top's own cells
      - 20.90
      - 18.1%
      - 21.10
+     - 16.65
    * - total
      - 115.59
      - 100%
      - 96.34
+     - 91.90
 
 The 30 mW that the limits add is counted in every release and cannot be
 recovered. The macros' views charge energy on the clock pins alone, on every
@@ -1367,6 +1376,38 @@ moved in run 38. Hold at ff fell from 0.097 to 0.074 ns. The measure is
 dropped, the top was not tried, and both levels keep release 1.0's tree
 settings.
 
+*Enable register groups.* The trial found nineteen register groups of 16
+flops or more at the top that hold their value in at least 90% of the
+workload's cycles, 1,137 flops in all. The partition's four such groups take
+about 0.14 mW a copy and are left alone. The patch puts the largest groups
+behind 34 clock gates, 1,008 flops in ``u_boundary_veto``, ``u_tracker`` and
+``u_result_buffer`` (see "Register group gates"), and leaves the registers
+of 16 and 17 flops with mixed enables as they were. Run 40 built the top
+again with these gates on run 37's partition:
+
+.. list-table:: The top without the partitions, with and without the register group gates (mW)
+   :header-rows: 1
+
+   * - Figure
+     - Run 37
+     - Run 40
+   * - total
+     - 52.532
+     - 48.085
+   * - sequential
+     - 11.628
+     - 8.395
+   * - clock
+     - 7.897
+     - 6.827
+   * - combinational
+     - 1.575
+     - 1.432
+
+The gates save 4.45 mW, near the trial's upper bound of 5.1 mW, and take
+0.075 mW themselves. Synthesis keeps the same 3,407 registers. The release
+keeps them.
+
 The spare flops stay on ungated leaves by release 1.2's rule, since a spare
 behind a gate would run only while that gate is open. They cost 1.45 mW over
 the core in run 18.
@@ -1380,9 +1421,9 @@ Each SRAM wrapper holds two ``clock_gate`` wrappers (``u_port0_gate`` and
 (``port0_select_q`` or ``port1_select_q``, which drives the chip select) OR a
 second register that holds the select one cycle later (``port0_select_qq``
 or ``port1_select_qq``). Its test enable is ``scan_en``, as on the
-partitions' mask-bank gates. The twelve delayed select registers are reset
-by the core reset, as the select registers are, and are scan flops on the
-top's chains.
+partitions' mask-bank gates. The twelve delayed select registers, one a
+port, are reset by the core reset, as the select registers are, and are
+scan flops on the top's chains.
 
 The macro registers its chip select, write enable, address and data on its
 own clock. A port whose clock stopped right after an access would keep that
@@ -1448,19 +1489,86 @@ and March C- keeps its 5,125 cycles.
      - no edge
 
 A core reset clears both registers at once, so a port whose access it cuts
-gets no trailing edge and keeps that access in its registers until its next
-access. Only a held write matters, and only to a port 1 read of the same
-word. After a core reset, port 0 of every bank is accessed, with its trailing
-edge, before port 1 reads a word that port 0 wrote: the bitmap banks are
-cleared on port 0 first, and the ring banks are read only at words written
-since the reset. Both registers are reset, so every enable is known after
-reset, and the four-state reset check takes the twelve enables as control
-outputs.
+gets no trailing edge. The gate stops the clock before the deselect is
+registered, and the macro's input registers keep that access (``csb_q`` = 0
+with its address, and the write enable of a write) until the port's next
+access. In release 1.3 the free-running clock registered the deselect at the
+next edge. The macro does nothing without a clock edge, so the held access
+neither writes nor reads. The bench's SRAM model, however, would flag a later
+port 1 read of the word that port 0 was writing as a collision and return
+unknown data. The design makes no such read. After a core reset the bitmap
+clear writes every bitmap word on port 0 and the ring buffer's pointers
+restart, so port 1 reads only words written since the reset, and each of
+those writes gives port 0 a new access and its trailing edge. No test covers
+a core reset inside an access. Resetting the delayed select registers to 1
+would clock every port during reset and register the deselect, and is left
+open for a later release (F7).
+
+Register group gates
+~~~~~~~~~~~~~~~~~~~~
+
+The 34 gates of the register groups use the same ``clock_gate`` wrapper.
+Each is enabled by exactly the condition under which its group loaded in
+release 1.3, so every flop takes the same value in every cycle.
+
+.. list-table:: Gated register groups of the top
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Flops a gate
+     - Enable
+   * - ``u_boundary_veto`` store (``store_score``, ``store_radius``,
+       ``store_peak``), entries c and c + 16
+     - 16
+     - 26
+     - ``first_row && column_select[c]``
+   * - ``u_boundary_veto.late_entry``, one entry
+     - 4
+     - 28
+     - the first or second push into the entry
+   * - ``u_boundary_veto`` held candidate (``held_column``, ``held_score``,
+       ``held_radius``) of quadrant q
+     - 4
+     - 16
+     - ``candidate[q]``
+   * - ``u_tracker.order``
+     - 1
+     - 160
+     - ``open_event``
+   * - ``u_tracker.released``
+     - 1
+     - 32
+     - ``release_valid || clear_start || soft_reset``
+   * - ``u_tracker.passed``, the four stream counts of bank b
+     - 4
+     - 24
+     - ``marker_valid[b] || soft_reset``
+   * - ``u_result_buffer.queue_data``, one entry
+     - 4
+     - 32
+     - ``queue_push`` at that entry
+
+``released`` and ``passed`` keep their asynchronous core reset and are
+cleared by a soft reset, so their gates also open on ``soft_reset``. The
+other groups have no reset, as in release 1.3. Every gate takes ``scan_en``
+on its test enable, so in scan shift every gated flop shifts at each edge
+and the chains are unchanged. Every enable is known after both resets, and
+the four-state reset check takes all 46 enables, the twelve port gates' and
+these 34, as control outputs.
+
+The gates stand in the tree above the flops they clock, so once the tree is
+built a gate is clocked earlier than the registers that launch its enable,
+and the enable's setup loses the insertion delay below the gate. The enables
+keep ample slack after that loss: in run 40 the worst enable of a new gate
+keeps 2.717 ns of setup at ss and 0.506 ns of hold at ff. Flat timing at
+placement runs with ideal clocks and does not see the loss, so the recovery
+margins treat gate enables as a class of their own (F9).
 
 Timing of the gates
 ~~~~~~~~~~~~~~~~~~~
 
-*Clock tree.* The floorplan fixes each gate at the free site nearest its
+*Clock tree.* The floorplan fixes each port gate at the free site nearest its
 macro clock pin, within 30 um, and keeps the gate and the net it drives from
 every repair (see "Kept cells"). Releases 1.0 to 2.0 take every macro clock
 pin off the tree while it is built and then give it a copy of the nearest
@@ -1474,28 +1582,37 @@ their gates, and one 216 um, from the gate of ``u_ring_bank0`` port 0 at the
 bank's south-west corner. The floorplan checks of the placed and final top
 fail if a macro clock pin is not driven by a gate of its own within that
 reach, or if a gate's clock does not come from ``clk`` through buffers and
-inverters alone.
+inverters alone. In run 41 they find the twelve gates within 7.370 um of
+their pins, each clocked 10 to 12 cells from ``clk`` at the final stage.
+
+The step does not tell gated leaf drivers from ungated ones, and 64 of the
+top's 269 leaf drivers sit behind register group gates. In run 41 all twelve
+copies are of ungated leaves. A copy of a gated leaf would put a port gate
+behind another gate, which the final floorplan check fails, so such a pick
+stops the release rather than passing. Keeping the step to ungated leaves is
+left open (F8).
 
 *Read data.* The gate adds its delay to the macro's clock. Read data leaves
 the macro after the falling edge of that clock, while the read-capture flop
 beside the pins is clocked from a register leaf, so the gate's delay comes
 off the half-cycle ``dout`` path, which must keep 0.5 ns in ``func``. In run
-37 the worst ``dout`` slack is 2.259 ns (``u_bank2`` ``dout0[10]``), against
-release 1.3's 2.533 ns (run 26).
+41 the worst ``dout`` slack is 2.416 ns (``u_bank1`` ``dout1[21]``), against
+release 1.3's 2.533 ns (run 26). Both are estimates on the macros' typical
+views.
 
-*Inputs.* A later macro clock adds setup to the macro inputs (7.929 ns at
-worst in run 37, ``u_ring_bank0`` ``din0[8]``) and takes hold at ff. The
-address drivers leave no room for a hold buffer after the final stage and
-are kept from repair, so hold repair on an address path adds its delay ahead
-of the pre-driver.
+*Inputs.* A later macro clock adds setup to the macro inputs (8.975 ns at
+worst in run 41, ``u_ring_bank0`` ``din0[18]``, an estimate) and takes hold
+at ff. The address drivers leave no room for a hold buffer after the final
+stage and are kept from repair, so hold repair on an address path adds its
+delay ahead of the pre-driver.
 
 *Enable.* The enable comes from two registers of the same wrapper through one
 OR gate, a full-cycle path to the gate's latch. The timer takes the enable's
 setup and hold checks from the gate cell's view in every mode and corner, so
 the gated clocks need no definitions of their own.
 
-Sign-off's slack check passed on the top of run 37, with +1.363 ns of setup
-and +0.082 ns of hold.
+In run 41 sign-off's slack check passed with +1.570 ns of setup and
++0.093 ns of hold at the top, and +2.327 and +0.090 ns in the partition.
 
 Recovery margins
 ~~~~~~~~~~~~~~~~
@@ -1524,18 +1641,27 @@ in earlier runs:
    * - SRAM endpoints
      - 0.66 ns
      - the 0.5 ns floor plus the extraction gap
+   * - clock gate enables
+     - the insertion delay below the gate, plus the extraction gap
+     - the enable is captured at a gate above the leaves, so after the trees
+       it loses the insertion delay below that gate, which flat timing at
+       placement, with ideal clocks, cannot see (the partition's worst setup
+       after recovery in run 38, 1.093 ns, was at such an enable in
+       ``u_row_store``)
 
-The flow takes one margin a level, the largest of its path classes: 0.31 ns
-for the partition, whose ports are all cross-level paths, and 0.66 ns for
-the top. The address drivers and the gates are kept from recovery as from
-every repair. Flat timing across both levels runs on the placed layout before
-routing (``make flat-timing-low-power-placed``). On run 37's placed netlists,
-with ideal clocks and no parasitics, every mode passes at both corners, with
-2.186 ns of setup and 0.055 ns of hold at ff. On run 37's final layouts the
-gap from the top's own timing to flat timing is 0.559 ns (+1.363 against
-+0.804 ns, at the hit stream output ``hit2_ready``), more than twice release
-1.3's, so a level that sets the margin again must take this gap from its own
-layouts.
+The flow takes one margin a level, the largest of its path classes, and the
+gate enables' class must come from the level's own tree. No layout of the
+release carries a margin, since recovery is dropped, and sign-off's slack on
+the routed layouts covers the enables (run 41). The address drivers and the
+gates are kept from recovery as from every repair. Flat timing across both
+levels runs on the placed layout before routing (``make
+flat-timing-low-power-placed``). On run 41's placed netlists, with ideal
+clocks and no parasitics, every mode passes at both corners, with 2.662 ns
+of setup and 0.057 ns of hold at ff. On the final layouts the gap from the
+top's own timing to flat timing moves with the layout: flat timing reads
++0.804 ns against the top's +1.363 ns in run 37 (at the hit stream output
+``hit2_ready``), and +1.732 against +1.570 ns in run 41. A level that sets
+the margin again must therefore take this gap from its own layouts.
 
 Kept cells
 ~~~~~~~~~~
@@ -1547,14 +1673,14 @@ sizing recovery would downsize the address drivers first and the worst pin
 repair would also put its buffer after the final stage. The floorplan
 therefore marks as don't-touch, before any repair, every cell and net of the
 100 address driver chains (the ``buf_12`` pre-driver and the three
-inverters, with the four nets they drive) and the twelve gates with the nets
-they drive, 824 cells and nets in all. It records the master, place and
+inverters, with the four nets they drive) and the twelve port gates with the
+nets they drive, 824 cells and nets in all. It records the master, place and
 orientation of each cell and the pins on each net in ``protected.txt`` in
 the level's build folder. Every later stage compares the layout it saves
 with the record and stops with the count of don't-touch cells and nets that
-changed. In run 37 every stage found them as recorded. On a placed top with
-one final stage resized to ``clkinv_8`` the check stops with "1 of 824
-don't-touch cells and nets changed" (``make test-protected``).
+changed, and every stage of runs 37 and 41 found them as recorded. On a
+placed top with one final stage resized to ``clkinv_8`` the check stops with
+"1 of 824 don't-touch cells and nets changed" (``make test-protected``).
 
 Footprint
 ~~~~~~~~~
@@ -1563,32 +1689,37 @@ The top keeps release 1.3's die (2609.58 x 1900.00 um), core, keep-out,
 power grid, macro places and cluster. Its signal pins are placed from the
 100 MHz grade's table of release 1.3's final pins. The partition keeps
 release 1.0's outline and pins (die 423.2 x 837.76 um, 354,540 um2) with one
-abstract for all four placements, and its floorplan utilization is 51.6% in
-run 37, within 50% +- 3 points. The ``[frozen]`` tables start from release
-1.3's final top and release 1.0's final partition and keep ports, pins, pin
-order and outline. The top's LEF of run 37 has release 1.3's outline, pins
-and obstructions, and differs only in the pins' antenna figures.
+abstract for all four placements, and its floorplan utilization is 51.6%,
+within 50% +- 3 points. The ``[frozen]`` tables start from release 1.3's
+final top and release 1.0's final partition and keep ports, pins, pin order
+and outline. In run 41 the top's LEF has release 1.3's outline, 212 pins and
+obstructions, and differs only in the antenna figures of 187 pins.
 
-Both levels carry spare clusters by release 1.2's rules, placed at the end of
-placement before the clock trees, as in the 100 MHz grade. In run 37 each
-partition copy has 18 clusters (288 cells) and the top 71 (1,136 cells), and
-each level has its spare-cell map.
+Synthesis gives 12,291 cells at the top and 11,360 in the partition, and the
+top places 17,916 cells of its own (run 41). Both levels carry spare
+clusters by release 1.2's rules, placed at the end of placement before the
+clock trees, as in the 100 MHz grade. In run 41 each partition copy has 18
+clusters (288 cells) and the top 76 (1,216 cells), and each level has its
+spare-cell map.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Run 37 gives 96.34 mW on the workload against the goal of at most 104.0 mW
-and release 1.3's 115.59 mW (estimates on the SRAMs' typical views). That
-figure adds the top's run without the partitions (52.532 mW) to four times
-the partition's own run (10.953 mW), since a power run in a folder of its
-own does not find the partition's figure. The partition, built again with the 100 MHz grade's steps at
-12.5 ns, takes 10.953 mW against release 1.3's 10.875 mW.
+Run 41 gives 91.90 mW on the workload against the goal of at most 104.0 mW
+and release 1.3's 115.59 mW (estimates on the SRAMs' typical views). The
+top's sign-off run counts each partition copy at the partition's own run,
+10.953 mW against release 1.3's 10.875 mW, since the partition is built
+again with the 100 MHz grade's steps at 12.5 ns. The saving of 23.69 mW is
+that of the port gates (19.76 mW off the SRAMs, run 37) and of the register
+group gates (4.45 mW off the top's cells, run 40), less the 0.20 mW that the
+port gates add to the top's cells and 0.31 mW more in the four partition
+copies.
 
 The static drop keeps the split of 2.0% for the top and 1.0% for a
-partition. Release 1.3's drop was 0.35% at the top and 0.005% in a
-partition (run 26). Run 37 did not run the ``ir`` check, so release 3.0's drop has
-not been measured. It should fall with the current, since the grid is
-release 1.3's.
+partition. In run 41 it is 0.31% at the top and 0.006% in a partition,
+against release 1.3's 0.35% and 0.005% (run 26). The top's drop is an
+estimate, because the SRAMs' current rests on their typical views and on the
+5 mW a macro that the limits assume.
 
 Sign-off and tests
 ~~~~~~~~~~~~~~~~~~
@@ -1603,12 +1734,39 @@ partition, and ``equiv`` and ``rtl`` compare with the patched RTL. The bench
 is locked as at release 1.3, so the power figure comes from the same
 workload as release 1.3's.
 
+In run 41 both levels were built from commit ``c960a7f`` and the sign-off
+command ran with ``--record`` on the partition and then on the top. The
+partition gave SIGNOFF PASS. At the top every check passed but two. The
+``drc`` check found a met4 hole of 0.131 um2 that the router left, and the
+``levels`` check found the partition's report older than the patched
+sources, which the partition's bench reads. The GDS merge now fills every
+hole on met2 to met5 below the kit's least enclosed area outside the macros,
+which leaves release 1.0's top GDS byte for byte as it was, and the ``drc``
+check then passed. Release 3.0 was signed off in run 41 with ``--record``,
+and the release run is recorded in :doc:`../runs/15_release_3_0`.
+
+In run 41 sign-off's ``bench``, ``coverage`` and ``mutants`` checks passed
+at both levels. On the top's patched RTL (run 40) coverage stayed at 100% of
+lines and branches, and the mutant check reached 96.7% (29 of 30) and 95% of
+control (19 of 20). Two mutants survive:
+
+* ``!soft_reset`` stuck at 1 in ``stage_valid`` of the boundary veto,
+  already listed for release 1.3, in logic that the patch does not touch.
+* ``u_bank2.port1_select_qq`` inverted, which clocks that port in its idle
+  cycles and drops the edge after each run. Port 1 only reads, so the
+  locked bench cannot see it. The SRAM port clock-edge check is the test for
+  this class, and ``make test-port-edges-mutant`` runs it on this mutant
+  (F10).
+
 A gate whose enable is stuck on changes no function, only power, so neither
 the bench nor the mutant check can see it (F5). The SRAM port clock-edge
 check (``make check-port-edges``) runs the workload on the final netlists
 with a monitor on both ports of every macro, and fails unless each port's
 clock pin sees its selected cycles and one trailing edge after each run. It
-passes on run 37's final netlists (23,245 cycles) and fails on a top netlist
+passes on run 41's final netlists (23,245 cycles) and fails on a top netlist
 with the enable of ``u_ring_bank1.u_port0_gate`` tied high (23,245 edges
-against 346). Every other project check runs on the release's netlists and
-views (``make checks-low-power``), as listed in :doc:`test`.
+against 346). Sign-off's equivalence compares release 3.0's netlists with
+its own RTL, so ``make check-gated-groups`` compares each gated group with
+release 1.3's enable logic (F10). Every other project check runs on the
+release's netlists and views (``make checks-low-power``), as listed in
+:doc:`test`.
