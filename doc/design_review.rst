@@ -721,7 +721,11 @@ Release 3.0 (:doc:`spec`, section "Release 3.0: power recovery at 80 MHz")
 was reviewed from the requirements and the plan, with the released RTL, the
 bench's SRAM models, the flow's clock-tree and macro-view scripts, the run
 records of releases 1.3 and 2.0 and the Liberty views of the macros and the
-kit. Nothing was run for the review. F1 to F5 are its findings.
+kit. Nothing was run for the review. F1 to F5 are its findings. F6 to F12
+are those of a second review, of the release's section of :doc:`spec` against
+the patched RTL, the bench's SRAM models, the constraints, the flow steps and
+the run record as built. F7 and F8 are not fixed in this release, and their
+rows give the fix proposed.
 
 .. list-table::
    :header-rows: 1
@@ -744,9 +748,9 @@ kit. Nothing was run for the review. F1 to F5 are its findings.
        cycle later, so the port gets one trailing edge that registers the
        deselect. The bench and its models stay unchanged.
      - the bench's workload on the patched RTL and both netlists (every event
-       writes and then reads a ring-bank word), passed on run 37's final
-       netlists in the port edge check; BIST on run 37's final netlists,
-       5,125 cycles
+       writes and then reads a ring-bank word), passed in sign-off's
+       ``bench`` at both levels and in the port edge check on run 41's final
+       netlists; BIST on run 41's final netlists, 5,125 cycles
    * - F2
      - The flow's copies of the macro views leave out the 0.04 ns slew limit
        of the address pins, and nothing kept the three inverters of each
@@ -759,9 +763,9 @@ kit. Nothing was run for the review. F1 to F5 are its findings.
        don't-touch from the floorplan on, 824 cells and nets, and every
        later stage stops if one changed. Hold repair on a macro input goes
        ahead of the pre-driver.
-     - sign-off ``electrical`` at ``ring_finder_low_power`` (passed in run
-       37); ``make test-protected``, which stops on a placed top with one
-       final stage resized to ``clkinv_8``
+     - sign-off ``electrical`` at ``ring_finder_low_power`` (passed in runs
+       37 and 41); ``make test-protected``, which stops on a placed top with
+       one final stage resized to ``clkinv_8``
    * - F3
      - The recovery margin covered only the gap between the flow's extraction
        and the sign-off command's (about 0.16 ns). Flat timing reads port and
@@ -775,9 +779,9 @@ kit. Nothing was run for the review. F1 to F5 are its findings.
        timing runs on the recovered layout before routing. Recovery was then
        dropped for saving nothing that a changed placement does not move.
      - flat timing on the placed netlists (``make
-       flat-timing-low-power-placed``, 2.186 ns setup, 0.055 ns hold);
-       the SRAM slack check both ways (2.259 ns out, 7.929 ns in, run 37);
-       the margins' derivation in run 38's record
+       flat-timing-low-power-placed``, 2.662 ns setup, 0.057 ns hold, run
+       41); the SRAM slack check both ways (2.416 ns out, 8.975 ns in, run
+       41, estimates); the margins' derivation in run 38's record
    * - F4
      - After the clock trees the flow gives each macro clock pin a copy of the
        nearest register leaf driver, matched by the pin's net to a clock
@@ -788,9 +792,9 @@ kit. Nothing was run for the review. F1 to F5 are its findings.
      - The gate's clock input takes the leaf copy and the gate drives the
        macro pin. The placed and final floorplan checks fail if a macro clock
        pin is not driven by a gate of its own.
-     - the floorplan checks of the placed and final top (run 37, gates within
-       7.370 um), failing on the final top with ``u_ring_bank0.u_macro/clk1``
-       wired past its gate
+     - the floorplan checks of the placed and final top (runs 37 and 41,
+       gates within 7.370 um), failing on the final top with
+       ``u_ring_bank0.u_macro/clk1`` wired past its gate
    * - F5
      - A gate whose enable is stuck on changes no function. The mutant check
        leaves out assertions and drops a mutant that costs only power as
@@ -801,6 +805,81 @@ kit. Nothing was run for the review. F1 to F5 are its findings.
      - No claim is made for the mutants. A project check counts each macro
        port's clock edges in the workload on the final netlist against its
        selected cycles, with one trailing edge for each run of them.
-     - ``make check-port-edges`` on run 37's final netlists (23,245 cycles),
+     - ``make check-port-edges`` on run 41's final netlists (23,245 cycles),
        failing on a top netlist with the enable of
        ``u_ring_bank1.u_port0_gate`` tied high (23,245 edges against 346)
+   * - F6
+     - The section described the RTL without the register group gates of
+       measure 4 (34 gates over 1,008 flops of the boundary veto, the event
+       tracker and the result buffer), gave the four-state reset check
+       twelve enables where the patch has 46, and gave run 37's power for
+       the release.
+     - serious
+     - :doc:`spec` describes the register group gates, their enables, reset,
+       scan and timing, and gives run 41's figures.
+     - runs 40 and 41
+   * - F7
+     - A core reset inside an access clears the select and delayed select
+       registers at once, so the gate stops the port's clock before the
+       deselect is registered and the macro's input registers stay selected
+       (``csb_q`` = 0 with the address). In release 1.3 the free-running
+       clock registered the deselect at the next edge. The bench's SRAM model
+       would flag a later port 1 read of a word that port 0 was writing as a
+       collision. The section said only a held write mattered.
+     - moderate
+     - Not fixed in this release. The design makes no such read: after a
+       core reset the bitmap clear writes every bitmap word on port 0 and
+       the ring buffer's pointers restart, so port 1 reads only words
+       written since, and the macro does nothing without a clock edge.
+       :doc:`spec` corrected. Proposed: reset the delayed select registers
+       to 1, so that every port is clocked during reset and registers the
+       deselect.
+     - none, open: no test resets the core inside an access
+   * - F8
+     - After the trees, the step that gives each port gate's clock input a
+       copy of the nearest register leaf driver can pick a leaf behind one of
+       the 34 register group gates (64 of the top's 269 leaf drivers are
+       gated). In run 41 all twelve copies are of ungated leaves.
+     - moderate
+     - Not fixed in this release. The floorplan check at the final stage
+       fails if a gate's clock input does not reach ``clk`` through buffers
+       and inverters alone, so such a pick stops the release rather than
+       passing. Proposed: the step takes ungated leaf drivers only.
+     - ``make check-floorplans`` at the final stage (run 41)
+   * - F9
+     - The recovery margins left out clock gate enables, which lose the
+       tree's insertion delay below the gate once the trees are built (the
+       class of the partition's worst path after recovery in run 38) and
+       which flat timing at placement, with ideal clocks, cannot see.
+     - minor
+     - The margins table in :doc:`spec` has that class, with its reason.
+       Recovery is dropped, so no layout carries a margin.
+     - sign-off ``slack`` on run 41's routed top; the new gates' enables in
+       run 40 (2.717 ns setup at ss, 0.506 ns hold at ff)
+   * - F10
+     - Nothing compared the gated groups with release 1.3's loads, since
+       sign-off's equivalence compares release 3.0's netlists with release
+       3.0's RTL, and the surviving mutant that inverts
+       ``u_bank2.port1_select_qq`` was never run through the SRAM port
+       clock-edge check.
+     - minor
+     - ``make check-gated-groups`` compares the three modules with release
+       1.3's, and ``make test-port-edges-mutant`` passes only when the edge
+       check fails on that mutant.
+     - ``make check-gated-groups`` and ``make test-port-edges-mutant``
+   * - F11
+     - The simulator warns that ``u_tracker.passed`` has several writers,
+       since four ``always_ff`` blocks each write one bank's bits.
+     - minor
+     - Listed, not changed. Synthesis, equivalence and the bench are not
+       affected.
+     - the bench on the patched RTL and sign-off ``equiv`` at
+       ``ring_finder_low_power`` (run 41)
+   * - F12
+     - Small errors: the SRAM slacks were not marked as estimates, the IR
+       drop was said to be unmeasured, the trial counted 24 delayed select
+       flops where there are twelve, one a port, and no sign-off status was
+       given.
+     - minor
+     - Fixed in the documents.
+     - run 41

@@ -706,8 +706,9 @@ Release 3.0: low-power build
 
 Release 3.0 has release 1.3's ports, register map, pin positions and
 behaviour at the same ``clk`` of 12.5 ns, and every latency and cycle count
-above is unchanged, March C- included at 5,125 cycles. The SRAM port clock
-gates are inside the core and add no port, register or cycle. A host and a
-testbench written for release 1.3 need no change. Only the power on the
-workload differs (:doc:`spec`, section "Release 3.0: power recovery at
-80 MHz").
+above is unchanged, March C- included at 5,125 cycles. The clock gates on
+the SRAM ports and on the top's enable register groups are inside the core
+and add no port, register or cycle, and every register loads in the same
+cycles as in release 1.3. A host and a testbench written for release 1.3
+need no change. Only the power on the workload differs (:doc:`spec`, section
+"Release 3.0: power recovery at 80 MHz").

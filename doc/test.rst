@@ -445,20 +445,33 @@ event to a ring bank and reads it on port 1 in the next cycle, so every event
 depends on the SRAM ports' trailing edges (:doc:`spec`, section "Port clock
 gates").
 
+In run 40, on the patched RTL with all 46 gates, coverage stayed at 100% of
+lines and branches, and the mutant check reached 96.7% (29 of 30) and 95% of
+control (19 of 20). Two mutants survive:
+
+* ``!soft_reset`` stuck at 1 in the boundary veto's ``stage_valid``, already
+  listed for release 1.3, in logic that the patch does not touch.
+* ``u_bank2.port1_select_qq`` inverted, which clocks that port in its idle
+  cycles and drops the edge after each run. Port 1 only reads, so the locked
+  bench cannot see it. The SRAM port clock-edge check counts that port's
+  edges, and ``make test-port-edges-mutant`` runs the check on this mutant.
+
 Scan and BIST
 ~~~~~~~~~~~~~
 
-On run 37's final netlists the scan check traced sixteen chains with 19,915
+On run 41's final netlists the scan check traced sixteen chains with 19,915
 scan flops: three of 1,375 to 1,376 flops in each partition, and four of 851
 to 852 at the top, which gains the twelve delayed select registers of the
-gates. All sixteen shifted a random pattern intact, and 286 spare flops are
-off the chains. In scan shift the gates are held open by ``scan_en`` and the
-macros' chip selects are held off, so the macros take no access. In scan
-capture the gates follow the shifted select registers, and the test-bypass
-check finds no timed path from any of the 384 SRAM output pins under the
-scan-capture constraints, so no captured value depends on whether a macro
-was clocked. BIST on run 37's final netlists took 5,125 cycles and reported
-the injected macro 2 alone (``000100``).
+port gates. The 1,008 flops behind the register group gates were already on
+the chains. All sixteen chains shifted a random pattern intact, and 296 spare
+flops are off the chains. In scan shift ``scan_en`` holds all 46 gates open,
+so every gated flop shifts at each edge, and the macros' chip selects are
+held off, so the macros take no access. In scan capture the port gates follow
+the shifted select registers, and the test-bypass check finds no timed path
+from any of the 384 SRAM output pins under the scan-capture constraints, so
+no captured value depends on whether a macro was clocked. BIST on run 41's
+final netlists took 5,125 cycles and reported the injected macro 2 alone
+(``000100``).
 
 Checks of the gates
 ~~~~~~~~~~~~~~~~~~~
@@ -468,7 +481,7 @@ Checks of the gates
    :widths: 22 40 38
 
    * - Check
-     - Result on run 37
+     - Result on run 41
      - Bad input that fails it
    * - SRAM port clock edges (``make check-port-edges``)
      - every port clocked in its selected cycles and once after each run
@@ -477,13 +490,15 @@ Checks of the gates
        tied high (``tests/cases/port_edges/tie_gate_enable.tcl``): 23,245
        edges against 346
    * - four-state reset, with the gate enables (``RESET_X_GATES=1``)
-     - the twelve enables known for 399 ``clk`` cycles after both resets, on
-       the RTL and on the final netlist
+     - all 46 enables, twelve of the port gates and 34 of the register
+       groups, known for 399 ``clk`` cycles after both resets, and the six
+       control outputs for 400, on the RTL and on the final netlist
      - the RTL with the port 1 delayed select register of the ring banks
        left without its reset (``tests/cases/reset_x_gate_enable.patch``)
    * - floorplan checks of the placed and final top
      - twelve SRAM clock pins on gates of their own within 7.370 um, each
-       gate's clock from ``clk`` through buffers and inverters alone
+       gate's clock from ``clk`` through buffers and inverters alone (10 to
+       12 cells at the final stage)
      - the final top with ``u_ring_bank0.u_macro/clk1`` wired past its gate
        (``tests/cases/floorplan_gate_bypass.tcl``)
    * - kept cells at every stage
@@ -501,11 +516,27 @@ The check exists because a gate stuck open changes no function, so the bench
 and the mutant check cannot see it. The other bad inputs of release 3.0's
 checks are run by ``make test-checks-low-power``.
 
+Two more checks answer finding F10 of :doc:`design_review`. Sign-off's
+equivalence compares release 3.0's netlists with release 3.0's own RTL, so
+``make check-gated-groups`` compares the boundary veto, the event tracker
+and the result buffer of release 3.0 with those of release 1.3, and
+``make test-check-gated-groups`` passes only when that check fails on a bad
+copy of one of them. Their results are not recorded yet.
+``make test-port-edges-mutant`` runs the edge check on the release's RTL,
+where it must pass, and on a copy with ``u_bank2.port1_select_qq`` inverted,
+where it must fail on that port. On release 3.0's RTL the target passes, and
+the mutant's port 1 of ``u_bank2`` sees 22,669 clock edges against 1,368.
+
 Not covered:
 
-* A core reset that cuts a port 0 write leaves that write in the macro's
-  registers until the port's next access. No run sets up a port 1 read of
-  that word before then, and the design gives none, since port 0 of every
-  bank is accessed first after a core reset.
+* A core reset inside an access leaves the macro port's input registers
+  selected, since the gate stops the clock before the deselect is
+  registered. The bench's SRAM model would flag a later port 1 read of a
+  word that port 0 was writing as a collision, but the design makes none,
+  because the bitmap clear and the ring buffer's restarted pointers give
+  port 0 a new access first. No run resets the core inside an access.
+* The simulator warns that ``u_tracker.passed`` has several writers, since
+  each bank's gated block writes its own bits. Synthesis, equivalence and the
+  bench are not affected, and the code is left as it is.
 * No pattern generation has been run, as in the earlier releases, so there
   is no fault coverage figure for the gates or the delayed select registers.
