@@ -319,9 +319,11 @@ Each saving below is the cycles without an edge times that energy over
 
 The trailing edges cost 0.38 mW. The gates bring 12 ``sdlclkp_1`` cells
 (2.16 uW each with the enable low, as the partition's mask-bank gates in
-run 35) and 24 flops for the delayed selects (about 3.8 uW each, as the
-banks' ``compare_stage`` flops), about 0.12 mW. The top should then take
-about 115.59 - 19.76 + 0.12 = 95.95 mW, against the goal of 104.0 mW. The
+run 35) and 12 flops for the delayed selects, one a port (about 3.8 uW
+each, as the banks' ``compare_stage`` flops), about 0.07 mW. The top should
+then take about 115.59 - 19.76 + 0.07 = 95.90 mW, against the goal of
+104.0 mW. (The trial first counted 24 delayed select flops and 0.12 mW; the
+patch has 12.) The
 saving is above the plan's 17 to 19 mW because port 0 is selected less often
 than the plan assumed.
 
