@@ -287,6 +287,7 @@ include flow/grade_derate.mk
 include flow/low_power.mk
 include flow/low_power_checks.mk
 include scripts/port_edges.mk
+include flow/gate_tests.mk
 include flow/handoff.mk
 
 # SIGN-OFF
@@ -294,8 +295,9 @@ include flow/handoff.mk
 # 1.3, the trial fix on release 1.2's partition, the 100 MHz grade, release 3.0 and the hand-off
 # views, then the sign-off command on the partition and the top of every release and of the grade,
 # and the project's own checks on release 1.3's netlists, on the grade's and on release 3.0's, with
-# the mask layers of release 1.3's top against release 1.2's, release 1.3's ECO on its bad inputs
-# and release 3.0's kept-cell check on its bad input.
+# the mask layers of release 1.3's top against release 1.2's, release 1.3's ECO on its bad inputs,
+# release 3.0's kept-cell check on its bad input, its gated register groups against release 1.3's
+# and the SRAM port clock-edge check on the mutant that the bench lets pass.
 # Each configuration's run has its own folder. The trial is judged only by the checks that a
 # metal-only fix must pass.
 # SIGNOFF_FLAGS passes options to the command, such as --record or --release.
@@ -326,6 +328,9 @@ signoff:
 	$(MAKE) checks-grade || status=1; \
 	$(MAKE) checks-low-power || status=1; \
 	$(MAKE) test-protected || status=1; \
+	$(MAKE) check-gated-groups || status=1; \
+	$(MAKE) test-check-gated-groups || status=1; \
+	$(MAKE) test-port-edges-mutant || status=1; \
 	$(MAKE) test-eco3 || status=1; \
 	exit $$status
 
