@@ -866,7 +866,9 @@ rows give the fix proposed.
      - ``make check-gated-groups`` compares the three modules with release
        1.3's, and ``make test-port-edges-mutant`` passes only when the edge
        check fails on that mutant.
-     - ``make check-gated-groups`` and ``make test-port-edges-mutant``
+     - run 43: ``make check-gated-groups``, six proofs equal, and its two
+       bad copies found not equal; ``make test-port-edges-mutant``, 22,669
+       clock edges against 1,368 on the mutant's port
    * - F11
      - The simulator warns that ``u_tracker.passed`` has several writers,
        since four ``always_ff`` blocks each write one bank's bits.

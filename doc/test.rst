@@ -521,7 +521,13 @@ equivalence compares release 3.0's netlists with release 3.0's own RTL, so
 ``make check-gated-groups`` compares the boundary veto, the event tracker
 and the result buffer of release 3.0 with those of release 1.3, and
 ``make test-check-gated-groups`` passes only when that check fails on a bad
-copy of one of them. Their results are not recorded yet.
+copy of one of them. Each module of release 3.0 is synthesized alone and
+proved equal both to release 1.3's module and to its own RTL, with every
+register paired by name, ``scan_en`` low and ``clk`` the only clock. In run
+43 all six proofs passed in about a second each, and the target failed as it
+should on a released-set gate without its soft reset and on late entries
+loaded on the first push only. The proofs look for no glitches on clocks or
+resets, and scan mode is not covered.
 ``make test-port-edges-mutant`` runs the edge check on the release's RTL,
 where it must pass, and on a copy with ``u_bank2.port1_select_qq`` inverted,
 where it must fail on that port. On release 3.0's RTL the target passes, and
