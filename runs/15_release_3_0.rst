@@ -643,7 +643,7 @@ RTL, coverage stayed at 100% of lines and branches, and mutants reached
   trailing register of a bitmap bank's port 1 gate, whose loss the bench
   can't see, since port 1 only reads. The locked bench can't take a better
   test. The SRAM port clock-edge check counts that port's edges, so it is
-  the test for this fault class; it was not run on this mutant.
+  the test for this fault class; run 43 runs it on this mutant.
 
 Equivalence of the placed and final netlists with the patched RTL was
 proved by hand-written jobs (scan outputs left out), and a placed netlist
@@ -721,3 +721,37 @@ a resized address driver. The grade's SRAM slack with the macros' late
 derate at x2.65 (``make grade-sram-derate``, on the grade's final top and
 sign-off SPEF): 1.115 ns out of ``dout`` at ``u_bank1`` ``dout1[25]``
 against 1.253 ns at x2.25, 5.774 ns into the macros at both.
+
+Run 43: the gated groups against release 1.3, and the surviving mutant
+----------------------------------------------------------------------
+
+A review of the specification's release 3.0 section (rows F6 to F12 of the
+design review) found that nothing compared the gated register groups with
+release 1.3's loads, since sign-off's equivalence compares release 3.0's
+netlists with its own RTL, and that the surviving mutant had not been run
+through the clock-edge check. Two targets now do both (commit ``b863525``,
+with the Makefile of ``ef75909``):
+
+::
+
+  CHECK gated-groups PASS boundary_veto against release 1.3: equal, registers paired, in 2 s; ...;
+    event_tracker against release 1.3: equal, ...; result_buffer against release 1.3: equal, registers paired, in 1 s; ...
+  CHECK test-gated-groups PASS fails on tests/cases/gated_groups/released_gate_soft_reset.patch:
+    event_tracker against release 1.3: not equivalent: the designs differ at clear_start in frame 6
+  CHECK test-gated-groups PASS fails on tests/cases/gated_groups/late_entry_second_push.patch:
+    boundary_veto against release 1.3: not equivalent: the designs differ at end_tag[2] in frame 12
+  CHECK test-port-edges-mutant PASS fails on the RTL with u_bank2.port1_select_qq inverted:
+    rtl: u_bank2.u_macro port 1: 22669 clock edges, 1368 expected
+
+Each module of release 3.0 is synthesized alone and proved equal to release
+1.3's module and to its own RTL, with registers paired by name, so each
+group loads exactly when release 1.3's enable mux did. The proofs hold
+``scan_en`` low and leave out glitches on clocks and resets. On the mutant
+the bench still passes and the other eleven ports match; only ``u_bank2``
+port 1 fails, clocked in its idle cycles.
+
+The review's other findings are rows F6 to F12. F7 (a core reset inside an
+access leaves a port's input registers selected) and F8 (the leaf copy
+could take a gated leaf, which the final floorplan check would stop) are
+open, with their fixes proposed for a later release. F11 (the simulator's
+several-writers warning on ``u_tracker.passed``) is listed.
