@@ -513,3 +513,15 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0 after the hole fill
      - 185,222 and 202,701
      - :doc:`15_release_3_0`
+   * - 43
+     - ``ring_finder_low_power``
+     - ``b863525``
+     - the gated register groups proved equal to release 1.3's, the SRAM
+       port clock-edge check on the surviving mutant
+     - as run 41
+     - 0
+     - as run 41
+     - none
+     - 0
+     - as run 41
+     - :doc:`15_release_3_0`
