@@ -1742,8 +1742,10 @@ partition gave SIGNOFF PASS. At the top every check passed but two. The
 sources, which the partition's bench reads. The GDS merge now fills every
 hole on met2 to met5 below the kit's least enclosed area outside the macros,
 which leaves release 1.0's top GDS byte for byte as it was, and the ``drc``
-check then passed. Release 3.0 was signed off in run 41 with ``--record``,
-and the release run is recorded in :doc:`../runs/15_release_3_0`.
+check then passed. Release 3.0 was signed off in run 42, one ``make
+signoff`` with the release bars from a clean checkout, which gave SIGNOFF
+PASS at all ten configurations with run 41's figures to the last digit
+(:doc:`../runs/15_release_3_0`).
 
 In run 41 sign-off's ``bench``, ``coverage`` and ``mutants`` checks passed
 at both levels. On the top's patched RTL (run 40) coverage stayed at 100% of

@@ -755,3 +755,49 @@ access leaves a port's input registers selected) and F8 (the leaf copy
 could take a gated leaf, which the final floorplan check would stop) are
 open, with their fixes proposed for a later release. F11 (the simulator's
 several-writers warning on ``u_tracker.passed``) is listed.
+
+Run 42: release run
+-------------------
+
+One ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--release`` from a clean
+clone of commit ``1298346`` beside the locked limits (8,060 s). It built
+every level from the sources, the ECOs of releases 1.1 to 1.3, the trial
+fix, the 100 MHz grade and release 3.0, and ran the sign-off command with
+the release bars on all ten configurations:
+
+::
+
+  SIGNOFF PASS ring_scorer: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS ring_finder: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS ring_finder_eco1: 32 passed; not applicable: rebuilt, faults
+  SIGNOFF PASS ring_scorer_eco2: 30 passed; not applicable: macros, rebuilt, levels, faults
+  SIGNOFF PASS ring_finder_eco2: 32 passed; not applicable: rebuilt, faults
+  SIGNOFF PASS ring_finder_eco3: 32 passed; not applicable: rebuilt, faults
+  SIGNOFF PASS ring_scorer_100mhz: 30 passed; not applicable: macros, rebuilt, levels, faults
+  SIGNOFF PASS ring_finder_100mhz: 32 passed; not applicable: rebuilt, faults
+  SIGNOFF PASS ring_scorer_low_power: 30 passed; not applicable: macros, rebuilt, levels, faults
+  SIGNOFF PASS ring_finder_low_power: 32 passed; not applicable: rebuilt, faults
+
+``lock`` and ``record`` passed at every configuration. Release 3.0's
+figures are run 41's to the last digit (power 91.8975 mW, setup +1.570172
+ns, hold +0.092929 ns at the top; 10.953 mW, +2.327141 and +0.089534 ns at
+the partition), since both levels' final DEFs are run 41's byte for byte.
+The final DEFs of releases 1.0 to 2.0 equal run 35's byte for byte. The
+trial passed its four checks, every project check passed on release 1.3,
+on the grade and on release 3.0, and release 1.3's ECO failed on its four
+bad inputs. After it:
+
+- ``make handoff`` built the views of release 1.3, the grade and release
+  3.0, and ``check-handoff``, ``check-handoff-grade`` and
+  ``check-handoff-low-power`` passed.
+- ``make test-checks``, ``test-checks-grade`` and ``test-checks-low-power``
+  passed: every check failed on its bad input (24, 16 and 20 cases).
+- ``make flat-timing-low-power-placed``: +2.662 ns setup, +0.057 ns hold on
+  the placed netlists, every mode at both corners.
+- ``make grade-sram-derate``: 1.115 ns out of ``dout`` at ``u_bank1``
+  ``dout1[25]``, 5.774 ns into the macros, at x2.65.
+
+The whole script took 8,542 s. The commits after ``1298346`` add the
+documents, these records, the tool notes and the three targets of run 43,
+which ``make signoff`` now also runs; they change no stage script, setting,
+constraint or source, so no layout.

@@ -525,3 +525,17 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - as run 41
      - :doc:`15_release_3_0`
+   * - 42
+     - all ten
+     - ``1298346``
+     - release run from a clean clone beside the locked limits: SIGNOFF PASS
+       with the release bars at all ten configurations, the project checks
+       on release 1.3, the grade and release 3.0, the three hand-offs read
+       back, releases 1.0 to 2.0 byte for byte as run 35
+     - release 3.0 +2.327 and +1.570, flat +1.732
+     - 0
+     - +0.090 and +0.093, flat +0.097
+     - none
+     - 0
+     - as run 41
+     - :doc:`15_release_3_0`
