@@ -5,7 +5,7 @@
 # then release 3.0's own (eco/ring_finder_low_power_*.patch), applied in that order.
 LOW_POWER := build/low_power
 LOW_POWER_SOURCES := $(LOW_POWER)/src
-LOW_POWER_PATCHES := $(ECO3_PATCHES) $(sort $(wildcard eco/ring_finder_low_power_*.patch))
+LOW_POWER_PATCHES := $(ECO3_PATCHES) eco/ring_finder_low_power_rtl.patch
 LOW_POWER_LEVELS := ring_scorer_low_power ring_finder_low_power
 
 .PHONY: low-power low-power-sources
