@@ -72,7 +72,7 @@ eco3-layout: $(ECO3)/1_synth.v $(ECO3)/final.gds $(ECO3)/ring_finder.png $(ECO3)
 # stamped as inputs but are no prerequisites (eco2 builds them).
 $(ECO3)/eco.stamp: FORCE
 	@mkdir -p $(ECO3)
-	@$(STAMP) $@ $(ECO3_START) $(COMMON) tools/tools.mk flow/ring_finder_eco3/eco.tcl $(E2_MACRO_VIEWS)
+	@$(STAMP) $@ $(ECO3_START) $(COMMON) tools/tools.mk flow/ring_finder_eco3/eco.tcl flow/common/eco_lib.tcl $(E2_MACRO_VIEWS)
 
 $(ECO3)/8_eco.odb: $(ECO3)/eco.stamp
 	$(E2_ENV) export RESULTS_DIR=$(ECO3) ECO_START=$(ECO3_START); \
