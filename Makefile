@@ -286,6 +286,8 @@ include flow/grade.mk
 include flow/grade_derate.mk
 include flow/low_power.mk
 include flow/low_power_checks.mk
+include flow/low_power_eco1.mk
+include flow/low_power_eco1_checks.mk
 include scripts/port_edges.mk
 include flow/gate_tests.mk
 include flow/handoff.mk
@@ -304,7 +306,7 @@ include flow/handoff.mk
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := ring_scorer ring_finder ring_finder_eco1 ring_scorer_eco2 ring_finder_eco2 ring_finder_eco3 \
-  ring_scorer_100mhz ring_finder_100mhz ring_scorer_low_power ring_finder_low_power
+  ring_scorer_100mhz ring_finder_100mhz ring_scorer_low_power ring_finder_low_power ring_finder_low_power_eco1
 TRIAL_CHECKS := frozen,antenna,routing,drc
 RELEASE_CHECKS = CHECK_STAGE=final TOP_BUILD=$(ECO3) PARTITION_BUILD=$(ECO2_PARTITION) TOP_DESIGN=$(ECO3_DESIGN) \
   CHECK_TB=$(ECO3_SOURCES)/tb USED_SPARES=$(ECO3)/used_spares.txt \
@@ -316,7 +318,7 @@ signoff:
 	$(MAKE) eco3
 	$(MAKE) LEVEL=ring_scorer eco2-trial
 	$(MAKE) grade
-	$(MAKE) low-power
+	$(MAKE) low-power-eco1
 	$(MAKE) handoff-views
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml --out $(SIGNOFF_DIR)/$$config -j $(NUM_THREADS) $(SIGNOFF_FLAGS) \
@@ -327,11 +329,13 @@ signoff:
 	$(MAKE) checks $(RELEASE_CHECKS) || status=1; \
 	$(MAKE) checks-grade || status=1; \
 	$(MAKE) checks-low-power || status=1; \
+	$(MAKE) checks-low-power-eco1 || status=1; \
 	$(MAKE) test-protected || status=1; \
 	$(MAKE) check-gated-groups || status=1; \
 	$(MAKE) test-check-gated-groups || status=1; \
 	$(MAKE) test-port-edges-mutant || status=1; \
 	$(MAKE) test-eco3 || status=1; \
+	$(MAKE) test-low-power-eco1 || status=1; \
 	exit $$status
 
 signoff-trial:
