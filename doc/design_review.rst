@@ -724,8 +724,8 @@ records of releases 1.3 and 2.0 and the Liberty views of the macros and the
 kit. Nothing was run for the review. F1 to F5 are its findings. F6 to F12
 are those of a second review, of the release's section of :doc:`spec` against
 the patched RTL, the bench's SRAM models, the constraints, the flow steps and
-the run record as built. F7 and F8 are not fixed in this release, and their
-rows give the fix proposed.
+the run record as built. F7 and F8 were left open in release 3.0 and are
+fixed in release 3.1.
 
 .. list-table::
    :header-rows: 1
@@ -827,25 +827,34 @@ rows give the fix proposed.
        would flag a later port 1 read of a word that port 0 was writing as a
        collision. The section said only a held write mattered.
      - moderate
-     - Not fixed in this release. The design makes no such read: after a
+     - Left open in release 3.0, whose design makes no such read: after a
        core reset the bitmap clear writes every bitmap word on port 0 and
        the ring buffer's pointers restart, so port 1 reads only words
-       written since, and the macro does nothing without a clock edge.
-       :doc:`spec` corrected. Proposed: reset the delayed select registers
-       to 1, so that every port is clocked during reset and registers the
-       deselect.
-     - none, open: no test resets the core inside an access
+       written since. Fixed in release 3.1: each gate's enable also takes
+       the inverted core reset, so every port is clocked while the reset is
+       held and registers the deselect (see "Release 3.1" below). The reset
+       value of 1 on the delayed selects needs a set flop, which the spare
+       clusters lack.
+     - release 3.1's bench patch (a core reset inside each kind of access),
+       which must fail on release 3.0's RTL and final netlist and pass on
+       release 3.1's RTL and ECO netlist; the clock-edge check on release
+       3.1's ECO netlist
    * - F8
      - After the trees, the step that gives each port gate's clock input a
        copy of the nearest register leaf driver can pick a leaf behind one of
        the 34 register group gates (64 of the top's 269 leaf drivers are
        gated). In run 41 all twelve copies are of ungated leaves.
      - moderate
-     - Not fixed in this release. The floorplan check at the final stage
-       fails if a gate's clock input does not reach ``clk`` through buffers
-       and inverters alone, so such a pick stops the release rather than
-       passing. Proposed: the step takes ungated leaf drivers only.
-     - ``make check-floorplans`` at the final stage (run 41)
+     - Left open in release 3.0, where the floorplan check at the final
+       stage fails if a gate's clock input does not reach ``clk`` through
+       buffers and inverters alone, so such a pick stops the release. Fixed
+       in release 3.1: the step takes only a leaf driver whose path to the
+       clock port has buffers and inverters alone, and stops with a message
+       otherwise.
+     - ``make check-floorplans`` at the final stage (run 41); ``make
+       test-leaf-copy``, in which the corrected step takes twelve ungated
+       leaves on release 3.0's clock-tree database and stops with its
+       message once one gate's nearest leaf is put behind a clock gate
    * - F9
      - The recovery margins left out clock gate enables, which lose the
        tree's insertion delay below the gate once the trees are built (the
@@ -885,3 +894,88 @@ rows give the fix proposed.
      - minor
      - Fixed in the documents.
      - run 41
+
+Release 3.1
+-----------
+
+Release 3.1 (:doc:`spec`, section "Release 3.1: a metal-only reset edge for
+the SRAM ports") was reviewed from the requirements and the plan, with the
+released RTL and patches, the reset synchronizers, the gate wrapper, release
+3.0's flow scripts and bench, the constraints and the crossing entries.
+Nothing was run for the review, so spare distances, rerouted nets and the
+slack of the new term were estimates. G1 to G6 are its findings, and none is
+serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Release 3.0 keeps the twelve gate cells don't-touch from the
+       floorplan on and checks them at every save. Cutting a gate's enable
+       pin disconnects and connects a pin of a don't-touch instance, which
+       the router's database refuses, so the ECO stops at the first gate.
+     - moderate
+     - The ECO releases each gate cell for its cut and sets don't-touch
+       again before saving. The kept-cell check against release 3.0's
+       floorplan record then finds each gate's master, place, orientation
+       and clock output net unchanged.
+     - the ECO's log and the kept-cell check at its save; sign-off
+       ``frozen`` at ``ring_finder_low_power_eco1``
+   * - G2
+     - From the clock-edge check's first counted edge the workload holds the
+       ``rst_n`` pin low over six ``clk`` edges, and the synchronizer keeps
+       the wrappers' reset low for two more, so the check sees eight reset
+       edges a port (nine in all, one before counting starts). A count taken
+       from the pin expects six and fails on a correct netlist.
+     - minor
+     - The count takes the edges while the wrapper's ``rst_n``, the
+       synchronizer's output, is low.
+     - the clock-edge check on release 3.1's ECO netlist, and its failures
+       on release 3.0's final netlist and on a copy with one gate's enable
+       tied high
+   * - G3
+     - The plan named ``u_core_reset_sync``, the register ring node's
+       synchronizer of the core reset into ``reg_ring_clk``. Wired from that
+       name, the gate enables would take an unsynchronized crossing from
+       another clock. The core's own synchronizer is ``u_core_reset``.
+     - minor
+     - The plan and :doc:`spec` name ``u_core_reset`` and warn against the
+       other.
+     - sign-off ``equiv``, ``rtl`` and ``crossings`` at
+       ``ring_finder_low_power_eco1``
+   * - G4
+     - In test mode the synchronizer is bypassed and the tester changes the
+       reset only with the clocks stopped, so the claim of at least two reset
+       edges does not hold there. It is harmless, because ``test_mode``
+       holds the chip selects off and the next shift opens every gate.
+     - minor
+     - The claim is made for ``func`` and ``mbist`` only, and
+       :doc:`integration` gives the macros' clocking during a core reset in
+       each mode.
+     - the scan shift check on release 3.1's ECO netlist; :doc:`integration`
+   * - G5
+     - A core held in reset now clocks all twelve ports in every cycle,
+       about 21.1 mW from the views' clock-pin energies against about 0 in
+       release 3.0. A chip that holds its second core in reset would not
+       know.
+     - minor
+     - :doc:`integration` gives the figure. It does not bear on the
+       workload's power goal.
+     - :doc:`integration`, section "Release 3.1: a reset edge for the SRAM
+       ports"
+   * - G6
+     - The plan said that the added loads take slack from recovery and
+       removal. A later release of the reset costs recovery and adds
+       removal, and removal is lost only where a reroute makes a reset net
+       faster.
+     - minor
+     - The plan and :doc:`spec` state it so, and the run record gives
+       recovery and removal before and after for each rerouted reset net.
+     - sign-off ``slack`` at ``ring_finder_low_power_eco1``, with the run
+       record's table

@@ -45,6 +45,18 @@ being returned, comes back refused. The hit streams stay not ready until the
 host sets ``CONTROL.enable`` again, so the receivers can discard events that the
 reset cut and restart all four streams at one new event.
 
+In release 3.1 a core reset also clocks the SRAM macros. While the core's
+synchronized reset is held in functional use and BIST, all twelve macro ports
+are clocked at every ``clk`` edge with their chip selects off, so each macro
+has registered a deselect when the reset ends. The synchronizer holds the
+reset for two edges after the pin is released, so this holds even when
+``clk`` starts only then. In release 3.0 a port whose access the reset cut
+kept that access in the macro's input registers until its next access.
+In test mode the pin resets the core directly and the tester changes it only
+with the clocks stopped, so a reset gives the macros no edge. Their chip
+selects are held off in test mode, and the next shift clocks every port.
+None of this is seen at the core's ports.
+
 A register-ring reset alone drops every frame in flight and clears the ring
 nodes and their ``RESULT`` registers. Scoring goes on with the masks and
 thresholds it has. A request already posted to the core is executed at most
@@ -712,3 +724,12 @@ and add no port, register or cycle, and every register loads in the same
 cycles as in release 1.3. A host and a testbench written for release 1.3
 need no change. Only the power on the workload differs (:doc:`spec`, section
 "Release 3.0: power recovery at 80 MHz").
+
+Release 3.1: reset edge for the SRAM ports
+------------------------------------------
+
+Release 3.1 has release 3.0's ports, register map, pin positions and
+behaviour, and every latency and cycle count, March C- included. It changes
+only how the SRAM ports are clocked while the core reset is held (see "Clocks
+and resets"), which no port shows, so a host and a testbench written for
+release 3.0 need no change.

@@ -1499,10 +1499,11 @@ port 1 read of the word that port 0 was writing as a collision and return
 unknown data. The design makes no such read. After a core reset the bitmap
 clear writes every bitmap word on port 0 and the ring buffer's pointers
 restart, so port 1 reads only words written since the reset, and each of
-those writes gives port 0 a new access and its trailing edge. No test covers
-a core reset inside an access. Resetting the delayed select registers to 1
-would clock every port during reset and register the deselect, and is left
-open for a later release (F7).
+those writes gives port 0 a new access and its trailing edge. No test of
+release 3.0 covers a core reset inside an access. Release 3.1 keeps every
+port clocked while the core reset is held, so the macro registers the
+deselect (F7, section "Release 3.1: a metal-only reset edge for the SRAM
+ports").
 
 Register group gates
 ~~~~~~~~~~~~~~~~~~~~
@@ -1589,8 +1590,9 @@ The step does not tell gated leaf drivers from ungated ones, and 64 of the
 top's 269 leaf drivers sit behind register group gates. In run 41 all twelve
 copies are of ungated leaves. A copy of a gated leaf would put a port gate
 behind another gate, which the final floorplan check fails, so such a pick
-stops the release rather than passing. Keeping the step to ungated leaves is
-left open (F8).
+stops the release rather than passing. Release 3.1 corrects the step (F8):
+it takes only a leaf driver whose path to the clock port has buffers and
+inverters alone, and stops with a message otherwise.
 
 *Read data.* The gate adds its delay to the macro's clock. Read data leaves
 the macro after the falling edge of that clock, while the read-capture flop
@@ -1772,3 +1774,160 @@ its own RTL, so ``make check-gated-groups`` compares each gated group with
 release 1.3's enable logic (F10). Every other project check runs on the
 release's netlists and views (``make checks-low-power``), as listed in
 :doc:`test`.
+
+Release 3.1: a metal-only reset edge for the SRAM ports
+-------------------------------------------------------
+
+Release 3.0 enables each SRAM port's clock gate with the port's select
+register OR its delayed copy. A core reset clears both at once, so a port
+whose access the reset cuts gets no trailing edge, and the macro's input
+registers keep that access (``csb`` low, its address and, for a write, the
+write enable) until the port's next access (F7). Release 3.1 removes that
+case on release 3.0's base layers, in metal and vias only. Ports, register
+map, cycle counts, BIST, scan and the partitions are release 3.0's.
+
+The change
+~~~~~~~~~~
+
+Each of the twelve port gates is also open while the core reset is held. Its
+enable becomes ``select_q | select_qq | ~rst_n``, where ``rst_n`` is the
+wrapper's reset input, ``core_rst_n`` out of ``u_core_reset`` (the
+``reset_sync`` of ``ring_finder``, bypassed to the pin in test mode). The
+ring node's ``u_core_reset_sync`` is another clock's copy of the core reset
+and must not be used. ``eco/ring_finder_low_power_eco1_rtl.patch``, applied
+after release 3.0's patches (``make low-power-eco1-sources``), changes these
+enables in ``bitmap_bank`` and ``ring_bank`` and nothing else. In release
+3.0's final netlist each ``GATE`` pin is driven by an ``or2_0`` or ``or2_1``
+of the two select registers. The ECO keeps that cell, adds a spare ``inv_2``
+on its output and a spare ``nand2_2`` of the inverter and the wrapper's reset
+net, and moves ``GATE`` to the ``nand2_2``, since NAND(NOT(OR), ``rst_n``) is
+the patched enable.
+
+Resetting the delayed select registers to 1, as F7 proposed, needs a flop
+with a set, and the clusters hold only ``sdfrtp_1``, which the reset clears.
+In metal it would store an inverted value in the released flop. The reset
+term needs two combinational spares a port and leaves every register as
+released.
+
+Edges during and after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the wrapper's reset is low the select registers are clear, so both chip
+selects are off and every edge that the open gate passes registers a
+deselect. The gate's cell (``sdlclkp_1``) latches its enable while ``clk`` is
+low and passes ``clk`` while the latch holds 1.
+
+.. list-table:: Macro port edges while the wrapper's reset is low
+   :header-rows: 1
+
+   * - Case
+     - Edges
+   * - ``rst_n`` pin low over k ``clk`` edges in ``func`` or ``mbist``
+     - every edge, at least k + 2, since the synchronizer holds the reset
+       two edges past the pin
+   * - ``clk`` started only after the pin is released
+     - the synchronizer's two edges
+   * - ring reset alone, or the soft reset that ends BIST
+     - none, since neither reaches the wrappers' selects, and each run
+       keeps its trailing edge
+   * - test mode
+     - none, since the synchronizer is bypassed and the tester changes the
+       reset with the clocks stopped. ``test_mode`` holds the chip selects
+       off, and the next shift opens every gate through ``scan_en``.
+
+*Assertion near an edge.* An assertion in either phase of ``clk`` leaves the
+next rising edge whole, because the latch is closed in the high phase and the
+gated clock is low in the low phase. Only an assertion at a rising edge meets
+the latch as it closes. An idle port can then take a short edge, but its chip
+select is off before and after, so that edge cannot start a read or a write,
+and the whole edges that follow register the deselect. At a selected port the
+select registers' clear and the reset term race to the gate, which costs at
+most that edge. The access cut there may be taken whole, in part or not at
+all, as at any register under an asynchronous reset, and no later read uses
+its word, since the bitmap clear writes every bitmap word and the ring
+buffer's pointers restart.
+
+*Release.* The wrapper's reset rises just after the synchronizer's second
+edge, at which the gate is still open. From the next edge the enable is
+release 3.0's, so a run of n selected cycles gets n + 1 edges, an access in
+the first cycle after the reset is clocked as any other, and March C- keeps
+its 5,125 cycles.
+
+Timing of the new term
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reset's release reaches ``GATE`` on a full-cycle path from
+``u_core_reset.release_stage[1]`` through the test-mode multiplexer, the
+reset buffers and the two spares, checked by the gate's setup and hold in
+``func`` and ``mbist`` at ss and ff. Its assertion is asynchronous, as at
+every register of the core. In test mode the term starts at the ``rst_n``
+pin, under the released reset bound of one ``clk`` period with no hold check.
+A detour through a cluster needs about 1.5 ns of slack at ss (release 1.2's
+trial), and the path has 12.5 ns less the reset tree. The new pins and wires
+load the reset nets that they tap, so the reset is released later at the
+registers on those nets, which costs recovery slack and adds removal slack.
+Removal is lost only where the router's reroute makes a reset net faster. The
+run record gives the slacks, with recovery and removal before and after for
+every register on a rerouted reset net. The top is timed in every mode at ss
+and ff on the new routes before it is written.
+
+Spares and masks
+~~~~~~~~~~~~~~~~
+
+``flow/ring_finder_low_power_eco1/`` runs on release 3.0's final top and
+writes into ``build/ring_finder_low_power_eco1/``. It finds each gate from
+its macro clock pin, checks that its enable is the OR of the port's select
+registers, and takes an ``inv_2`` and a ``nand2_2`` from the nearest cluster
+that still holds both. A cluster holds two of each, so the 24 spares come
+from at least six clusters. The database refuses to rewire a don't-touch
+cell, so the script releases each gate for its cut and sets it again before
+saving, and the kept-cell check then finds each gate's master, place,
+orientation and output net as release 3.0 recorded them (G1).
+
+The ECO lists each used spare with its role in ``used_spares.txt``, the
+top's spare-cell map in ``doc/spares/`` marks them, and the scan and
+spare-map checks accept exactly the listed cells off their ties. Routing and
+antennas follow release 1.3's rules, and the reset nets that gain a load keep
+their released pins. Distances and the count of rerouted nets are measured
+in the run record. The change replaces the ``mcon``, ``met1`` to ``met5``
+and ``via`` to ``via4`` masks, and ``li1`` and every layer below stay as
+released.
+
+Sign-off and tests
+~~~~~~~~~~~~~~~~~~
+
+``signoff/ring_finder_low_power_eco1.toml`` includes the locked limits of
+``ring_finder_low_power`` unchanged (at most 104.0 mW), names release 3.0's
+partition and compares ``equiv`` and ``rtl`` with the patched RTL. Its
+``[frozen]`` table starts from release 3.0's final top and keeps
+``base_layers``, ports, pins, pin order and outline, with no ``except``. The
+goals hold ``cells_added`` at 0 and ``nets_rerouted`` at most 1.5 times the
+count of a measured trial.
+
+Nothing changes at the ports, and the workload's nine reset edges a port add
+under 0.01 mW. A core held in reset, however, now clocks all twelve ports in
+every cycle, about 21.1 mW from the views' clock-pin energies (8 x 1.534 +
+4 x 2.209 mW) against about 0 in release 3.0.
+
+The bench patch ``eco/ring_finder_low_power_eco1_tb.patch`` asserts the core
+reset inside a bitmap bank's fill write and clear write on port 0 and
+scoring read on port 1, a ring bank's result write on port 0 and drain read
+on port 1, and a March C- access. After each it checks that every port's
+registered select in the bench's SRAM model is off from the first cycle after
+the reset until that port's next access, and that traffic and BIST are
+correct afterwards. It must fail on release 3.0's RTL and final netlist and
+pass on release 3.1's RTL and ECO netlist.
+
+The SRAM port clock-edge check runs the workload on the ECO netlist and
+expects, for every port, its selected cycles, one trailing edge for each run
+of them and every edge at which the wrapper's ``rst_n`` (the synchronizer's
+output, not the pin) is low, exactly. A run that the reset cuts has its
+trailing edge among the reset edges, where it is counted once. Counting
+starts at the first falling edge of ``clk`` with the chip select and the
+reset known. The workload's pin is low over seven rising edges, the first
+before that, and the synchronizer holds the reset two more, so each port is
+clocked nine times in the reset and the check counts eight (G2). The check
+must fail on release 3.0's final netlist and on a copy with one enable tied
+high. Equivalence of the ECO netlist with the patched RTL shows the function
+at every cut, the four-state reset check takes the new enables, and every
+project check runs on release 3.1's netlist and views.
