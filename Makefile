@@ -287,9 +287,11 @@ include flow/grade_derate.mk
 include flow/low_power.mk
 include flow/low_power_checks.mk
 include flow/low_power_eco1.mk
+include flow/low_power_eco1_bench.mk
 include flow/low_power_eco1_checks.mk
 include scripts/port_edges.mk
 include flow/gate_tests.mk
+include flow/leaf_copy.mk
 include flow/handoff.mk
 
 # SIGN-OFF
@@ -336,6 +338,7 @@ signoff:
 	$(MAKE) test-port-edges-mutant || status=1; \
 	$(MAKE) test-eco3 || status=1; \
 	$(MAKE) test-low-power-eco1 || status=1; \
+	$(MAKE) test-leaf-copy || status=1; \
 	exit $$status
 
 signoff-trial:
