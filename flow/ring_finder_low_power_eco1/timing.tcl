@@ -72,3 +72,22 @@ foreach name $eco_resets {
 }
 
 puts [format "%s worst of the mode %.3f ns" $prefix [worst_slack -$side]]
+
+# RESET ASSERTION
+# The reset reaches each gate's enable from the pin without a clock, through the synchronizer's clear
+# arc, so its latest delay is reported with those arcs, after the mode's figures above. The
+# constraints time no hold from the pin.
+if {$state eq "after" && $mode eq "func" && $side eq "max"} {
+  set sta_preset_clear_arcs_enabled 1
+  foreach gate $eco_gates nand $eco_nands {
+    set paths [find_timing_paths -from [get_ports rst_n] -through [get_pins $nand/B] -to [get_pins $gate/GATE] \
+      -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] != 1} {
+      error "eco-timing: no assertion path from rst_n to $gate/GATE"
+    }
+    set points [get_property [lindex $paths 0] points]
+    set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    set clock [get_property [get_pins $gate/CLK] arrival_${side}_rise]
+    puts [format "%s assertion of %s: rst_n to GATE %.3f ns, gate clock at %.3f ns" $prefix $gate $delay $clock]
+  }
+}
