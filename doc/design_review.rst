@@ -979,3 +979,63 @@ serious.
        recovery and removal before and after for each rerouted reset net.
      - sign-off ``slack`` at ``ring_finder_low_power_eco1``, with the run
        record's table
+
+A second reviewer, who had no part in the section, then read :doc:`spec`,
+section "Release 3.1: a metal-only reset edge for the SRAM ports", with the
+interface and integration notes, and worked its cases through the patched
+RTL, the kit's model of the gate cell, the bench's SRAM model, the ECO's log
+and timing report (run 45) and the constraints, with short wrapper
+simulations and timing sessions on the ECO's layout. G7 to G10 are its
+findings. None is serious, and each changed the text of :doc:`spec` or
+:doc:`interface`, not the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G7
+     - The specification said that in test mode a reset gives the macros no
+       edge. With ``test_mode`` high, ``scan_en`` low and the clocks
+       stopped, a tester that holds ``rst_n`` low and gives one capture
+       pulse clocks both ports of every wrapper once, since the bypassed
+       reset opens every gate. The integration notes already said so, and
+       the chip selects are off, so the edge is harmless.
+     - minor
+     - :doc:`spec` and :doc:`interface` say that in test mode the ports are
+       clocked by every shift and by a capture pulse given while the reset
+       is held, with their chip selects off.
+     - ``make check-wrapper-reset`` (the capture case); :doc:`integration`
+   * - G8
+     - The specification counted reset edges from the pin (at least k + 2
+       for a pin low over k edges). The assertion reaches the gates' enables
+       3.6 to 6.8 ns after the pin at ss, against a gate clock at about
+       2.9 ns, so a pin asserted less than that before an edge can miss
+       that edge at a far port, and only k + 1 are certain.
+     - minor
+     - :doc:`spec` counts at the gate and gives at least k + 1 from the pin.
+       The synchronizer's two release edges are always whole.
+     - the ECO's timing report, with the assertion delay of each gate
+       (``eco_timing.txt``, run 45)
+   * - G9
+     - The specification said that the short edge an assertion at a rising
+       edge can give cannot start an access. At a port whose access begins
+       at that edge, the select register's clear (about 0.7 ns after the
+       reset term at ``u_bank2.u_port1``) lands at its own clock edge with
+       its data at 1, so the macro may take that access.
+     - minor
+     - :doc:`spec` says that such an access may be taken whole, in part or
+       not at all, as a cut access. No later read uses its word.
+     - none; a zero-delay simulation can't show it, and the text rests on
+       the timing figures of the run record
+   * - G10
+     - The specification promised recovery and removal before and after for
+       every register on a rerouted reset net. The ECO's timing gives the
+       worst register of each net.
+     - minor
+     - :doc:`spec` says the worst register on each net, as G6 asks.
+     - ``eco_timing.txt`` and the run record's table

@@ -53,8 +53,9 @@ reset for two edges after the pin is released, so this holds even when
 ``clk`` starts only then. In release 3.0 a port whose access the reset cut
 kept that access in the macro's input registers until its next access.
 In test mode the pin resets the core directly and the tester changes it only
-with the clocks stopped, so a reset gives the macros no edge. Their chip
-selects are held off in test mode, and the next shift clocks every port.
+with the clocks stopped, so the reset alone gives the macros no edge, but a
+capture pulse given while the reset is held clocks every port once. Their
+chip selects are held off in test mode, and every shift clocks every port.
 None of this is seen at the core's ports.
 
 A register-ring reset alone drops every frame in flight and clears the ring

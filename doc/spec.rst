@@ -1823,24 +1823,31 @@ low and passes ``clk`` while the latch holds 1.
    * - Case
      - Edges
    * - ``rst_n`` pin low over k ``clk`` edges in ``func`` or ``mbist``
-     - every edge, at least k + 2, since the synchronizer holds the reset
-       two edges past the pin
+     - every edge at which the reset has reached the gate, at least k + 1,
+       since the synchronizer holds the reset two edges past the pin and
+       the pin's assertion reaches the gates 3.6 to 6.8 ns after the pin at
+       ss (run 45), so an edge that soon after the assertion can be missed
    * - ``clk`` started only after the pin is released
      - the synchronizer's two edges
    * - ring reset alone, or the soft reset that ends BIST
      - none, since neither reaches the wrappers' selects, and each run
        keeps its trailing edge
    * - test mode
-     - none, since the synchronizer is bypassed and the tester changes the
-       reset with the clocks stopped. ``test_mode`` holds the chip selects
-       off, and the next shift opens every gate through ``scan_en``.
+     - none from the reset alone, since the synchronizer is bypassed and the
+       tester changes the reset with the clocks stopped. A capture pulse
+       given while the reset is held clocks every port once, and every shift
+       opens every gate through ``scan_en``. ``test_mode`` holds the chip
+       selects off, so these edges register deselects.
 
-*Assertion near an edge.* An assertion in either phase of ``clk`` leaves the
-next rising edge whole, because the latch is closed in the high phase and the
+*Assertion near an edge.* The cases below take the reset as it arrives at
+the gate's enable, not at the pin. An assertion in either phase of ``clk``
+leaves the next rising edge whole, because the latch is closed in the high phase and the
 gated clock is low in the low phase. Only an assertion at a rising edge meets
-the latch as it closes. An idle port can then take a short edge, but its chip
-select is off before and after, so that edge cannot start a read or a write,
-and the whole edges that follow register the deselect. At a selected port the
+the latch as it closes. An idle port can then take a short edge, with its chip
+select off before and after, and the whole edges that follow register the
+deselect. A port whose access begins at that edge may take that access
+whole, in part or not at all, because its select register is cleared in the
+same instant; the outcome is that of a cut access below. At a selected port the
 select registers' clear and the reset term race to the gate, which costs at
 most that edge. The access cut there may be taken whole, in part or not at
 all, as at any register under an asynchronous reset, and no later read uses
@@ -1867,8 +1874,8 @@ trial), and the path has 12.5 ns less the reset tree. The new pins and wires
 load the reset nets that they tap, so the reset is released later at the
 registers on those nets, which costs recovery slack and adds removal slack.
 Removal is lost only where the router's reroute makes a reset net faster. The
-run record gives the slacks, with recovery and removal before and after for
-every register on a rerouted reset net. The top is timed in every mode at ss
+run record gives the slacks, with recovery and removal before and after at
+the worst register on each rerouted reset net. The top is timed in every mode at ss
 and ff on the new routes before it is written.
 
 Spares and masks
