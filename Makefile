@@ -292,6 +292,7 @@ include flow/low_power_eco1_checks.mk
 include scripts/port_edges.mk
 include flow/gate_tests.mk
 include flow/leaf_copy.mk
+include flow/wrapper_reset.mk
 include flow/handoff.mk
 
 # SIGN-OFF
@@ -339,6 +340,8 @@ signoff:
 	$(MAKE) test-eco3 || status=1; \
 	$(MAKE) test-low-power-eco1 || status=1; \
 	$(MAKE) test-leaf-copy || status=1; \
+	$(MAKE) check-wrapper-reset || status=1; \
+	$(MAKE) test-check-wrapper-reset || status=1; \
 	exit $$status
 
 signoff-trial:
