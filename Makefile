@@ -342,6 +342,8 @@ signoff:
 	$(MAKE) test-leaf-copy || status=1; \
 	$(MAKE) check-wrapper-reset || status=1; \
 	$(MAKE) test-check-wrapper-reset || status=1; \
+	$(MAKE) bench-low-power-eco1 || status=1; \
+	$(MAKE) test-bench-low-power-eco1 || status=1; \
 	exit $$status
 
 signoff-trial:

@@ -71,10 +71,10 @@
       "+test=bist+bist_fault",
       "+test=rings+last_word",
       "+test=backpressure+mask_change",
-      "+test=chain",
+      "+test=chain+chain_bist",
       "+test=chain_reset",
-      "+test=chain_bist",
-      "+test=ring_wait_set+ring_wait_window+ring_wait_gap+ring_wait_late+ring_wait_hold+ring_wait_bist+ring_wait_clear+ring_wait_core_reset+ring_wait_ring_reset+ring_wait_ring_write+ring_wait_bist_refused"
+      "+test=ring_wait_set+ring_wait_window+ring_wait_gap+ring_wait_late+ring_wait_hold+ring_wait_bist+ring_wait_clear+ring_wait_core_reset+ring_wait_ring_reset+ring_wait_ring_write+ring_wait_bist_refused",
+      "+test=reset_fill_write+reset_clear_write+reset_score_read+reset_result_write+reset_drain_read+reset_march"
     ]
   },
   "spec": "doc/spec.rst",
