@@ -289,6 +289,7 @@ include flow/low_power_checks.mk
 include flow/low_power_eco1.mk
 include flow/low_power_eco1_bench.mk
 include flow/low_power_eco1_checks.mk
+include flow/low_power_eco1_mutants.mk
 include scripts/port_edges.mk
 include flow/gate_tests.mk
 include flow/leaf_copy.mk
@@ -337,6 +338,7 @@ signoff:
 	$(MAKE) check-gated-groups || status=1; \
 	$(MAKE) test-check-gated-groups || status=1; \
 	$(MAKE) test-port-edges-mutant || status=1; \
+	$(MAKE) test-port-edges-mutants-low-power-eco1 || status=1; \
 	$(MAKE) test-eco3 || status=1; \
 	$(MAKE) test-low-power-eco1 || status=1; \
 	$(MAKE) test-leaf-copy || status=1; \

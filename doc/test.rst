@@ -546,3 +546,97 @@ Not covered:
   bench are not affected, and the code is left as it is.
 * No pattern generation has been run, as in the earlier releases, so there
   is no fault coverage figure for the gates or the delayed select registers.
+
+Release 3.1
+-----------
+
+Release 3.1 also opens each SRAM port's clock gate while the core reset is
+held (:doc:`spec`, section "Release 3.1: a metal-only reset edge for the SRAM
+ports"). The project's checks run on its ECO netlist with release 3.0's
+partition (``make checks-low-power-eco1``).
+
+SRAM port clock edges
+~~~~~~~~~~~~~~~~~~~~~
+
+For release 3.1 the edge check also counts the reset edges
+(``PORT_EDGES_RESET=1``). A port must see its selected cycles, one trailing
+edge after each run of them and every edge at which the wrapper's synchronized
+reset (``core_rst_n`` out of ``u_core_reset``, not the ``rst_n`` pin) is low.
+An edge with that reset low counts once, as a reset edge, whatever the chip
+select. The reset clears both select registers, so a run that it cuts has no
+trailing edge of its own, and the run's next edge is a reset edge. A cut run is
+therefore counted once, among the reset edges. Each port must also see exactly
+8 reset edges on the workload, as derived in the release's section of
+:doc:`spec`, and a count taken from the pin would fall two short. The check
+finds the synchronized reset in the RTL or netlist before the run and fails
+where it cannot.
+
+On release 3.1's RTL every port passes, with 23,245 cycles, 8 reset edges and
+no cut run a port, and 354 to 3,337 clock edges. On release 3.0's RTL under the
+same count all twelve ports fail, each missing its 8 reset edges and nothing
+else.
+``make test-checks-low-power-eco1`` runs the check's bad inputs on release
+3.1's files: the top with the enable of ``u_bank0.u_port0_gate`` tied high,
+the top with the synchronizer's flops renamed, and release 3.0's final
+netlists, on which every port must miss its reset edges alone.
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant check on release 3.1's RTL
+(``signoff/ring_finder_low_power_eco1.toml``) caught 29 of 30 mutants of the
+whole draw and 18 of 20 of the control draw, with one set aside and two of the
+control draw equivalent. Three survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Why the bench passes
+     - Test that catches it
+   * - 24, ``!soft_reset`` stuck at 1 in the boundary veto's ``stage_valid``
+       (``boundary_veto.sv`` line 47)
+     - no centre word is valid when the soft reset at the end of BIST comes,
+       listed since release 1.3 (:doc:`spec`, section "Verification"), in
+       logic that release 3.1 does not touch
+     - none, listed as in releases 1.3 and 3.0
+   * - 106, the reset term of ``u_ring_bank0.u_port0_gate``'s enable
+       inverted (``ring_bank.sv`` line 126)
+     - the gate is shut while the reset is held and open in every cycle
+       after it, with the chip select off in every added cycle, so no access
+       changes
+     - ``make test-port-edges-mutants-low-power-eco1``
+   * - 107, ``u_bank2.port1_select_qq`` inverted (``bitmap_bank.sv``
+       line 118)
+     - the port is clocked in its idle cycles and loses the edge after each
+       run, and port 1 only reads
+     - ``make test-port-edges-mutants-low-power-eco1``, and
+       ``make test-port-edges-mutant`` on release 3.0's RTL
+
+``make test-port-edges-mutants-low-power-eco1`` runs the edge check with
+release 3.1's count on the release's RTL, where it must pass, and then on two
+copies of it, each with one of mutants 106 and 107 alone, where it must fail
+on the mutated port. It passes on release 3.1's RTL, and each mutated port is
+the only one that fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Failing port
+     - Clock edges
+     - Expected
+   * - 106
+     - ``u_ring_bank0.u_macro`` port 0
+     - 23,237
+     - 354
+   * - 107
+     - ``u_bank2.u_macro`` port 1
+     - 22,669
+     - 1,376
+
+Mutant 106's port takes no edge in the reset and one at every cycle after it.
+The mutants are made in the RTL by ``tests/cases/port_edges/ring_bank_mutant.tcl``
+and ``tests/cases/port_edges/bitmap_bank_mutant.tcl``, and neither target runs
+on a netlist.
