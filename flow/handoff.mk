@@ -4,7 +4,8 @@
 # HANDOFF_PARTITION_BUILD with another HANDOFF_DIR give an earlier release's: build/ring_finder_eco2
 # and build/ring_scorer_eco2 for release 1.2, build/ring_finder_eco1 and build/ring_scorer for
 # release 1.1, build/ring_finder and build/ring_scorer for release 1.0. The 100 MHz grade's views
-# and release 3.0's have folders of their own (make handoff-grade, make handoff-low-power).
+# and those of releases 3.0 and 3.1 have folders of their own (make handoff-grade, make
+# handoff-low-power, make handoff-low-power-eco1).
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP_BUILD ?= $(ECO3)
 HANDOFF_PARTITION_BUILD ?= $(ECO2_PARTITION)
@@ -42,6 +43,23 @@ handoff_used_spares.ring_finder = $(HANDOFF_USED_SPARES)
 handoff_used_spares.ring_scorer =
 HANDOFF_FILES += $(HANDOFF_MAPS)
 
+# Each map names the release whose layout it shows, looked up by build folder (none for another).
+layout_release.build/ring_finder := 1.0
+layout_release.build/ring_scorer := 1.0
+layout_release.$(ECO_BUILD) := 1.1
+layout_release.$(ECO2_TOP) := 1.2
+layout_release.$(ECO2_PARTITION) := 1.2
+layout_release.$(ECO3) := 1.3
+layout_release.$(GRADE_TOP) := 2.0
+layout_release.$(GRADE_PARTITION) := 2.0
+layout_release.$(LOW_POWER_TOP) := 3.0
+layout_release.$(LOW_POWER_PARTITION) := 3.0
+layout_release.$(LOW_POWER_ECO1) := 3.1
+HANDOFF_TOP_RELEASE ?= $(layout_release.$(HANDOFF_TOP_BUILD))
+HANDOFF_PARTITION_RELEASE ?= $(layout_release.$(HANDOFF_PARTITION_BUILD))
+handoff_release.ring_finder = $(HANDOFF_TOP_RELEASE)
+handoff_release.ring_scorer = $(HANDOFF_PARTITION_RELEASE)
+
 # A metal-only release's LEF is compared with that of the release it changes, written by the same
 # script from that release's database. HANDOFF_LEF_BASE= leaves the comparison out.
 HANDOFF_LEF_BASE ?= $(ECO2_TOP)
@@ -62,10 +80,10 @@ HANDOFF_FILES += $(HANDOFF_PARTITION_FILES) $(HANDOFF_TABLES)
 
 .PHONY: handoff handoff-views check-handoff test-check-handoff test-check-handoff-lef spare-map-docs mask-layer-docs
 
-# Release 1.3's views, then the 100 MHz grade's and release 3.0's. Both layouts of each are brought up
-# to date first, the partition's before the top's, which merges it. The views are made by a make for
-# the partition, where no file of the top has a rule and the partition's netlist and parasitics have
-# none either, so handoff-views alone takes the layouts as they stand.
+# Release 1.3's views, then the 100 MHz grade's and those of releases 3.0 and 3.1. Both layouts of
+# each are brought up to date first, the partition's before the top's, which merges it. The views
+# are made by a make for the partition, where no file of the top has a rule and the partition's
+# netlist and parasitics have none either, so handoff-views alone takes the layouts as they stand.
 handoff:
 	$(MAKE) eco3
 	@$(MAKE) --no-print-directory handoff-views
@@ -73,6 +91,8 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-grade
 	$(MAKE) low-power
 	@$(MAKE) --no-print-directory handoff-low-power
+	$(MAKE) low-power-eco1
+	@$(MAKE) --no-print-directory handoff-low-power-eco1
 
 handoff-views:
 	@$(MAKE) --no-print-directory LEVEL=ring_scorer $(HANDOFF_FILES)
@@ -123,7 +143,8 @@ $(HANDOFF_DIR)/ring_finder_%.lib: $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_B
 define handoff_map_rule
 $(HANDOFF_DIR)/$(1)_spares.rst: $(handoff_build.$(1))/final.odb scripts/spare_map.tcl
 	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
-	export CHECK_DESIGN=$$< CHECK_LEVEL=$(1) SPARE_MAP=$$@ CHECK_LIBERTY=$(SETUP_LIB) CHECK_USED_SPARES=$(handoff_used_spares.$(1)); \
+	export CHECK_DESIGN=$$< CHECK_LEVEL=$(1) SPARE_MAP=$$@ CHECK_LIBERTY=$(SETUP_LIB) CHECK_USED_SPARES=$(handoff_used_spares.$(1)) \
+	  SPARE_MAP_RELEASE=$(handoff_release.$(1)); \
 	  $$(call run_pnr,scripts/spare_map.tcl,$(HANDOFF_DIR)/logs/spares_$(1).log)
 endef
 $(foreach level,ring_finder ring_scorer,$(eval $(call handoff_map_rule,$(level))))
@@ -149,16 +170,27 @@ $(HANDOFF_DIR)/$(1)_tables.rst: $(handoff_build.$(1))/final.odb scripts/integrat
 endef
 $(foreach level,ring_finder ring_scorer,$(eval $(call handoff_table_rule,$(level))))
 
-# The integration notes include the maps of the release, copied from the hand-off folder.
-spare-map-docs: $(HANDOFF_MAPS)
-	mkdir -p doc/spares
-	cp $^ doc/spares/
+# The integration notes include the maps of the latest release of each level, release 3.1's top and
+# release 3.0's partition, made in release 3.1's hand-off folder and copied from there.
+SPARE_MAP_DOCS_HANDOFF = $(LOW_POWER_ECO1_HANDOFF)
+SPARE_MAP_DOCS_VARIABLES = $(LOW_POWER_ECO1_HANDOFF_VARIABLES)
+spare_map_docs = $(addprefix $(SPARE_MAP_DOCS_HANDOFF)/,ring_finder_spares.rst ring_scorer_spares.rst)
 
-# The integration notes include the mask-layer comparison of release 1.3's top with release 1.2's,
-# as the project checks wrote it.
-mask-layer-docs: $(CHECK_DIR)/mask_layers/mask_layers.rst
+spare-map-docs:
+	@$(MAKE) --no-print-directory LEVEL=ring_scorer $(SPARE_MAP_DOCS_VARIABLES) $(spare_map_docs)
+	mkdir -p doc/spares
+	cp $(spare_map_docs) doc/spares/
+
+# The integration notes include the mask-layer comparisons of the metal-only releases as the project
+# checks wrote them: release 1.3's top against release 1.2's (1_3) and release 3.1's against release
+# 3.0's (3_1). MASK_LAYER_DOCS=3_1 copies one of them alone.
+MASK_LAYER_DOCS ?= 1_3 3_1
+mask_layer_table.1_3 = $(CHECK_DIR)/mask_layers/mask_layers.rst
+mask_layer_table.3_1 = $(LOW_POWER_ECO1_CHECK_DIR)/mask_layers/mask_layers.rst
+
+mask-layer-docs: $(foreach release,$(MASK_LAYER_DOCS),$(mask_layer_table.$(release)))
 	mkdir -p doc/masks
-	cp $< doc/masks/ring_finder_1_3.rst
+	$(foreach release,$(MASK_LAYER_DOCS),cp $(mask_layer_table.$(release)) doc/masks/ring_finder_$(release).rst;)
 
 # NETLISTS AND PARASITICS
 $(HANDOFF_DIR)/ring_finder.v: $(HANDOFF_TOP_BUILD)/final.v

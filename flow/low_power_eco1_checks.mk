@@ -15,18 +15,21 @@ LOW_POWER_ECO1_HANDOFF_VARIABLES = CHECK_LEAF_LIMIT=0 HANDOFF_DIR=$(LOW_POWER_EC
   HANDOFF_PARTITION_FILES="$(addprefix $(LOW_POWER_ECO1_HANDOFF)/,ring_scorer.lef ring_scorer_ss.lib ring_scorer_tt.lib ring_scorer_ff.lib)" \
   HANDOFF_TABLES="$(LOW_POWER_ECO1_HANDOFF)/ring_finder_tables.rst $(LOW_POWER_ECO1_HANDOFF)/ring_scorer_tables.rst"
 
+# The top's map must accept exactly the listed spares, so its check is also run on the list without
+# one of them and with spare_0_1_inv1, a spare of a used cluster still on its tie, added.
 LOW_POWER_ECO1_CHECKS = CHECK_STAGE=final TOP_BUILD=$(LOW_POWER_ECO1) PARTITION_BUILD=$(LOW_POWER_PARTITION) \
   TOP_DESIGN=$(LOW_POWER_ECO1_DESIGN) CHECK_TB=$(LOW_POWER_ECO1_SOURCES)/tb \
   SRAM_MODELS="$(sort $(wildcard $(LOW_POWER_ECO1_SOURCES)/tb/models/*.v))" CHECK_CONSTRAINTS=constraints/ring_finder_low_power \
-  USED_SPARES=$(LOW_POWER_ECO1)/used_spares.txt SPARE_MAP_PARTITION_DESIGN=$(LOW_POWER_PARTITION)/final.odb \
+  USED_SPARES=$(LOW_POWER_ECO1)/used_spares.txt SPARE_MAP_USED_CASES=1 SPARE_MAP_CASE_UNUSED=spare_0_1_inv1 \
+  SPARE_MAP_PARTITION_DESIGN=$(LOW_POWER_PARTITION)/final.odb \
   SPARE_MAP_TOP_DESIGN=$(LOW_POWER_ECO1)/final.odb FLOORPLAN_PARTITION_LEVEL=ring_scorer_low_power \
   FLOORPLAN_TOP_LEVEL=ring_finder_low_power FLOORPLAN_GATED_CLOCKS=1 RESET_X_GATES=1 $(PORT_EDGES_LOW_POWER_ECO1) \
   MASK_BEFORE_GDS=$(LOW_POWER_TOP)/final.gds MASK_AFTER_GDS=$(LOW_POWER_ECO1)/final.gds CHECKS="$(CHECKS) port-edges" \
   CHECK_DIR=$(LOW_POWER_ECO1_CHECK_DIR) CASE_DIR=$(LOW_POWER_ECO1_CASE_DIR) $(LOW_POWER_ECO1_HANDOFF_VARIABLES)
 
-# The bad inputs of the checks that release 3.1's variables change, and of its own, on its files.
-LOW_POWER_ECO1_TESTED_CHECKS := reset-x sram-slack test-bypass flat-timing floorplans ring-hop handoff spare-map \
-  mask-layers port-edges
+# The bad inputs of every check, on release 3.1's files wherever a case is made from the release's.
+LOW_POWER_ECO1_TESTED_CHECKS := reset-x scan-shift sram-slack test-bypass flat-timing bist-netlist floorplans handoff \
+  ring-hop ring-chain spare-map mask-layers port-edges
 
 .PHONY: handoff-low-power-eco1 check-handoff-low-power-eco1 checks-low-power-eco1 test-checks-low-power-eco1
 

@@ -340,10 +340,12 @@ test-check-flat-timing-clear:
 	$(call expect_failure,flat-timing,CHECK_STAGE=final TOP_BUILD=$(ECO_BUILD) FLAT_MODES=func FLAT_CORNERS=ss \
 	  FLAT_SDC_func=tests/cases/flat_timing_test_mode.sdc,ring output clear reaches 0 of 33,release 1.1 timed under tests/cases/flat_timing_test_mode.sdc)
 
+# The patch is made against the released models, so a later release's copy is patched in the folder
+# that holds its tb/.
 test-check-bist-netlist:
 	@rm -rf $(CASE_DIR)/bist-netlist* && mkdir -p $(CASE_DIR)/bist-netlist/models
 	@cp --parents $(SRAM_MODELS) $(CASE_DIR)/bist-netlist/models
-	@patch -s -d $(CASE_DIR)/bist-netlist/models -p1 < tests/cases/bist_stuck_bit.patch
+	@first=$(firstword $(SRAM_MODELS)); patch -s -d $(CASE_DIR)/bist-netlist/models/$${first%%tb/models/*} -p1 < tests/cases/bist_stuck_bit.patch
 	$(call expect_failure,bist-netlist,SRAM_MODELS="$(addprefix $(CASE_DIR)/bist-netlist/models/,$(SRAM_MODELS))",clean run reports failing macros,tests/cases/bist_stuck_bit.patch)
 
 # The partition's check must fail on a placed partition with a pin on the west edge and on a
@@ -416,6 +418,22 @@ test-check-spare-map:
 	  $(PNR) tests/cases/spare_off_tie.tcl > $(CASE_DIR)/spare-map/off_tie.log 2>&1 \
 	  || { tail -5 $(CASE_DIR)/spare-map/off_tie.log; echo "CHECK test-spare-map FAIL no bad input made"; exit 1; }
 	$(call expect_failure,spare-map,SPARE_MAP_LEVELS=ring_scorer SPARE_MAP_PARTITION_DESIGN=$(CASE_DIR)/spare-map/ring_scorer_off_tie.odb,is on .*not on spare_,a partition database with an unlisted spare input off its tie (tests/cases/spare_off_tie.tcl))
+	$(if $(SPARE_MAP_USED_CASES),$(spare_map_used_case))
+
+# With SPARE_MAP_USED_CASES set, the top's check must also fail on its used-spare list without its
+# first cell, and with SPARE_MAP_CASE_UNUSED, a spare that the metal changes left alone, added.
+SPARE_MAP_USED_CASES ?=
+SPARE_MAP_CASE_UNUSED ?=
+spare_map_case_dropped = $(shell sed -n '/^spare_/{s/ .*//;p;q}' $(USED_SPARES))
+
+define spare_map_used_case
+	@test -n "$(spare_map_case_dropped)" -a -n "$(SPARE_MAP_CASE_UNUSED)" \
+	  || { echo "CHECK test-spare-map FAIL no used spare listed or no unused spare named"; exit 1; }
+	@sed '0,/^spare_/{/^spare_/d}' $(USED_SPARES) > $(CASE_DIR)/spare-map/used_short.txt
+	$(call expect_failure,spare-map,SPARE_MAP_LEVELS=ring_finder USED_SPARES=$(CASE_DIR)/spare-map/used_short.txt,ring_finder: $(spare_map_case_dropped)/[A-Z0-9_]* is on ,$(USED_SPARES) without $(spare_map_case_dropped))
+	@{ cat $(USED_SPARES); echo '$(SPARE_MAP_CASE_UNUSED) listed but left on its tie'; } > $(CASE_DIR)/spare-map/used_extra.txt
+	$(call expect_failure,spare-map,SPARE_MAP_LEVELS=ring_finder USED_SPARES=$(CASE_DIR)/spare-map/used_extra.txt,ring_finder: $(SPARE_MAP_CASE_UNUSED) is listed as used,$(USED_SPARES) with the unused $(SPARE_MAP_CASE_UNUSED) added)
+endef
 
 # The check must fail with no file named, and on release 1.2's top against a copy with one logic
 # cell moved.
