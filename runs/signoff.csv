@@ -90,6 +90,21 @@ ring_finder_low_power,setup_slack_ns,1.57017
 ring_finder_low_power,synth_cells,12291
 ring_finder_low_power,timed_endpoints,33278
 ring_finder_low_power,wire_length_um,1.51453e+06
+ring_finder_low_power_eco1,bench_bist_cycles,5125
+ring_finder_low_power_eco1,bench_cycles_per_event,256
+ring_finder_low_power_eco1,cell_area_um2,202701
+ring_finder_low_power_eco1,core_area_um2,4.85967e+06
+ring_finder_low_power_eco1,die_area_um2,4.9582e+06
+ring_finder_low_power_eco1,excepted_endpoints,3742
+ring_finder_low_power_eco1,exceptions,14
+ring_finder_low_power_eco1,hold_slack_ns,0.092929
+ring_finder_low_power_eco1,max_delays_ns,52.5
+ring_finder_low_power_eco1,period_ns,12.5
+ring_finder_low_power_eco1,power_mw,91.9074
+ring_finder_low_power_eco1,setup_slack_ns,1.56821
+ring_finder_low_power_eco1,synth_cells,12249
+ring_finder_low_power_eco1,timed_endpoints,33278
+ring_finder_low_power_eco1,wire_length_um,1.5167e+06
 ring_scorer,bench_bist_cycles,5125
 ring_scorer,bench_cycles_per_event,256
 ring_scorer,cell_area_um2,182405
