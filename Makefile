@@ -298,12 +298,14 @@ include flow/handoff.mk
 
 # SIGN-OFF
 # Every level from its sources to GDS, the partition first, then the ECOs of releases 1.1, 1.2 and
-# 1.3, the trial fix on release 1.2's partition, the 100 MHz grade, release 3.0 and the hand-off
-# views, then the sign-off command on the partition and the top of every release and of the grade,
-# and the project's own checks on release 1.3's netlists, on the grade's and on release 3.0's, with
-# the mask layers of release 1.3's top against release 1.2's, release 1.3's ECO on its bad inputs,
-# release 3.0's kept-cell check on its bad input, its gated register groups against release 1.3's
-# and the SRAM port clock-edge check on the mutant that the bench lets pass.
+# 1.3, the trial fix on release 1.2's partition, the 100 MHz grade, release 3.0 with release 3.1's
+# ECO and the hand-off views, then the sign-off command on the partition and the top of every
+# release and of the grade, and the project's own checks on the netlists of release 1.3, the grade
+# and releases 3.0 and 3.1, with the mask layers of each metal-only top against its base. Then the
+# bad inputs of the flow's own steps: the ECOs of releases 1.3 and 3.1, release 3.0's kept-cell
+# check, its gated register groups against release 1.3's, the SRAM port clock-edge check on the
+# mutants that the bench lets pass, the leaf copy after the clock trees, the wrapper reset check
+# and release 3.1's bench cases, which must fail on release 3.0 and pass on release 3.1.
 # Each configuration's run has its own folder. The trial is judged only by the checks that a
 # metal-only fix must pass.
 # SIGNOFF_FLAGS passes options to the command, such as --record or --release.
