@@ -1896,9 +1896,10 @@ top's spare-cell map in ``doc/spares/`` marks them, and the scan and
 spare-map checks accept exactly the listed cells off their ties. Routing and
 antennas follow release 1.3's rules, and the reset nets that gain a load keep
 their released pins. Distances and the count of rerouted nets are measured
-in the run record. The change replaces the ``mcon``, ``met1`` to ``met5``
-and ``via`` to ``via4`` masks, and ``li1`` and every layer below stay as
-released.
+in the run record. The change may replace the ``mcon``, ``met1`` to
+``met5`` and ``via`` to ``via4`` masks, and ``li1`` and every layer below
+must stay as released. In run 45 ``via4`` and ``met5`` stayed as released
+too.
 
 Sign-off and tests
 ~~~~~~~~~~~~~~~~~~

@@ -539,3 +539,38 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - as run 41
      - :doc:`15_release_3_0`
+   * - 44
+     - ``ring_finder_low_power_eco1``
+     - ``130f14b``
+     - trial of the metal-only ECO on a copy of release 3.0's top: 24
+       spares, 59 nets rerouted, no antenna violation
+     - +1.709 (own timing)
+     - 0
+     - +0.099 (own timing)
+     - none
+     - 0
+     - 202,701 (spares rewired only)
+     - :doc:`16_release_3_1`
+   * - 45
+     - ``ring_finder_low_power_eco1``
+     - ``c0f8498``
+     - the ECO in its own folder, byte-equal to run 44, with the project
+       checks, the bench cases and the ECO's bad inputs
+     - +1.568, flat +1.732
+     - 0
+     - +0.093, flat +0.097
+     - none
+     - 0
+     - 202,701
+     - :doc:`16_release_3_1`
+   * - 46
+     - ``ring_finder_low_power_eco1``
+     - ``22c9dca``
+     - sign-off with ``--record``: SIGNOFF PASS, 31 checks
+     - +1.568
+     - 0
+     - +0.093
+     - none
+     - 0
+     - 202,701
+     - :doc:`16_release_3_1`
