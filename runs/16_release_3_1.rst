@@ -423,3 +423,33 @@ checks and wrote the configuration's rows to ``runs/signoff.csv``::
    SIGNOFF PASS ring_finder_low_power_eco1: 31 passed; not applicable: rebuilt, faults, record
 
 The mutants check drew the same three survivors as run 45.
+
+Run 47: release run
+-------------------
+
+A clean clone of ``91e85f5`` beside the locked limits ran ``make signoff
+NUM_THREADS=8 SIGNOFF_FLAGS=--release`` in 8,210 s, then the hand-offs, their
+read-backs and the bad inputs of every release's checks (8,813 s in all).
+
+* SIGNOFF PASS at all eleven configurations, release 3.1's with 32 checks::
+
+     SIGNOFF PASS ring_finder_low_power: 32 passed; not applicable: rebuilt, faults
+     SIGNOFF PASS ring_finder_low_power_eco1: 32 passed; not applicable: rebuilt, faults
+
+* Every project check passed on release 1.3, the grade, release 3.0 and
+  release 3.1, and every bad input failed as it should; ``make signoff``
+  exited 0.
+* ``make handoff`` built the four sets of views, and ``check-handoff``,
+  ``check-handoff-grade``, ``check-handoff-low-power`` and
+  ``check-handoff-low-power-eco1`` passed.
+* The bench cases failed on release 3.0's RTL and netlist with the selects
+  left on and passed on release 3.1's::
+
+     BENCH test-bench-low-power-eco1 PASS base-netlist reset_march fails with 12 selects left on: ...
+
+* The final DEFs of releases 1.0 to 3.0 are byte-equal to run 42's, so the
+  changed leaf-copy step and the shared ECO library moved no layout, and
+  release 3.1's is byte-equal to run 45's.
+
+CI (``.ci/run``, empty HOME, 4 threads) passed 23 of 23 steps in 859 s on
+``91e85f5``.

@@ -574,3 +574,17 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - 202,701
      - :doc:`16_release_3_1`
+   * - 47
+     - all eleven
+     - ``91e85f5``
+     - release run from a clean clone beside the locked limits: SIGNOFF PASS
+       with the release bars at all eleven configurations, the project
+       checks on releases 1.3, 2.0, 3.0 and 3.1, the four hand-offs read
+       back, releases 1.0 to 3.0 byte for byte as run 42
+     - release 3.1 +1.568, flat +1.732
+     - 0
+     - +0.093, flat +0.097
+     - none
+     - 0
+     - 202,701
+     - :doc:`16_release_3_1`
