@@ -516,12 +516,15 @@ before the ECO script was written.
    * - C9
      - A sustained run of 256-ring events writes 257 words every 256 cycles
        against one word a cycle out, so the buffer fills even with the
-       stream always ready and the flag is set after several hundred events.
+       stream always ready.
      - moderate
      - :doc:`interface` states the buffer size and drain rate and limits the
-       "never set" claim to at most 255 rings an event on average.
-     - the workload run (flag 0). A sustained run of 256-ring events is not
-       run, as :doc:`test` lists.
+       "never set" claim to at most 255 rings an event on average. A run of
+       256-ring events fills the buffer until the next event is admitted
+       within the preload gap, then scores at 257 cycles an event with the
+       flag clear.
+     - the workload run (flag 0). Run 48: 1,000 events of 256 rings, flag 0,
+       outside the bench's runs (:doc:`test`).
    * - C10
      - The interface gave no cycle figures tying the internal wait to the
        ports, so outcomes 1 to 3 cycles round a window's end or a clearing

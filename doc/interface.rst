@@ -67,6 +67,9 @@ returned the acknowledge of that request.
 Frames and stream words offered while their domain is in reset, or within the
 two cycles of the reset synchronizer after release, are not taken. In test mode
 (``test_mode`` = 1) both synchronizers are bypassed and the pins reset directly.
+Registers with a synchronous reset, the ring nodes with their ``RESULT``
+registers and the partitions, clear in test mode only at a clock edge while
+the reset is held.
 
 Hit streams
 -----------
@@ -128,14 +131,14 @@ behind a hit on the same stream always counts after that hit.
 Each bank fills one hit every two cycles when consecutive hits fall on
 different rows, since every hit is a read-modify-write on the bank's one
 read-write port, and one hit a cycle when they fall on the same row. An event
-of up to about 400 hits spread over the banks therefore fills within the 256
+of up to 300 hits, with rows and streams at random, fills within the 256
 cycles of scoring one event.
 
 Complete events are scored in the order in which they completed. An event is
 admitted to scoring only when the ring buffer can take all its rings
-(at least 257 free entries beyond those reserved by admitted events), so the
-scoring never stalls. While the ring stream is held off, admitted events still
-finish and further events wait as complete. Scoring takes 256 ``clk`` cycles
+(at least 257 free entries beyond the unwritten part of the reservations of
+admitted events), so the scoring never stalls. While the ring stream is held
+off, admitted events still finish and further events wait as complete. Scoring takes 256 ``clk`` cycles
 an event, and consecutive events are scored without a gap as long as the next
 event is admitted at least the preload gap (about 21 cycles, see "Release 1.3:
 ring wait flag") before the current one's scoring window ends. After scoring, the
@@ -306,11 +309,29 @@ A posted request is carried into ``clk`` by a level request and acknowledge
 through two-flop synchronizers, with the request's fields held in registers that
 have no reset. The core decides there whether to execute it or refuse it, and
 the outcome and read data come back with the acknowledge into ``RESULT``. A
-node is busy from posting until the acknowledge has returned and dropped again,
-which takes at most 5 ``reg_ring_clk`` cycles. A request that the core finds
-already raised when it leaves reset is acknowledged as refused and not
-executed. The host reads ``RESULT`` of a node after each request whose outcome
-or data it needs.
+node is busy from posting until the acknowledge has returned and dropped again.
+For a frame that reaches a node n ``reg_ring_clk`` cycles after that node
+posted a request, the table gives the least n at which a ``RESULT`` read reads
+done and a new request is posted. A request at a smaller n may be refused.
+The core answers a ``CONTROL`` write with ``bist_start`` set only after the
+start check, so after such a write both are one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` period
+     - ``RESULT`` done from n
+     - Next request posted from n
+   * - 12.5 ns
+     - 5 (6 after ``bist_start``)
+     - 7 (8 after ``bist_start``)
+   * - 10.0 ns (release 2.0)
+     - 4 (5 after ``bist_start``)
+     - 6 (7 after ``bist_start``)
+
+A request that the core finds already raised when it leaves reset is
+acknowledged as refused and not executed. The host reads ``RESULT`` of a node
+after each request whose outcome or data it needs.
 
 A posted or refused frame leaves its node with its data field unchanged.
 Posting clears ``RESULT``, and so does a ring reset (done 0, error 0, data 0).
@@ -436,8 +457,9 @@ Top registers (node 0)
        end word of the last admitted event is written to the ring buffer. Bit 1 ``bist_busy``.
        Bit 2 ``bist_done``. Bit 3 ``bist_fail``. Bits 9:4 ``bist_fail_mask``.
        Bit 10 ``empty``: every slot free, input registers and fill pipelines
-       empty, and the ring buffer empty. Bit 11 ``clearing``: the bitmap clear
-       after a core reset is running. Bit 12 ``ring_wait`` (release 1.3; 0 in
+       empty, and the ring buffer empty. It reads 0 while ``clearing`` is
+       set. Bit 11 ``clearing``: the bitmap clear after a core reset is
+       running. Bit 12 ``ring_wait`` (release 1.3; 0 in
        releases 1.0 to 1.2): scoring has stood idle for lack of ring-buffer
        room, see below. Bits 15:13 read 0.
    * - 0x02
@@ -448,7 +470,8 @@ Top registers (node 0)
    * - 0x03
      - ``BIST_CYCLES``
      - read
-     - ``clk`` cycles of the last BIST run, from start to done
+     - ``clk`` cycles of the last BIST run, from start to done. While BIST
+       runs it reads the cycles counted so far.
    * - 0x04
      - ``EVENTS``
      - read
@@ -464,7 +487,8 @@ address is refused, and so is a write to ``STATUS``, ``BIST_CYCLES``,
 ``EVENTS`` or ``RESULT`` (it is posted and the core refuses it). A write to
 ``CONTROL`` during the bitmap clear after a core reset is accepted, and the
 streams stay not ready until the clear has ended. All fields reset to 0, and
-only a core reset clears ``EVENTS``.
+only a core reset clears ``EVENTS``. Bits without a field are ignored on write
+and read 0, at node 0 and in the partitions.
 
 A write to ``CONTROL`` with ``bist_start`` clear sets ``enable`` and ``hold``.
 A write with ``bist_start`` set first stops the hit streams and admission for
@@ -496,9 +520,11 @@ is *admitted and not yet started* from its admission until its scoring window
 begins. An event holds its reservation in the ring buffer from its admission
 until its end word is written, which comes some cycles after its scoring
 window ends, so a ring wait can begin while the previous event's last rings
-and end word are still being written. The *preload gap* is the time from an
-admission to the start of that event's scoring window when no other event is
-being scored: 18 rows are read ahead before the first row, about 21 cycles.
+and end word are still being written. The ring buffer counts as used the words
+not yet taken plus the unwritten part of each admitted event's reservation, and
+an end word returns what its event left unused. The *preload gap* is the time
+from an admission to the start of that event's scoring window when no other
+event is being scored: 18 rows are read ahead before the first row, about 21 cycles.
 The ring buffer holds 1,024 entries, and the ring stream takes at most one
 word a cycle from it.
 
@@ -509,8 +535,9 @@ A ``clk`` cycle is a *ring wait* when all of the following hold in it:
 * at least one complete event waits for admission,
 * admission is not blocked: ``CONTROL.hold`` is clear, and no BIST start check
   or BIST run is in progress (``CONTROL.enable`` does not block admission),
-* the ring buffer has fewer than 257 entries free beyond the reservations of
-  admitted events, so the next complete event is not admitted.
+* the ring buffer has fewer than 257 entries free beyond the unwritten part
+  of the reservations of admitted events, so the next complete event is not
+  admitted.
 
 The flag is set at the ``clk`` edge that ends a ring wait cycle, and from then
 on a read of ``STATUS`` returns bit 12 set.
@@ -566,8 +593,10 @@ With the ring stream always ready and at most 255 rings an event on average,
 two admitted events reserve at most 514 entries, below the admission limit of
 767, and the buffer does not fill, so the flag is never set. A sustained run
 of 256-ring events writes 257 words every 256 cycles, one more than the ring
-stream can take, so it fills the buffer by one entry an event even with the
-stream always ready, and after several hundred such events it sets the flag.
+stream can take, so it fills the buffer by one entry an event until the next
+event is admitted within the preload gap of the window's end. Scoring then
+runs at 257 cycles an event, and the flag stays clear, since the cycle lost
+each event lies in the preload gap.
 
 A host written for release 1.2 reads bit 12 as 0 unless a ring wait occurred.
 One that ignores the ``STATUS`` bits it does not use needs no change; one that

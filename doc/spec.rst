@@ -238,8 +238,8 @@ behind the stream's hits, and the event is complete only when the markers of
 all four streams have passed the write stage of all four banks. A bank's port
 1 therefore never reads a row that port 0 is still writing. Complete events
 are admitted in completion order when the ring buffer has 257 entries free
-beyond the reservations of admitted events (256 rings and one end word), so
-the partitions never stall.
+beyond the unwritten part of the reservations of admitted events (256 rings
+and one end word each), so the partitions never stall.
 
 Clocks, resets and modes
 ------------------------

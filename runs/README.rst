@@ -588,3 +588,15 @@ are estimates. Area is the placed cell area without taps, fill and macros.
      - 0
      - 202,701
      - :doc:`16_release_3_1`
+   * - 48
+     - ``ring_finder`` RTL
+     - ``43da090``
+     - simulation: random hit loads of 280 to 400 hits an event and 1,000
+       events of 256 rings, releases 3.1 and 2.0
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not built
+     - :doc:`17_interface_figures`

@@ -148,8 +148,10 @@ Listed
 * The equivalence check proves the ECO netlist against the patched RTL with
   all 3,395 registers matched, but names no pairing of the spare flop with
   ``u_control.ring_wait``.
-* A sustained run of 256-ring events, which fills the buffer even with the
-  ring stream ready and sets the flag, is not run (``doc/test.rst``).
+* A sustained run of 256-ring events is not among the bench's runs. Run 48
+  ran 1,000 of them on the RTL: the buffer fills until the next event is
+  admitted within the preload gap, scoring then takes 257 cycles an event,
+  and the flag stays clear (``doc/test.rst``).
 * By its definition the flag misses a gap of up to the preload gap (about
   21 cycles) when room comes in the last cycles of a scoring window, and the
   interface allows either outcome there, so no run makes one
