@@ -4,8 +4,9 @@ Register-ring busy time, hit load and sustained 256-ring events
 Three figures in :doc:`../doc/interface` were corrected: how long a
 register-ring node stays busy after posting, the hit load that fills within
 one scoring window, and what a sustained run of 256-ring events does to the
-ring buffer and ``STATUS.ring_wait``. The first was derived from the RTL, the
-other two were measured in run 48. No RTL, constraint or layout changed.
+ring buffer and ``STATUS.ring_wait``. Each was traced in the RTL and measured
+in run 48, RTL simulations from the bench of commit ``43da090`` with three
+tasks added for the run. No RTL, constraint or layout changed.
 
 Register-ring busy time
 -----------------------
@@ -45,16 +46,49 @@ earlier (posted from R6, done from R4). A ``CONTROL`` write with
 ``bist_start`` set is answered after the start check's settle count, five
 ``clk`` cycles later, which moves the acknowledge past one more ring edge at
 either clock: posted from R8 and done from R6 at 12.5 ns, posted from R7 and
-done from R5 at 10.0 ns. The interface now gives these in a table. This was
-not simulated at chosen clock phases.
+done from R5 at 10.0 ns. The interface now gives these in a table.
+
+On release 3.1's RTL, run 48 posted a read at node 0 and at node 1 and a
+``CONTROL`` write with ``bist_start`` at node 0, then sent a second request or a ``RESULT`` read n
+ring cycles later, for n from 3 to 9. The ring clock's first edge was moved
+in steps of 0.4 ns across a whole ``clk`` period, 32 phases at 12.5 ns and 25
+at 10.0 ns, and onto the ``clk`` edges. The simulator has no clock-to-output
+delay, so coincident edges stand in for a ``clk`` edge that comes just after
+the ring edge.
+
+.. list-table:: Least n at which RESULT reads done and a request is posted (run 48)
+   :header-rows: 1
+
+   * - ``clk`` period, phase
+     - read, RESULT
+     - read, request
+     - ``bist_start``, RESULT
+     - ``bist_start``, request
+   * - 12.5 ns, coincident edges
+     - 5
+     - 7
+     - 6
+     - 8
+   * - 12.5 ns, every other phase
+     - 4
+     - 6
+     - 6
+     - 8
+   * - 10.0 ns, every phase
+     - 4
+     - 6
+     - 5
+     - 7
+
+Nodes 0 and 1 gave the same figures, every larger n was posted or done, and
+every first request was posted.
 
 Run 48: hit load
 ----------------
 
 The interface said that an event of up to about 400 hits fills within the
 256 cycles of scoring one event. Run 48 put random events through release
-3.1's RTL in the simulator, from the bench of commit ``43da090`` with two
-tasks added. Each event holds distinct pixels drawn at random, each sent on
+3.1's RTL. Each event holds distinct pixels drawn at random, each sent on
 one of the four streams at random, with the streams never idle, the ring
 stream always ready and the workload's masks and thresholds::
 
@@ -148,10 +182,10 @@ cycles an event. The scheduler's ``room_wait`` was never high, and
 Not checked
 -----------
 
-* The two tasks of run 48 are not bench tests and no make target runs them.
-  The code above and the settings given repeat the run.
+* The three tasks of run 48 are not bench tests and no make target runs
+  them. The code above and the settings given repeat the run.
 * The hit load is a statistical figure. 300 hits held in 448 runs with rows
   and streams at random. An event whose hits fall on fewer banks or come on
   fewer streams can take longer.
-* The register-ring figures rest on the trace above, not on a simulation
-  that places the clock phases.
+* The register-ring worst case rests on coincident edges in a simulation
+  without delays, and was not run on a netlist with timing.

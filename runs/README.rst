@@ -591,8 +591,9 @@ are estimates. Area is the placed cell area without taps, fill and macros.
    * - 48
      - ``ring_finder`` RTL
      - ``43da090``
-     - simulation: random hit loads of 280 to 400 hits an event and 1,000
-       events of 256 rings, releases 3.1 and 2.0
+     - simulation: register-ring busy time over the clock phases, random
+       hit loads of 280 to 400 hits an event and 1,000 events of 256 rings,
+       releases 3.1 and 2.0
      - not timed
      - not timed
      - not timed
