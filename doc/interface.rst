@@ -311,8 +311,9 @@ have no reset. The core decides there whether to execute it or refuse it, and
 the outcome and read data come back with the acknowledge into ``RESULT``. A
 node is busy from posting until the acknowledge has returned and dropped again.
 For a frame that reaches a node n ``reg_ring_clk`` cycles after that node
-posted a request, the table gives the least n at which a ``RESULT`` read reads
-done and a new request is posted. A request at a smaller n may be refused.
+posted a request, the table gives the n from which a ``RESULT`` read reads
+done and a new request is posted, whatever the phase of the two clocks. A
+request at a smaller n may be refused.
 The core answers a ``CONTROL`` write with ``bist_start`` set only after the
 start check, so after such a write both are one cycle later.
 
