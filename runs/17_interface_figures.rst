@@ -6,7 +6,7 @@ register-ring node stays busy after posting, the hit load that fills within
 one scoring window, and what a sustained run of 256-ring events does to the
 ring buffer and ``STATUS.ring_wait``. Each was traced in the RTL and measured
 in run 48, RTL simulations from the bench of commit ``43da090`` with three
-tasks added for the run. No RTL, constraint or layout changed.
+tasks and a plusarg for the ring clock's phase added for the run. No RTL, constraint or layout changed.
 
 Register-ring busy time
 -----------------------
